@@ -1,7 +1,7 @@
 # Whole-image synthesis, place and route
 
 PYTHON ?= /usr/bin/python3
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_SOURCES = $(shell cat rtl/sorter.f) rtl/top/balasore_top.sv
 FLOW_PLATFORM = $(shell cat rtl/platform/ecp5.f)
 FLOW_SEED ?= 1
@@ -9,7 +9,8 @@ FLOW_SEEDS ?= 1 2 3 4
 FLOW_DEVICE := --85k --package CABGA381 --speed 8
 FLOW_YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: synth synth-check pnr pnr-seeds bitstream $(addprefix pnr-seed-,$(FLOW_SEEDS))
+.PHONY: synth synth-check pnr pnr-seeds bitstream $(addprefix pnr-seed-,$(FLOW_SEEDS)) \
+  $(addprefix pnr-heap-,$(FLOW_SEEDS))
 
 # Synthesis of the whole image, rerun only when a source changes
 synth:
@@ -34,20 +35,30 @@ synth-check: synth
 	$(PYTHON) scripts/check_pins.py --pack-log $(FLOW_BUILD)/synth/pack.log
 
 # One seed of place and route, kept when its inputs are unchanged
-$(addprefix pnr-seed-,$(FLOW_SEEDS)): pnr-seed-%: synth
-	mkdir -p $(FLOW_BUILD)/seed$*
-	$(PYTHON) scripts/run_stage.py $(FLOW_BUILD)/seed$*/stamp \
-	  --inputs $(FLOW_BUILD)/synth/balasore_top.json constraints/balasore.lpf mk/flow.mk -- \
+# $(1) is the folder prefix, $(2) the placer
+define FLOW_SEED_RULE
+$$(addprefix $(1)-,$$(FLOW_SEEDS)): $(1)-%: synth
+	mkdir -p $(FLOW_BUILD)/$(2)$$*
+	$(PYTHON) scripts/run_stage.py $(FLOW_BUILD)/$(2)$$*/stamp \
+	  --inputs $(FLOW_BUILD)/synth/balasore_top.json constraints/balasore.lpf scripts/image_floorplan.py \
+	    mk/flow.mk -- \
 	  sh -c 'nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_BUILD)/synth/balasore_top.json \
-	    --lpf constraints/balasore.lpf --placer static --seed $* \
-	    --report $(FLOW_BUILD)/seed$*/report.json --write $(FLOW_BUILD)/seed$*/routed.json \
-	    --textcfg $(FLOW_BUILD)/seed$*/balasore_top.config \
-	    -q -l $(FLOW_BUILD)/seed$*/nextpnr.log; \
-	    echo $$? > $(FLOW_BUILD)/seed$*/nextpnr.rc; \
-	    test -s $(FLOW_BUILD)/seed$*/report.json'
-	$(PYTHON) scripts/pnr_report.py $(FLOW_BUILD)/seed$*/report.json \
-	  --routed $(FLOW_BUILD)/seed$*/routed.json --markdown $(FLOW_BUILD)/seed$*/summary.md \
-	  || echo "seed $*: timing missed" > $(FLOW_BUILD)/seed$*/missed
+	    --lpf constraints/balasore.lpf --pre-place scripts/image_floorplan.py --placer $(3) --seed $$* \
+	    --report $(FLOW_BUILD)/$(2)$$*/report.json --write $(FLOW_BUILD)/$(2)$$*/routed.json \
+	    --textcfg $(FLOW_BUILD)/$(2)$$*/balasore_top.config \
+	    -q -l $(FLOW_BUILD)/$(2)$$*/nextpnr.log; \
+	    echo $$$$? > $(FLOW_BUILD)/$(2)$$*/nextpnr.rc; \
+	    test -s $(FLOW_BUILD)/$(2)$$*/report.json'
+	rm -f $(FLOW_BUILD)/$(2)$$*/missed
+	$(PYTHON) scripts/pnr_report.py $(FLOW_BUILD)/$(2)$$*/report.json \
+	  --routed $(FLOW_BUILD)/$(2)$$*/routed.json --markdown $(FLOW_BUILD)/$(2)$$*/summary.md \
+	  || echo "$(2) $$*: timing missed" > $(FLOW_BUILD)/$(2)$$*/missed
+endef
+
+$(eval $(call FLOW_SEED_RULE,pnr-seed,seed,static))
+
+# The same with the heap placer, for comparison
+$(eval $(call FLOW_SEED_RULE,pnr-heap,heap,heap))
 
 # The committed seed and three others side by side
 pnr-seeds:

@@ -153,6 +153,31 @@ module sorter_core
     cam_b_cc <= {3'b000, exsync};
   end
 
+  // Per-unit copies of the core resets, to cut the fan-out of each net
+  localparam int COPY_RECORDS_A = 0;
+  localparam int COPY_RECORDS_B = 1;
+  localparam int COPY_LINE_STORE = 2;
+  localparam int COPY_CUTTER_A = 3;
+  localparam int COPY_CUTTER_B = 4;
+  localparam int COPY_CLASSIFIER = 5;
+  localparam int COPY_CONTROL = 6;
+  localparam int COPY_BRIDGE = 7;
+
+  localparam int CONFIG_CUTTER_A = 0;
+  localparam int CONFIG_CUTTER_B = 1;
+  localparam int CONFIG_CLASSIFIER = 2;
+  localparam int CONFIG_CONTROL = 3;
+
+  logic [7:0] core_unit_reset;
+  logic [3:0] core_unit_config_reset;
+
+  reset_fanout #(.COPIES(8)) core_reset_fanout (
+    .clock(core_clock), .reset(core_reset), .copies(core_unit_reset)
+  );
+  reset_fanout #(.COPIES(4)) core_config_fanout (
+    .clock(core_clock), .reset(core_config_reset), .copies(core_unit_config_reset)
+  );
+
   // Register ports of the four domains
   logic [3:0]       domain_clock, domain_reset;
   logic [3:0]       cfg_write, cfg_read, cfg_ack;
@@ -160,7 +185,7 @@ module sorter_core
   logic [3:0][31:0] cfg_write_data, cfg_read_data;
 
   assign domain_clock = {core_clock, sram_clock, cam_b_clock, cam_a_clock};
-  assign domain_reset = {core_reset, sram_reset, cam_b_reset, cam_a_reset};
+  assign domain_reset = {core_unit_reset[COPY_BRIDGE], sram_reset, cam_b_reset, cam_a_reset};
 
   // Camera views
   logic [1:0] record_valid_cam, record_ready_cam;
@@ -203,7 +228,7 @@ module sorter_core
     .write_clock(cam_a_clock), .write_reset(cam_a_reset),
     .write_valid(record_valid_cam[0]), .write_ready(record_ready_cam[0]), .write_data(record_cam[0]),
     .write_peer_reset(record_write_peer_reset[0]),
-    .read_clock(core_clock), .read_reset(core_reset),
+    .read_clock(core_clock), .read_reset(core_unit_reset[COPY_RECORDS_A]),
     .read_valid(record_valid[0]), .read_ready(record_ready[0]), .read_data(record_message[0]),
     .read_peer_reset(record_peer_reset[0])
   );
@@ -212,7 +237,7 @@ module sorter_core
     .write_clock(cam_b_clock), .write_reset(cam_b_reset),
     .write_valid(record_valid_cam[1]), .write_ready(record_ready_cam[1]), .write_data(record_cam[1]),
     .write_peer_reset(record_write_peer_reset[1]),
-    .read_clock(core_clock), .read_reset(core_reset),
+    .read_clock(core_clock), .read_reset(core_unit_reset[COPY_RECORDS_B]),
     .read_valid(record_valid[1]), .read_ready(record_ready[1]), .read_data(record_message[1]),
     .read_peer_reset(record_peer_reset[1])
   );
@@ -232,7 +257,7 @@ module sorter_core
     .cfg_write(cfg_write[DOMAIN_SRAM]), .cfg_read(cfg_read[DOMAIN_SRAM]),
     .cfg_address(cfg_address[DOMAIN_SRAM]), .cfg_write_data(cfg_write_data[DOMAIN_SRAM]),
     .cfg_read_data(cfg_read_data[DOMAIN_SRAM]), .cfg_ack(cfg_ack[DOMAIN_SRAM]),
-    .core_clock, .core_reset,
+    .core_clock, .core_reset(core_unit_reset[COPY_LINE_STORE]),
     .request_valid, .request_ready, .request_data,
     .return_valid, .return_ready, .return_data,
     .sram_aborted, .status(line_status)
@@ -280,7 +305,8 @@ module sorter_core
   pixel_t [1:0] patch_write_pixel;
 
   cutter #(.VIEW(1'b0)) cutter_a (
-    .clock(core_clock), .reset(core_reset), .config_reset(core_config_reset),
+    .clock(core_clock), .reset(core_unit_reset[COPY_CUTTER_A]),
+    .config_reset(core_unit_config_reset[CONFIG_CUTTER_A]),
     .job_valid(cut_valid[0]), .job_ready(cut_ready[0]), .job(cut_view[0]), .job_buffer(cut_buffer),
     .done(cut_done[0]), .done_line_store(cut_line_missing[0]), .done_aborted(cut_aborted[0]),
     .status(line_status[0]), .sram_aborted(sram_aborted[0]),
@@ -295,7 +321,8 @@ module sorter_core
   );
 
   cutter #(.VIEW(1'b1)) cutter_b (
-    .clock(core_clock), .reset(core_reset), .config_reset(core_config_reset),
+    .clock(core_clock), .reset(core_unit_reset[COPY_CUTTER_B]),
+    .config_reset(core_unit_config_reset[CONFIG_CUTTER_B]),
     .job_valid(cut_valid[1]), .job_ready(cut_ready[1]), .job(cut_view[1]), .job_buffer(cut_buffer),
     .done(cut_done[1]), .done_line_store(cut_line_missing[1]), .done_aborted(cut_aborted[1]),
     .status(line_status[1]), .sram_aborted(sram_aborted[1]),
@@ -315,7 +342,8 @@ module sorter_core
   logic [2:0] classify_class;
 
   classifier classifier (
-    .clock(core_clock), .reset(core_reset), .config_reset(core_config_reset),
+    .clock(core_clock), .reset(core_unit_reset[COPY_CLASSIFIER]),
+    .config_reset(core_unit_config_reset[CONFIG_CLASSIFIER]),
     .patch_write_enable, .patch_write_buffer, .patch_write_row, .patch_write_column,
     .patch_write_pixel,
     .start(classify_start), .start_buffer(classify_buffer), .busy(classify_busy),
@@ -333,7 +361,8 @@ module sorter_core
   assign view_lost = ~camera_good | camera_reset_at_core;
 
   core_control control (
-    .clock(core_clock), .reset(core_reset), .config_reset(core_config_reset),
+    .clock(core_clock), .reset(core_unit_reset[COPY_CONTROL]),
+    .config_reset(core_unit_config_reset[CONFIG_CONTROL]),
     .record_valid, .record_ready, .record_message, .record_peer_reset, .view_lost,
     .trigger, .trigger_position(position), .trigger_time, .time_now,
     .cut_valid, .cut_ready, .cut_view, .cut_number, .cut_buffer,
