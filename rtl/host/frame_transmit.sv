@@ -253,7 +253,12 @@ module frame_transmit #(
           prepare_count <= '0;
           word_index <= '0;
           if (pick_arp || pick_response || pick_stream) begin
-            source <= pick_arp ? SOURCE_ARP : pick_response ? SOURCE_RESPONSE : SOURCE_STREAM;
+            if (pick_arp)
+              source <= SOURCE_ARP;
+            else if (pick_response)
+              source <= SOURCE_RESPONSE;
+            else
+              source <= SOURCE_STREAM;
             stream <= pick_index;
             loading <= 1'b1;
             state <= LOAD;
@@ -327,7 +332,10 @@ module frame_transmit #(
           lane <= '0;
           if (phase_count == 6'(HEADER_BYTES - 1)) begin
             phase_count <= '0;
-            state <= payload_words != '0 ? PAYLOAD : PAD;
+            if (payload_words != '0)
+              state <= PAYLOAD;
+            else
+              state <= PAD;
           end
         end
 
@@ -345,8 +353,12 @@ module frame_transmit #(
           end else begin
             byte_value <= current_word[8 * lane +: 8];
           end
-          if (payload_ending)
-            state <= need_pad ? PAD : FCS;
+          if (payload_ending) begin
+            if (need_pad)
+              state <= PAD;
+            else
+              state <= FCS;
+          end
         end
 
         PAD: begin

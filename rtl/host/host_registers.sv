@@ -78,14 +78,16 @@ module host_registers #(
   localparam logic [15:0] SERIAL_A_ADDRESS = 16'h0020;
   localparam logic [15:0] SERIAL_B_ADDRESS = 16'h0024;
 
-  // Readable registers in select order, the two serial blocks last
+  // Readable registers, the two serial blocks last. Each address list is a
+  // flat vector with select 0 in its lowest bits, because Icarus takes no
+  // array parameter.
   localparam int READS = 21;
-  localparam logic [15:0] READ_ADDRESS [READS-2] = '{
-    BOARD_ID_ADDRESS, VERSION_ADDRESS, DOMAIN_RESET_ADDRESS, STATUS_ADDRESS, LOST_OBJECTS_ADDRESS,
-    STREAM_CONTROL_ADDRESS, RESULT_DROPPED_ADDRESS, PATCH_DROPPED_ADDRESS, FRAMES_GOOD_ADDRESS,
-    FRAMES_BAD_ADDRESS, COMMANDS_DROPPED_ADDRESS, FRAMES_SENT_ADDRESS, RX_CLOCK_COUNT_ADDRESS,
-    MAC_HIGH_ADDRESS, MAC_LOW_ADDRESS, IP_ADDRESS_ADDRESS, COMMAND_PORT_ADDRESS, PHY_CONTROL_ADDRESS,
-    MDIO_STATUS_ADDRESS};
+  localparam logic [16*(READS-2)-1:0] READ_ADDRESS = {
+    MDIO_STATUS_ADDRESS, PHY_CONTROL_ADDRESS, COMMAND_PORT_ADDRESS, IP_ADDRESS_ADDRESS,
+    MAC_LOW_ADDRESS, MAC_HIGH_ADDRESS, RX_CLOCK_COUNT_ADDRESS, FRAMES_SENT_ADDRESS,
+    COMMANDS_DROPPED_ADDRESS, FRAMES_BAD_ADDRESS, FRAMES_GOOD_ADDRESS, PATCH_DROPPED_ADDRESS,
+    RESULT_DROPPED_ADDRESS, STREAM_CONTROL_ADDRESS, LOST_OBJECTS_ADDRESS, STATUS_ADDRESS,
+    DOMAIN_RESET_ADDRESS, VERSION_ADDRESS, BOARD_ID_ADDRESS};
 
   // Decode the access in its own cycle, act on it in the next
   logic        register_write, register_read;
@@ -96,9 +98,9 @@ module host_registers #(
 
   // Writable registers, one select each
   localparam int WRITES = 6;
-  localparam logic [15:0] WRITE_ADDRESS [WRITES] = '{
-    DOMAIN_RESET_ADDRESS, STREAM_CONTROL_ADDRESS, MAC_HIGH_ADDRESS, MAC_LOW_ADDRESS, IP_ADDRESS_ADDRESS,
-    PHY_CONTROL_ADDRESS};
+  localparam logic [16*WRITES-1:0] WRITE_ADDRESS = {
+    PHY_CONTROL_ADDRESS, IP_ADDRESS_ADDRESS, MAC_LOW_ADDRESS, MAC_HIGH_ADDRESS, STREAM_CONTROL_ADDRESS,
+    DOMAIN_RESET_ADDRESS};
   logic [WRITES-1:0] write_select;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -119,9 +121,9 @@ module host_registers #(
       serial_b_select <= address[15:2] == SERIAL_B_ADDRESS[15:2];
       mdio_start <= access && write && address == MDIO_COMMAND_ADDRESS;
       for (int i = 0; i < WRITES; i++)
-        write_select[i] <= access && write && address == WRITE_ADDRESS[i];
+        write_select[i] <= access && write && address == WRITE_ADDRESS[16*i +: 16];
       for (int i = 0; i < READS - 2; i++)
-        read_select[i] <= access && !write && address == READ_ADDRESS[i];
+        read_select[i] <= access && !write && address == READ_ADDRESS[16*i +: 16];
       read_select[READS-2] <= access && !write && address[15:2] == SERIAL_A_ADDRESS[15:2];
       read_select[READS-1] <= access && !write && address[15:2] == SERIAL_B_ADDRESS[15:2];
       if (access) begin

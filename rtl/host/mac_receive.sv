@@ -90,8 +90,12 @@ module mac_receive #(
           held_valid <= 1'b0;
           frame_bad <= 1'b0;
           overrun <= 1'b0;
-          if (data_valid)
-            state <= (rx_data == 8'h55 && !end_pending) ? PREAMBLE : DISCARD;
+          if (data_valid) begin
+            if (rx_data == 8'h55 && !end_pending)
+              state <= PREAMBLE;
+            else
+              state <= DISCARD;
+          end
         end
 
         PREAMBLE:
