@@ -239,12 +239,14 @@ answers.
 PHY management
 ~~~~~~~~~~~~~~
 
-MDC runs at 2.5 MHz (125 MHz / 50) only during a frame. A frame has 32
-preamble ones, start 01, the opcode, the PHY and register addresses, the
+MDC runs at 2.40 MHz (125 MHz / 52) only during a frame. The divisor is 52
+rather than 50, because a 400 ns period from a host oscillator 50 ppm fast
+would be 0.02 ns under the 400 ns minimum of IEEE 802.3, clause 22. A frame has
+32 preamble ones, start 01, the opcode, the PHY and register addresses, the
 turnaround and 16 data bits, driven on the falling edge of MDC. Read data is
-taken 16 to 24 ns before each rising edge of MDC, so a PHY has 376 ns from the
-previous rising edge to drive it, more than the 300 ns that IEEE 802.3, clause
-22, allows it. MDIO_COMMAND is ignored while a frame runs. The PHY is held in reset for
+taken 16 to 24 ns before each rising edge of MDC, so a PHY has 392 ns from the
+previous rising edge to drive it, more than the 300 ns that the clause allows
+it. MDIO_COMMAND is ignored while a frame runs. The PHY is held in reset for
 2^21 host clocks (16.8 ms) after power on, against an assumed minimum reset
 pulse of 10 ms.
 

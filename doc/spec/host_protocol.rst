@@ -3,8 +3,10 @@ Host command protocol
 
 The host configures the board with commands carried in UDP datagrams to port
 7000 of the board's address (the COMMAND_PORT register). The board answers every
-datagram on that port with exactly one response datagram, sent to the address
-and port that the command came from. A host tool has at most one command
+datagram that it accepts on that port with exactly one response datagram, sent
+to the address and port that the command came from. A datagram that finds both
+of the board's command buffers full is dropped without an answer, exactly as if
+the network had lost it (the host path section, Ethernet). A host tool has at most one command
 outstanding. It sends the next command only after the response to the last one,
 and after a timeout it sends the same datagram again, byte for byte. Every
 command carries a session number and a sequence number, so that the board can

@@ -176,6 +176,7 @@ channel_a/b.hex         124       ``record_message_t`` in channel order
 jobs.hex                80        one job in the order pairing forms them
 commands.hex            28        COMMAND payload of each job, in job order
 patches.hex             2         6,144 patch bytes of each cut job, in job order
+results.hex             8         52 words of each job's result record, in job order
 scores.hex              8         eight class scores of each cut job
 summary.json                      counts of records, jobs and causes, largest wait
 truth.json                        ground truth of every scene object

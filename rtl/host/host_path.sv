@@ -5,7 +5,7 @@ module host_path #(
   parameter logic [31:0] DEFAULT_IP = 32'hC0A8_0A02,
   parameter logic [15:0] COMMAND_PORT = 16'd7000,
   parameter int PHY_RESET_CYCLES = 2097152,
-  parameter int MDC_HALF_PERIOD = 25,
+  parameter int MDC_HALF_PERIOD = 26,
   parameter logic [15:0] SERIAL_DIVISOR = 16'd13021,
   parameter int RESULT_DEPTH_LOG2 = 11,
   parameter int PATCH_DEPTH_LOG2 = 11,

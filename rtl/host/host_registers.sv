@@ -7,7 +7,7 @@ module host_registers #(
   parameter logic [31:0] DEFAULT_IP = 32'hC0A8_0A02,
   parameter logic [15:0] COMMAND_PORT = 16'd7000,
   parameter int PHY_RESET_CYCLES = 2097152,
-  parameter int MDC_HALF_PERIOD = 25,
+  parameter int MDC_HALF_PERIOD = 26,
   parameter logic [15:0] SERIAL_DIVISOR = 16'd13021,
   parameter int RX_RESET_CYCLES = 64
 ) (

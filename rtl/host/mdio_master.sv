@@ -1,7 +1,7 @@
 // MDIO management master
 
 module mdio_master #(
-  parameter int HALF_PERIOD = 25
+  parameter int HALF_PERIOD = 26
 ) (
   input  logic        clock,
   input  logic        reset,
