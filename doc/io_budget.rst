@@ -169,13 +169,12 @@ margin                                         0.53    0.53    met with the DELA
 The data-sheet figures hold only with the delay at its ``SCLK_CENTERED``
 value, which nextpnr's packer sets to 39 taps. A tap is about 25 ps
 *(assumed)*, so the delay is about 0.98 ns. The packer uses an explicit
-``DEL_VALUE`` in place of the mode's value, and the synthesized netlist carries
-``DEL_VALUE`` = 0 on every DELAYG, because the front end writes the parameter's
-default into the netlist. The routed design therefore has 0 taps on all five
-pins. The data then reaches the registers about 0.98 ns earlier than the data
-sheet assumes, which leaves 1.51 ns of setup and **-0.45 ns of hold, not met**.
-``rgmii_rx_delay_taps`` fails until the platform layer sets the delay itself,
-for example as ``DEL_MODE`` ``USER_DEFINED`` with ``DEL_VALUE`` 39.
+``DEL_VALUE`` in place of the mode's value, and the front end writes the
+parameter's default of 0 into the netlist, so the platform layer sets
+``DEL_MODE`` ``USER_DEFINED`` with ``DEL_VALUE`` 39 itself. With 0 taps the data
+would reach the registers about 0.98 ns earlier than the data sheet assumes,
+which leaves 1.51 ns of setup and -0.45 ns of hold. ``rgmii_rx_delay_taps``
+requires the 39 taps on every receive pin.
 
 RGMII transmit
 ==============
@@ -232,8 +231,8 @@ margin, setup and hold alike                               9.267    met
 MDIO and MDC
 ============
 
-The MDIO master divides the host clock by 50 (``MDC_HALF_PERIOD`` = 25), so MDC
-runs at 2.5 MHz. MDIO changes with the fall of MDC and the master samples read
+The MDIO master divides the host clock by 52 (``MDC_HALF_PERIOD`` = 26), so MDC
+runs at 2.40 MHz. MDIO changes with the fall of MDC and the master samples read
 data at the rise, through two synchronizer registers. MDC and MDIO leave from
 fabric registers without I/O registers, and their output paths may differ by up
 to 5 ns *(assumed)*. The limits are those of IEEE Std 802.3, clause 22
@@ -242,21 +241,20 @@ to 5 ns *(assumed)*. The limits are those of IEEE Std 802.3, clause 22
 ========================================  ===========  =========  ======================  ==============
 Check                                     Need         Have       Margin                  Result
 ========================================  ===========  =========  ======================  ==============
-MDC period                                400 ns       399.98 ns  -0.02 ns                **not met**
-MDC high and low time                     160 ns       200 ns     40 ns                   met
-MDIO setup to MDC, written by the FPGA    10 ns        200 ns     185 ns after skew       met
-MDIO hold after MDC, written by the FPGA  10 ns        200 ns     185 ns after skew       met
-read data, PHY valid within 300 ns        300 ns       371 ns     65 ns after the paths   met
+MDC period                                400 ns       415.98 ns  15.98 ns                met
+MDC high and low time                     160 ns       208 ns     48 ns                   met
+MDIO setup to MDC, written by the FPGA    10 ns        208 ns     193 ns after skew       met
+MDIO hold after MDC, written by the FPGA  10 ns        208 ns     193 ns after skew       met
+read data, PHY valid within 300 ns        300 ns       387 ns     81 ns after the paths   met
 read data hold                            0 ns         16 ns      16 ns                   met
 ========================================  ===========  =========  ======================  ==============
 
-The host oscillator is taken as 50 ppm fast at most *(assumed)*, which makes
-the 400 ns period 0.02 ns short of the clause's minimum. A typical PHY accepts
-a much faster MDC *(assumed)*, but the standard does not, so
-``MDC_HALF_PERIOD`` should be 26 (416 ns). The read sample is taken two to three
-host cycles (16 to 24 ns) before the register edge that raises MDC, which is
-400 ns after the previous rise. The 371 ns leaves out the 5 ns of MDC output
-skew, and the 65 ns leaves out 1 ns of board and 5 ns of input path as well.
+The host oscillator is taken as 50 ppm fast at most *(assumed)*, which would
+make a 400 ns period 0.02 ns short of the clause's minimum, so the divisor is 52
+and the period 416 ns, 415.98 ns at +50 ppm. The read sample is taken two to
+three host cycles (16 to 24 ns) before the register edge that raises MDC, which
+is 416 ns after the previous rise. The 387 ns leaves out the 5 ns of MDC output
+skew, and the 81 ns leaves out 1 ns of board and 5 ns of input path as well.
 
 ExSync and camera serial lines
 ==============================
@@ -295,7 +293,9 @@ that the budgets assume, for example that each RGMII and valve output leaves
 from an ODDRX1F on a primary clock and that each lane is an IDDR71B on its
 camera's edge clock. The check fails on any figure outside its bound, on a
 structure it does not find, on a route that is incomplete, on a missing file and
-on a bound in this table that it cannot parse.
+on a bound in this table that it cannot parse. A check that cannot run, for
+example because a clock net has no route, fails with its reason, and the other
+checks still run and report their figures.
 
 ===================  ========  ======================================================
 Check                Bound     Figure read from the routed design
@@ -322,44 +322,59 @@ Running the check
 -----------------
 
 ``make -f mk/iobudget.mk io-budget`` checks the routed image of the full flow
-(``build/flow/seed1/routed.json``) when it exists. Until then it routes the
-packing netlist of the pin plan (``make -f mk/pins.mk pack-check``) with seed 1
-into ``build/iobudget/`` and checks that. The figures go to
-``build/iobudget/figures.json`` together with the ``REF60_PHASE_STEPS`` value
-that would centre each camera. ``make -f mk/iobudget.mk io-budget-test`` runs
-the check's own tests on the routed packing netlist:
+(``build/flow/seed1/routed.json``) when it exists, and otherwise routes the
+packing netlist of ``make -f mk/pins.mk pack-check`` with seed 1 into
+``build/iobudget/``. That netlist is now the whole image, so its own route is a
+full place and route. The figures go to ``build/iobudget/figures.json``
+together with the ``REF60_PHASE_STEPS`` value that would centre each camera.
+Reading the full image into nextpnr takes about two minutes. The dump is kept
+with the digest of the routed design and of the code that wrote it, and a later
+run on the same route reuses it.
+
+``make -f mk/iobudget.mk io-budget-test`` runs the check's own tests on a routed
+design that you can name with ``IOBUDGET_TEST_ROUTED``, by default its own route
+of the packing netlist:
 
 * a tightened bound for ``rgmii_tx_skew`` must fail, and the committed bound must
   pass,
 * a bound that cannot be parsed and a missing routed design must fail with their
   own messages,
 * a copy of the routed design with the ref60 phase and the receive delays that
-  the check advises must pass every check.
+  the check advises must pass every check,
+* a copy with the route of the core clock removed must fail ``valve_skew`` with
+  ``has no route at all`` and still pass ``rgmii_tx_skew``.
+
+All of them behaved as expected on the last run, on a copy of the earlier pin
+plan route (the packing netlist with the core placeholder, seed 1), with
+``make -f mk/iobudget.mk io-budget-test IOBUDGET_TEST_ROUTED=...`` on the
+working tree after aedf844.
 
 Last run
 --------
 
-The check has run on the packing netlist with the core placeholder, routed with
-seed 1. The full image has not been routed yet, so none of these figures
-describes it.
+The check has run on the seed 1 route of ``make -f mk/flow.mk pnr-seeds``, which
+was made from an older working tree (between 6f0e862 and 2f28600), with ``make
+-f mk/iobudget.mk io-budget`` on the working tree after aedf844.
 
-======================  ================================  ==========  ========
+======================  ================================  ==========  ================
 Check                   Figure                            Bound       Result
-======================  ================================  ==========  ========
-camera_ref60_offset     camera A 1.200 ns, B 1.053 ns     0.149 ns    **miss**
+======================  ================================  ==========  ================
+camera_ref60_offset     camera A 1.594 ns, B 2.586 ns     0.149 ns    **miss**
 camera_lane_skew        0.000 ns on both cameras          0.050 ns    pass
-rgmii_rx_delay_taps     0 taps on all five pins           39 taps     **miss**
+rgmii_rx_delay_taps     39 taps on all five pins          39 taps     pass
 rgmii_rx_skew           0.000 ns                          0.100 ns    pass
 rgmii_tx_skew           0.000 ns                          0.050 ns    pass
-valve_skew              0.000 ns on both links            0.100 ns    pass
-======================  ================================  ==========  ========
+valve_skew              none                              0.100 ns    **cannot run**
+======================  ================================  ==========  ================
 
-The ref60 offset is mostly the ref60 route from CLKOS to the sampling register
-(1.150 ns) and the camera clock's route to its PLL (0.250 ns). With
-``REF60_PHASE_STEPS`` = 52 the error falls to 0.010 ns for camera A and
--0.137 ns for camera B, within the bound. Whether the PLL accepts the
-``CLKOS_CPHASE`` of 12 that this needs with a divider of 7 has not been
-checked.
+The valve links leave on the core clock, which has no route in that image (see
+the verification document, Hold check), so ``valve_skew`` fails with
+``$glbnet$core_clock is not routed to board.valve0_clock.driver$IOL.CLK (the net
+has no route at all)``. That image has ``REF60_PHASE_STEPS`` = 0 on both
+cameras. The check advises 51 steps for camera A and 47 for camera B, and the
+platform layer gives both cameras one value (``CAM_REF60_PHASE_STEPS``), so no
+setting meets the bound on both. The best shared value leaves about 0.6 ns on
+each camera.
 
 Open points
 -----------
@@ -371,8 +386,9 @@ These budgets are not met or rest on figures that no run has checked:
 * the ref60 word boundary against the platform section's rule, which then calls
   for the board loop of ref60, and against the eye sweep for cameras that drive
   FVAL equal to LVAL,
-* the RGMII receive hold while the DELAYG carries 0 taps,
-* the MDC period at the clause 22 minimum,
+* the ref60 offset of the full image, where the two cameras need 51 and 47
+  steps and share one setting,
+* the valve link skew of the full image, whose core clock has no route,
 * every figure marked *(assumed)*, in particular the ECP5 data-sheet tables,
   which have not been read in the data sheet, the silicon insertion of the
   camera clocks and the skew of the clock networks, which nextpnr does not

@@ -1,42 +1,62 @@
-# Hold check on the routed design
+# Hold and crossing checks on the routed design
 
 HOLD_SAVED_GOAL := $(.DEFAULT_GOAL)
 PYTHON ?= /usr/bin/python3
 HOLD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HOLD_BUILD := $(HOLD_ROOT)/build/hold
 HOLD_ROUTED ?= $(HOLD_ROOT)/build/flow/seed1/routed.json
+HOLD_REPORT ?= $(dir $(HOLD_ROUTED))report.json
 HOLD_CHECK = $(PYTHON) scripts/hold_check.py
+HOLD_PNR_REPORT = $(PYTHON) scripts/pnr_report.py
 HOLD_YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: hold-check hold-check-test
+.PHONY: hold-check crossing-check hold-check-test
 
 # Check the hold slack of every register path in the routed image
 hold-check:
 	mkdir -p $(HOLD_BUILD)
 	cd $(HOLD_ROOT) && $(HOLD_CHECK) --routed $(HOLD_ROUTED) --work $(HOLD_BUILD)/image \
-	  --figures $(HOLD_BUILD)/figures.json --endpoints $(HOLD_BUILD)/endpoints.tsv
+	  --figures $(HOLD_BUILD)/figures.json --endpoints $(HOLD_BUILD)/endpoints.tsv \
+	  --crossings $(HOLD_BUILD)/crossings.json
+
+# Check every crossing of the routed image against its bound
+# The hold verdict belongs to hold-check, so only the crossing figures of this run are used.
+crossing-check:
+	mkdir -p $(HOLD_BUILD)
+	rm -f $(HOLD_BUILD)/crossings.json
+	-cd $(HOLD_ROOT) && $(HOLD_CHECK) --routed $(HOLD_ROUTED) --work $(HOLD_BUILD)/image \
+	  --crossings $(HOLD_BUILD)/crossings.json > $(HOLD_BUILD)/crossing_hold.log 2>&1
+	@test -s $(HOLD_BUILD)/crossings.json || { cat $(HOLD_BUILD)/crossing_hold.log; \
+	  echo "crossing-check: FAIL the hold check wrote no crossing figures"; exit 1; }
+	cd $(HOLD_ROOT) && $(HOLD_PNR_REPORT) $(HOLD_REPORT) --crossings $(HOLD_BUILD)/crossings.json \
+	  --crossings-only --markdown $(HOLD_BUILD)/crossings.md
 
 HOLD_CASE := $(HOLD_BUILD)/case
 HOLD_TEST := $(HOLD_BUILD)/test
+HOLD_CASE_LIB := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_reset_sync.sv
+HOLD_CASE_CLOCKS := --clock clk_a=150 --clock clk_b=125 --clock clk_c=100
 
 # Synthesize and route the test design
 # The route is written under another name first, so a failed run leaves no routed design behind.
-$(HOLD_CASE)/routed.json: $(HOLD_ROOT)/tests/cases/hold/hold_case.sv $(HOLD_ROOT)/tests/cases/hold/hold_case.lpf
+$(HOLD_CASE)/routed.json: $(HOLD_ROOT)/tests/cases/hold/hold_case.sv $(HOLD_ROOT)/tests/cases/hold/hold_case.lpf \
+  $(addprefix $(HOLD_ROOT)/,$(HOLD_CASE_LIB))
 	@test -n "$(HOLD_YOSYS_DATDIR)" || { echo "hold-check-test: yosys-config not found"; exit 1; }
 	mkdir -p $(HOLD_CASE)
 	rm -f $@ $@.partial
 	cd $(HOLD_ROOT) && yosys -q -l $(HOLD_CASE)/yosys.log -p "\
 	  read_verilog -lib -specify +/ecp5/cells_sim.v; \
-	  read_slang -v $(HOLD_YOSYS_DATDIR)/ecp5/cells_bb.v --top hold_case tests/cases/hold/hold_case.sv; \
+	  read_slang -v $(HOLD_YOSYS_DATDIR)/ecp5/cells_bb.v --top hold_case $(HOLD_CASE_LIB) \
+	    tests/cases/hold/hold_case.sv; \
 	  synth_ecp5 -top hold_case; \
 	  write_json $(HOLD_CASE)/hold_case.json"
 	cd $(HOLD_ROOT) && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(HOLD_CASE)/hold_case.json \
-	  --lpf tests/cases/hold/hold_case.lpf --seed 1 --write $@.partial -q -l $(HOLD_CASE)/nextpnr.log
+	  --lpf tests/cases/hold/hold_case.lpf --seed 1 --report $(HOLD_CASE)/report.json \
+	  --write $@.partial -q -l $(HOLD_CASE)/nextpnr.log
 	mv $@.partial $@
 
-# Expect a failing check: name, arguments, message
+# Expect a failing command: name, command, message
 define HOLD_EXPECT_FAIL
-cd $(HOLD_ROOT) && if $(HOLD_CHECK) --work $(HOLD_TEST)/$(1) $(2) > $(HOLD_TEST)/$(1).log 2>&1; then \
+cd $(HOLD_ROOT) && if $(2) > $(HOLD_TEST)/$(1).log 2>&1; then \
   cat $(HOLD_TEST)/$(1).log; echo "hold-check-test: FAIL $(1) passed"; exit 1; fi; \
   cat $(HOLD_TEST)/$(1).log; \
   grep -q "$(3)" $(HOLD_TEST)/$(1).log || \
@@ -44,14 +64,14 @@ cd $(HOLD_ROOT) && if $(HOLD_CHECK) --work $(HOLD_TEST)/$(1) $(2) > $(HOLD_TEST)
   echo "hold-check-test: $(1) fails as expected"
 endef
 
-# Remove the route of one data net, or change the speed grade, in a copy of the routed design
+# Remove the route of one net, or change the speed grade, in a copy of the routed design
 define HOLD_PATCH
 import json, sys
 design = json.load(open(sys.argv[1]))
 top = [module for module in design["modules"].values() if "top" in module.get("attributes", {})][0]
 if sys.argv[3] == "unroute":
     attributes = top["netnames"][sys.argv[4]]["attributes"]
-    if not attributes.pop("ROUTING", None):
+    if not attributes.pop("ROUTING", "").strip():
         sys.exit("hold-check-test: net " + sys.argv[4] + " has no route to remove")
 else:
     top["settings"]["arch.speed"] = sys.argv[4]
@@ -60,26 +80,50 @@ print("hold-check-test: wrote", sys.argv[2])
 endef
 export HOLD_PATCH
 
-# Test the check on the routed test design and on bad inputs
+# Test the checks on the routed test design and on bad inputs
 hold-check-test: $(HOLD_CASE)/routed.json
 	mkdir -p $(HOLD_TEST)
 	@echo "hold-check-test: the routed test design passes"
 	cd $(HOLD_ROOT) && $(HOLD_CHECK) --routed $(HOLD_CASE)/routed.json --work $(HOLD_TEST)/good \
-	  --figures $(HOLD_TEST)/good.json | tee $(HOLD_TEST)/good.log
+	  --figures $(HOLD_TEST)/good.json --crossings $(HOLD_TEST)/crossings.json > $(HOLD_TEST)/good.log
+	cat $(HOLD_TEST)/good.log
 	grep -q "capture type DP16KD" $(HOLD_TEST)/good.log
 	grep -q "capture type MULT18X18D" $(HOLD_TEST)/good.log
 	grep -q "capture type IOLOGIC" $(HOLD_TEST)/good.log
-	grep -q "skipped 1 crossing path ends" $(HOLD_TEST)/good.log
+	grep -q "skipped 1 crossing path ends .*clk_a.* -> clk_b" $(HOLD_TEST)/good.log
 	@echo "hold-check-test: a hold requirement raised by 0.5 ns fails"
-	@$(call HOLD_EXPECT_FAIL,raised_hold,--routed $(HOLD_CASE)/routed.json --extra-hold 0.5,FAIL [0-9]* path ends with negative hold slack)
+	@$(call HOLD_EXPECT_FAIL,raised_hold,$(HOLD_CHECK) --work $(HOLD_TEST)/raised_hold \
+	  --routed $(HOLD_CASE)/routed.json --extra-hold 0.5,FAIL [0-9]* path ends with negative hold slack)
 	@echo "hold-check-test: a missing routed design fails"
-	@$(call HOLD_EXPECT_FAIL,missing_route,--routed $(HOLD_TEST)/absent.json,absent.json is missing)
+	@$(call HOLD_EXPECT_FAIL,missing_route,$(HOLD_CHECK) --work $(HOLD_TEST)/missing_route \
+	  --routed $(HOLD_TEST)/absent.json,absent.json is missing)
 	@echo "hold-check-test: a data net without its route fails"
 	$(PYTHON) -c "$$HOLD_PATCH" $(HOLD_CASE)/routed.json $(HOLD_TEST)/unrouted.json unroute "shift[3]"
-	@$(call HOLD_EXPECT_FAIL,unrouted,--routed $(HOLD_TEST)/unrouted.json,is not routed to)
+	@$(call HOLD_EXPECT_FAIL,unrouted,$(HOLD_CHECK) --work $(HOLD_TEST)/unrouted \
+	  --routed $(HOLD_TEST)/unrouted.json,is not routed to)
+	@echo "hold-check-test: a clock net without its route fails and the other clocks are still checked"
+	$(PYTHON) -c "$$HOLD_PATCH" $(HOLD_CASE)/routed.json $(HOLD_TEST)/clock_unrouted.json unroute \
+	  '$$glbnet$$clk_a$$TRELLIS_IO_IN'
+	@$(call HOLD_EXPECT_FAIL,clock_unrouted,$(HOLD_CHECK) --work $(HOLD_TEST)/clock_unrouted \
+	  --routed $(HOLD_TEST)/clock_unrouted.json,FAIL clock net .*clk_a.* has no route at all)
+	grep -q "PASS .*clk_c.*: [0-9]* path ends" $(HOLD_TEST)/clock_unrouted.log
 	@echo "hold-check-test: a design routed for another speed grade fails"
 	$(PYTHON) -c "$$HOLD_PATCH" $(HOLD_CASE)/routed.json $(HOLD_TEST)/slow.json speed 6
-	@$(call HOLD_EXPECT_FAIL,other_grade,--routed $(HOLD_TEST)/slow.json,arch.speed)
+	@$(call HOLD_EXPECT_FAIL,other_grade,$(HOLD_CHECK) --work $(HOLD_TEST)/other_grade \
+	  --routed $(HOLD_TEST)/slow.json,arch.speed)
+	@echo "hold-check-test: the FIFO crossing meets its bounds and the bare synchronizer is unlisted"
+	@$(call HOLD_EXPECT_FAIL,crossing_unlisted,$(HOLD_PNR_REPORT) $(HOLD_CASE)/report.json \
+	  --crossings $(HOLD_TEST)/crossings.json --crossings-only $(HOLD_CASE_CLOCKS),UNLISTED clk_a -> clk_b)
+	grep -q "| clk_a | clk_c | async FIFO | Gray code | .* | met |" $(HOLD_TEST)/crossing_unlisted.log
+	grep -q "| clk_a | clk_c | async FIFO | data | .* | met |" $(HOLD_TEST)/crossing_unlisted.log
+	grep -q "| clk_c | clk_a | async FIFO | Gray code | .* | met |" $(HOLD_TEST)/crossing_unlisted.log
+	grep -q "| clk_a | clk_c | reset synchronizer | reset assertion | .* | met |" \
+	  $(HOLD_TEST)/crossing_unlisted.log
+	test "$$(grep -c '^pnr_report: UNLISTED' $(HOLD_TEST)/crossing_unlisted.log)" = 1
+	@echo "hold-check-test: a FIFO crossing held to a 0.5 ns clock fails"
+	@$(call HOLD_EXPECT_FAIL,crossing_bound,$(HOLD_PNR_REPORT) $(HOLD_CASE)/report.json \
+	  --crossings $(HOLD_TEST)/crossings.json --crossings-only $(HOLD_CASE_CLOCKS) \
+	  --clock clk_c=2000,MISSED clk_a -> clk_c async FIFO)
 	@echo "hold-check-test: PASS"
 
 .DEFAULT_GOAL := $(HOLD_SAVED_GOAL)

@@ -32,6 +32,7 @@ $(IOBUDGET_OWN_ROUTE): $(IOBUDGET_NETLIST) $(IOBUDGET_ROOT)/constraints/balasore
 	mv $@.partial $@
 
 IOBUDGET_TEST := $(IOBUDGET_BUILD)/test
+IOBUDGET_TEST_ROUTED ?= $(IOBUDGET_OWN_ROUTE)
 
 # Expect a failing check: name, arguments, message
 define IOBUDGET_EXPECT_FAIL
@@ -64,23 +65,35 @@ print("io-budget-test: set", len(advice["ref60_clkos_eighths"]), "ref60 phases a
 endef
 export IOBUDGET_PATCH
 
+# Remove the route of one net in a copy of the routed design
+define IOBUDGET_UNROUTE
+import json, sys
+design = json.load(open(sys.argv[1]))
+top = [module for module in design["modules"].values() if "top" in module.get("attributes", {})][0]
+if not top["netnames"][sys.argv[3]]["attributes"].pop("ROUTING", "").strip():
+    sys.exit("io-budget-test: net " + sys.argv[3] + " has no route to remove")
+json.dump(design, open(sys.argv[2], "w"))
+print("io-budget-test: removed the route of", sys.argv[3])
+endef
+export IOBUDGET_UNROUTE
+
 # Test the check on the routed packing netlist
-io-budget-test: $(IOBUDGET_OWN_ROUTE)
+io-budget-test: $(IOBUDGET_TEST_ROUTED)
 	mkdir -p $(IOBUDGET_TEST)
 	@echo "io-budget-test: the committed bound of rgmii_tx_skew passes"
-	cd $(IOBUDGET_ROOT) && $(IOBUDGET_CHECK) --routed $(IOBUDGET_OWN_ROUTE) \
+	cd $(IOBUDGET_ROOT) && $(IOBUDGET_CHECK) --routed $(IOBUDGET_TEST_ROUTED) \
 	  --budget doc/io_budget.rst --only rgmii_tx_skew
 	@echo "io-budget-test: a tightened bound of rgmii_tx_skew fails"
 	sed 's/^rgmii_tx_skew \( *\)0\.050 ns/rgmii_tx_skew \1-0.01 ns/' \
 	  $(IOBUDGET_ROOT)/doc/io_budget.rst > $(IOBUDGET_TEST)/bad_bound.rst
 	grep -q '^rgmii_tx_skew  *-0.01 ns' $(IOBUDGET_TEST)/bad_bound.rst
-	@$(call IOBUDGET_EXPECT_FAIL,bad_bound,--routed $(IOBUDGET_OWN_ROUTE) \
+	@$(call IOBUDGET_EXPECT_FAIL,bad_bound,--routed $(IOBUDGET_TEST_ROUTED) \
 	  --budget $(IOBUDGET_TEST)/bad_bound.rst --only rgmii_tx_skew,MISS rgmii_tx_skew)
 	@echo "io-budget-test: a bound that cannot be parsed fails"
 	sed 's/^valve_skew \( *\)0\.100 ns/valve_skew \1abc ns/' \
 	  $(IOBUDGET_ROOT)/doc/io_budget.rst > $(IOBUDGET_TEST)/unparsed_bound.rst
 	grep -q '^valve_skew  *abc ns' $(IOBUDGET_TEST)/unparsed_bound.rst
-	@$(call IOBUDGET_EXPECT_FAIL,unparsed_bound,--routed $(IOBUDGET_OWN_ROUTE) \
+	@$(call IOBUDGET_EXPECT_FAIL,unparsed_bound,--routed $(IOBUDGET_TEST_ROUTED) \
 	  --budget $(IOBUDGET_TEST)/unparsed_bound.rst,cannot parse bound 'abc')
 	@echo "io-budget-test: a missing routed design fails"
 	@$(call IOBUDGET_EXPECT_FAIL,missing_route,--routed $(IOBUDGET_TEST)/absent.json \
@@ -88,13 +101,19 @@ io-budget-test: $(IOBUDGET_OWN_ROUTE)
 	@echo "io-budget-test: the advised ref60 phase and receive delay pass every check"
 	rm -f $(IOBUDGET_TEST)/advice.json
 # Ignore the exit status of the advice run, which fails while the budget's misses stand.
-	-cd $(IOBUDGET_ROOT) && $(IOBUDGET_CHECK) --routed $(IOBUDGET_OWN_ROUTE) --budget doc/io_budget.rst \
+	-cd $(IOBUDGET_ROOT) && $(IOBUDGET_CHECK) --routed $(IOBUDGET_TEST_ROUTED) --budget doc/io_budget.rst \
 	  --only camera_ref60_offset --only rgmii_rx_delay_taps --figures $(IOBUDGET_TEST)/advice.json
 	test -s $(IOBUDGET_TEST)/advice.json
-	$(PYTHON) -c "$$IOBUDGET_PATCH" $(IOBUDGET_TEST)/advice.json $(IOBUDGET_OWN_ROUTE) \
+	$(PYTHON) -c "$$IOBUDGET_PATCH" $(IOBUDGET_TEST)/advice.json $(IOBUDGET_TEST_ROUTED) \
 	  $(IOBUDGET_TEST)/advised.json
 	cd $(IOBUDGET_ROOT) && $(IOBUDGET_CHECK) --routed $(IOBUDGET_TEST)/advised.json \
 	  --budget doc/io_budget.rst
+	@echo "io-budget-test: a clock net without its route fails its own check, and the others still run"
+	$(PYTHON) -c "$$IOBUDGET_UNROUTE" $(IOBUDGET_TEST_ROUTED) $(IOBUDGET_TEST)/clock_unrouted.json \
+	  '$$glbnet$$core_clock'
+	@$(call IOBUDGET_EXPECT_FAIL,clock_unrouted,--routed $(IOBUDGET_TEST)/clock_unrouted.json \
+	  --budget doc/io_budget.rst --only valve_skew --only rgmii_tx_skew,FAIL valve_skew: .* has no route at all)
+	grep -q "PASS rgmii_tx_skew" $(IOBUDGET_TEST)/clock_unrouted.log
 	@echo "io-budget-test: PASS"
 
 .DEFAULT_GOAL := $(IOBUDGET_SAVED_GOAL)

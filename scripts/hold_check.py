@@ -2,6 +2,8 @@
 # Hold check of a routed design
 
 import argparse
+import hashlib
+import inspect
 import json
 import os
 import re
@@ -33,6 +35,13 @@ PLACEHOLDER_HOLD = 0.0
 
 class HoldError(Exception):
     pass
+
+
+class UntracedClock(HoldError):
+    def __init__(self, net, reason):
+        super().__init__(f"clock net {net} {reason}")
+        self.net = net
+        self.reason = reason
 
 
 # Dump the routed design inside nextpnr
@@ -91,6 +100,9 @@ def dump_design(path):
             if not SKIPPED_PARAMS.search(key):
                 params[key] = str(item.second).strip()
         record = {"type": str(cell.type), "ports": ports, "params": params}
+        for item in cell.attrs:
+            if str(item.first) == "src":
+                record["src"] = str(item.second)
         if cell.bel is not None:
             record["bel"] = str(cell.bel)
             record["z"] = ctx.getBelLocation(cell.bel).z
@@ -100,7 +112,7 @@ def dump_design(path):
     counts = {"pips": 0, "single": 0}
     for name, net in ctx.nets:
         driver = net.driver
-        record = {"driver": None, "users": []}
+        record = {"driver": None, "users": [], "wires": 0}
         source = None
         if driver.cell is not None:
             record["driver"] = [str(driver.cell.name), str(driver.port)]
@@ -109,6 +121,7 @@ def dump_design(path):
         wires = {}
         for item in net.wires:
             wires[str(item.first)] = item.second.pip
+        record["wires"] = len(wires)
         memo = {}
         keep_tree = False
         for user in net.users:
@@ -153,6 +166,7 @@ class TimingData:
         self.path = path
         self.delays = {}
         self.holds = {}
+        self.setups = {}
         self.used = set()
         for cell, entries in json.loads(path.read_text()).items():
             for entry in entries:
@@ -174,6 +188,7 @@ class TimingData:
                         continue
                     key = (cell, entry["clock"][1], entry["pin"])
                     self.holds[key] = max(float(entry["hold"][2]), self.holds.get(key, float("-inf")))
+                    self.setups[key] = max(float(entry["setup"][2]), self.setups.get(key, float("-inf")))
                 elif kind != "Width":
                     raise HoldError(f"timing database {path}: unknown entry type '{kind}' in {cell}")
         self.split_slice()
@@ -266,7 +281,7 @@ def model_ff(cell, data):
         if connected(cell, port):
             model.captures[port] = ("CLK", edge, data.required_hold("SLOGICB", "CLK", pin), "database")
     if connected(cell, "Q"):
-        model.launches["Q"] = ("CLK", edge, data.delay("SLOGICB", "CLK", "Q0")[0], "database")
+        model.launches["Q"] = ("CLK", edge, data.delay("SLOGICB", "CLK", "Q0"), "database")
     return model
 
 
@@ -277,9 +292,9 @@ def model_comb(cell, data):
     table = "TRELLIS_COMB"
     if mode == "CCU2":
         table = "TRELLIS_COMB_CARRY1" if (cell["z"] >> 2) % 2 else "TRELLIS_COMB_CARRY0"
-    for (source, target), (low, _) in data.slice_tables[table].items():
+    for (source, target), figures in data.slice_tables[table].items():
         if connected(cell, source) and connected(cell, target):
-            model.comb.append((source, target, low))
+            model.comb.append((source, target, figures))
     if connected(cell, "WCK"):
         # Take the write clock to the LUT output as a launch, a path nextpnr does not time
         edge = edge_of(params, "WCKMUX")
@@ -288,7 +303,8 @@ def model_comb(cell, data):
             if connected(cell, port):
                 model.captures[port] = ("WCK", edge, data.required_hold("SDPRAME", "WCK", pin),
                                         "database")
-        write_to_out = min(data.delay("SDPRAME", "WCK", "F0")[0], data.delay("SDPRAME", "WCK", "F1")[0])
+        outputs = (data.delay("SDPRAME", "WCK", "F0"), data.delay("SDPRAME", "WCK", "F1"))
+        write_to_out = (min(low for low, _ in outputs), max(high for _, high in outputs))
         for port in ("F", "OFX"):
             if connected(cell, port):
                 model.launches[port] = ("WCK", edge, write_to_out, "database")
@@ -303,7 +319,7 @@ def model_ramw(cell, data):
     outputs = [port for port, entry in cell["ports"].items() if entry[1] == "out"]
     for source in inputs:
         for target in outputs:
-            model.comb.append((source, target, 0.0))
+            model.comb.append((source, target, (0.0, 0.0)))
     return model
 
 
@@ -332,7 +348,7 @@ def model_ram(cell, data):
             clock = "CLKB" if direction == "out" or port in read_side else "CLKA"
         edge = edge_of(params, clock + "MUX")
         if direction == "out":
-            model.launches[port] = (clock, edge, data.delay(table, half_clock, port)[0], "database")
+            model.launches[port] = (clock, edge, data.delay(table, half_clock, port), "database")
         else:
             hold = data.hold(table, half_clock, port)
             if hold is None:
@@ -386,7 +402,7 @@ def model_multiplier(cell, data):
             else:
                 model.untimed[port] = "MULT18X18D port without a timing arc"
         elif clocked and direction == "out":
-            model.launches[port] = (clock, "rising", data.delay(table, clock, group)[0], "database")
+            model.launches[port] = (clock, "rising", data.delay(table, clock, group), "database")
         elif clocked:
             hold = data.hold(table, clock, group)
             if hold is None:
@@ -396,7 +412,7 @@ def model_multiplier(cell, data):
         elif direction == "in":
             if (table, group, "P") in data.delays:
                 for product in products:
-                    model.comb.append((port, product, data.delay(table, group, "P")[0]))
+                    model.comb.append((port, product, data.delay(table, group, "P")))
             else:
                 model.unchecked[port] = "MULT18X18D control input with no register enabled"
     return model
@@ -430,9 +446,10 @@ def model_iologic(cell, data):
             edge = edge_of(params, "CLKIMUX")
             figure = None
             if input_table is not None and (input_table, "CLK", port) in data.delays:
-                figure = data.delay(input_table, "CLK", port)[0]
+                figure = data.delay(input_table, "CLK", port)
             if figure is None:
-                model.launches[port] = ("CLK", edge, PLACEHOLDER_CLOCK_TO_Q, "placeholder")
+                model.launches[port] = ("CLK", edge, (PLACEHOLDER_CLOCK_TO_Q, PLACEHOLDER_CLOCK_TO_Q),
+                                        "placeholder")
             else:
                 model.launches[port] = ("CLK", edge, figure, "database")
             continue
@@ -517,6 +534,17 @@ def check_settings(routed):
         raise HoldError(f"{routed} is not a routed design (no route setting)")
 
 
+def dump_key(routed):
+    digest = hashlib.sha256()
+    with open(routed, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    for function in (pip_delay, climb, dump_design):
+        digest.update(inspect.getsource(function).encode())
+    digest.update(" ".join(DEVICE).encode())
+    return digest.hexdigest()
+
+
 def run_dump(routed, work, nextpnr, timeout):
     if not routed.is_file():
         raise HoldError(f"routed design {routed} is missing")
@@ -525,12 +553,22 @@ def run_dump(routed, work, nextpnr, timeout):
     check_settings(routed)
     work.mkdir(parents=True, exist_ok=True)
     dump = work / "routes.json"
-    if dump.exists():
-        dump.unlink()
+    stamp = work / "routes.key"
+
+    # Reuse a dump of the same routed design made by the same dump code
+    key = dump_key(routed)
+    if dump.is_file() and stamp.is_file() and stamp.read_text().strip() == key:
+        print(f"hold_check: reusing the route dump {dump} of this routed design", flush=True)
+        return json.loads(dump.read_text())
+    for stale in (dump, stamp):
+        if stale.exists():
+            stale.unlink()
+
     log = work / "dump.log"
     command = [nextpnr, *DEVICE, "--json", str(routed), "--run", str(Path(__file__).resolve()),
                "-q", "-l", str(log)]
     print("hold_check: reading routes with " + " ".join(command), flush=True)
+    started = time.time()
     try:
         result = subprocess.run(command, env=dict(os.environ, **{DUMP_ENV: str(dump)}),
                                 timeout=timeout, capture_output=True, text=True)
@@ -540,6 +578,8 @@ def run_dump(routed, work, nextpnr, timeout):
     if result.returncode != 0 or not dump.is_file():
         sys.stderr.write(result.stderr)
         raise HoldError(f"{nextpnr} could not read {routed} (exit {result.returncode}, see {log})")
+    print(f"hold_check: nextpnr took {time.time() - started:.0f} s", flush=True)
+    stamp.write_text(key + "\n")
     return json.loads(dump.read_text())
 
 
@@ -600,7 +640,11 @@ class ClockTrees:
                 # driver here, with no delay of its own.
                 parent = self.fixed_driver(cursor)
                 if parent is None or parent not in tree:
-                    raise HoldError(f"net {net_name}: cannot trace the route to {wire} above {cursor}")
+                    where = "" if cursor == wire else f" on the way to {wire}"
+                    if cursor not in tree:
+                        raise HoldError(f"net {net_name}: the route does not reach {cursor}{where}")
+                    raise HoldError(f"net {net_name}: neither a pip nor a known fixed connection drives "
+                                    f"{cursor}{where}")
                 step = [parent, 0.0, 0.0]
             path.append((cursor, step[1], step[2]))
             cursor = step[0]
@@ -658,6 +702,8 @@ class Design:
         if kind == "stop":
             wires, lows, highs = self.trees.chain(net_name, sink)
             return net_name, lows[-1], highs[-1]
+        if not self.nets[net_name]["wires"]:
+            raise HoldError(f"net {net_name} is not routed to {cell}.{port} (the net has no route at all)")
         raise HoldError(f"net {net_name} is not routed to {cell}.{port} ({kind} at {end})")
 
     # Trace one clock pin
@@ -671,7 +717,14 @@ class Design:
                             "cannot be traced (an out-of-context design?)")
         if entry[5] == "unplaced":
             raise HoldError(f"clock pin {cell}.{port} or the driver of {net_name} is not placed")
-        wires, lows, highs = self.trees.chain(net_name, entry[7])
+        net = self.nets[net_name]
+        if not net["wires"]:
+            raise UntracedClock(net_name, f"has no route at all, so none of its {len(net['users'])} "
+                                "loads is connected")
+        try:
+            wires, lows, highs = self.trees.chain(net_name, entry[7])
+        except HoldError as error:
+            raise UntracedClock(net_name, "cannot be traced, " + str(error).split(": ", 1)[-1])
         return net_name, wires, lows, highs
 
 
@@ -703,6 +756,9 @@ class Analysis:
         self.unchecked = []
         self.untimed = []
         self.clock_pins = {}
+        self.untraced = {}
+        self.crossing_launches = []
+        self.crossing_captures = []
         self.counts = defaultdict(int)
         self.build()
 
@@ -715,14 +771,23 @@ class Analysis:
             self.predecessors.append([])
         return self.node_ids[key]
 
-    def edge(self, source, target, delay, label):
-        self.successors[source].append((target, delay, label))
-        self.predecessors[target].append((source, delay, label))
+    def edge(self, source, target, low, high, label):
+        self.successors[source].append((target, low, high, label))
+        self.predecessors[target].append((source, low, high, label))
 
-    def clock_pin(self, cell, port):
+    # Trace a clock pin, or keep the reason why its clock net cannot be traced
+    def clock_pin(self, cell, port, role):
         key = (cell, port)
         if key not in self.clock_pins:
-            self.clock_pins[key] = self.design.clock(cell, port)
+            try:
+                self.clock_pins[key] = self.design.clock(cell, port)
+            except UntracedClock as error:
+                entry = self.untraced.setdefault(error.net, {"reason": error.reason, "clock pins": 0,
+                                                             "launch pins": 0, "capture pins": 0})
+                entry["clock pins"] += 1
+                self.clock_pins[key] = None
+        if self.clock_pins[key] is None:
+            self.untraced[self.design.net_of(cell, port)][role] += 1
         return self.clock_pins[key]
 
     def build(self):
@@ -730,28 +795,36 @@ class Analysis:
         inputs = set()
         sources = set()
         for name, model in design.models.items():
-            for source, target, delay in model.comb:
-                self.edge(self.node(name, source), self.node(name, target), delay, "cell")
+            for source, target, (low, high) in model.comb:
+                self.edge(self.node(name, source), self.node(name, target), low, high, "cell")
                 inputs.add((name, source))
                 sources.add((name, target))
-            for port, (clock, edge, figure, origin) in model.launches.items():
+            for port, (clock, edge, (low, high), origin) in model.launches.items():
                 if design.net_of(name, clock) is None:
                     model.untimed[port] = "register output without a clock"
                     continue
-                net, wires, lows, highs = self.clock_pin(name, clock)
-                self.launches.append((self.node(name, port), (net, edge), lows[-1] + figure,
+                traced = self.clock_pin(name, clock, "launch pins")
+                sources.add((name, port))
+                self.crossing_launches.append((self.node(name, port), design.net_of(name, clock), high))
+                if traced is None:
+                    self.untimed.append((self.node(name, port), "untraced clock " + design.net_of(name, clock)))
+                    continue
+                net, wires, lows, highs = traced
+                self.launches.append((self.node(name, port), (net, edge), lows[-1] + low,
                                       (name, clock), origin))
                 self.counts[f"{design.cells[name]['type']} launch pins with {origin} clock-to-output "
                             "figures"] += 1
-                sources.add((name, port))
             for port, (clock, edge, hold, origin) in model.captures.items():
                 if design.net_of(name, clock) is None:
                     model.unchecked[port] = "register input without a clock"
                     continue
-                self.clock_pin(name, clock)
+                inputs.add((name, port))
+                self.crossing_captures.append((self.node(name, port), design.net_of(name, clock)))
+                if self.clock_pin(name, clock, "capture pins") is None:
+                    self.unchecked.append((self.node(name, port), "untraced clock " + design.net_of(name, clock)))
+                    continue
                 self.captures.append((self.node(name, port), (name, clock), edge, hold, origin))
                 self.counts[f"{design.cells[name]['type']} capture pins with {origin} hold figures"] += 1
-                inputs.add((name, port))
             for port, reason in model.unchecked.items():
                 self.unchecked.append((self.node(name, port), reason))
                 inputs.add((name, port))
@@ -762,7 +835,7 @@ class Analysis:
                 self.counts["multipliers timed with a neighbouring register set"] += 1
 
         # Join drivers to timed inputs
-        untimed = {self.nodes[node] for node, _ in self.untimed}
+        unclocked = {self.nodes[node] for node, reason in self.untimed if not reason.startswith("untraced")}
         for cell, port in sorted(inputs):
             net_name = design.net_of(cell, port)
             if net_name is None:
@@ -775,11 +848,11 @@ class Analysis:
             except HoldError:
                 # A clock or pad output can reach a pin over a dedicated wire with no pips. It
                 # starts no checked path, so only the count of such sinks is kept.
-                if tuple(driver) not in untimed:
+                if tuple(driver) not in unclocked:
                     raise
                 self.counts["sinks of unclocked sources over dedicated wires"] += 1
                 continue
-            self.edge(self.node(driver[0], driver[1]), self.node(cell, port), low, net_name)
+            self.edge(self.node(driver[0], driver[1]), self.node(cell, port), low, high, net_name)
 
     def order(self):
         pending = [len(predecessors) for predecessors in self.predecessors]
@@ -788,7 +861,7 @@ class Analysis:
         while ready:
             node = ready.pop()
             order.append(node)
-            for target, _, _ in self.successors[node]:
+            for target, _, _, _ in self.successors[node]:
                 pending[target] -= 1
                 if pending[target] == 0:
                     ready.append(target)
@@ -811,7 +884,7 @@ class Analysis:
             here = arrival[node]
             if not here:
                 continue
-            for target, delay, _ in self.successors[node]:
+            for target, delay, _, _ in self.successors[node]:
                 there = arrival[target]
                 for domain, time_ps in here.items():
                     value = time_ps + delay
@@ -825,7 +898,7 @@ class Analysis:
         stack = [node]
         while stack:
             current = stack.pop()
-            for source, _, _ in self.predecessors[current]:
+            for source, _, _, _ in self.predecessors[current]:
                 if source not in inside and domain in self.arrival[source]:
                     inside.add(source)
                     stack.append(source)
@@ -834,7 +907,7 @@ class Analysis:
             if current == node:
                 continue
             best = None
-            for target, delay, _ in self.successors[current]:
+            for target, delay, _, _ in self.successors[current]:
                 if target in distance:
                     value = distance[target][0] + delay
                     if best is None or value < best[0]:
@@ -908,6 +981,191 @@ class Analysis:
         return results, worst, crossings, opposite, origins, unchecked, reached, refined
 
 
+# Crossing primitives and the first register of each synchronizer
+PRIMITIVES = {"cdc_async_fifo.sv": "async FIFO", "cdc_held_register.sv": "held register",
+              "cdc_pulse.sv": "pulse", "cdc_register_bridge.sv": "register bridge",
+              "clock_monitor.sv": "clock monitor", "rx_clock_monitor.sv": "clock monitor",
+              "cdc_reset_sync.sv": "reset synchronizer", "pf_reset_sync.sv": "reset synchronizer",
+              "camera_receiver.sv": "held register"}
+STAGES = {"write_gray_meta": "gray", "read_gray_meta": "gray", "gray_meta": "gray",
+          "target_chain": "toggle", "request_chain": "level", "ack_chain": "level",
+          "locked_sync": "level", "position_chain": "toggle"}
+CONTROL_SIGNALS = {"write_gray", "read_gray", "write_binary", "read_binary", "source_toggle",
+                   "request_level", "ack_level"}
+PAYLOAD_FILES = ("cdc_held_register.sv", "cdc_register_bridge.sv")
+
+# The camera receiver takes the line position from the core with its own toggle chain
+PAYLOAD_CAPTURES = {("camera_receiver.sv", "position_current")}
+RESET_FILES = ("cdc_reset_sync.sv", "pf_reset_sync.sv")
+
+
+def source_file(cell):
+    for part in cell.get("src", "").split("|"):
+        name = part.split(":")[0].rsplit("/", 1)[-1]
+        if name in PRIMITIVES:
+            return name
+    return None
+
+
+# Split a cell or net name into its instance and signal
+def signal_of(name):
+    found = re.fullmatch(r"(.*)\.([A-Za-z_][A-Za-z0-9_]*?)(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?", name)
+    return (found.group(1), found.group(2)) if found else (None, None)
+
+
+# Measure the latest routed delay of every path between two clocks
+class Crossings:
+    def __init__(self, analysis):
+        self.analysis = analysis
+        self.design = analysis.design
+        self.launch_nodes = {node for node, _, _ in analysis.crossing_launches}
+
+    # Take the setup time of a slice register input, and none for other cells
+    def setup(self, node):
+        cell, port = self.analysis.nodes[node]
+        pin = {"DI": "DI0", "M": "M0", "CE": "CE", "LSR": "LSR"}.get(port)
+        if self.design.cells[cell]["type"] != "TRELLIS_FF" or pin is None:
+            return 0.0
+        return self.design.data.setups.get(("SLOGICB", "CLK", pin), 0.0)
+
+    def signals(self, cell):
+        names = [signal_of(cell)]
+        if self.design.cells[cell]["type"] == "TRELLIS_FF":
+            names.append(signal_of(self.design.net_of(cell, "Q") or ""))
+        return names
+
+    # Tag a launch with its primitive, and a FIFO's storage with its instance
+    def launch_tag(self, node):
+        cell, _ = self.analysis.nodes[node]
+        record = self.design.cells[cell]
+        found = re.match(r"(.*?)(\.g_bank\[\d+\])?\.storage\.\d+\.\d+\$DPRAM", cell)
+        if record["type"] == "TRELLIS_COMB" and found:
+            return ("storage", found.group(1))
+        primitive = source_file(record)
+        if primitive is None:
+            return None
+        control = any(name in CONTROL_SIGNALS for _, name in self.signals(cell))
+        return (primitive, "control" if control else None)
+
+    # Name the synchronizer stage, reset synchronizer or held value that a capture pin belongs to
+    def capture_role(self, node):
+        cell, port = self.analysis.nodes[node]
+        record = self.design.cells[cell]
+        if record["type"] != "TRELLIS_FF":
+            return None
+        primitive = source_file(record)
+        if port == "LSR":
+            return ("reset", primitive) if primitive in RESET_FILES else None
+        if primitive is None:
+            return None
+        for _, name in self.signals(cell):
+            if port in ("M", "DI") and name in STAGES:
+                return (STAGES[name], primitive)
+            if (primitive, name) in PAYLOAD_CAPTURES:
+                return ("payload", primitive)
+        return None
+
+    # Take the latest arrival after each launch edge, with the clock latency left out
+    def propagate(self):
+        analysis = self.analysis
+        latest = [None] * len(analysis.nodes)
+        for node, clock, high in analysis.crossing_launches:
+            key = (clock, self.launch_tag(node))
+            here = latest[node]
+            if here is None:
+                here = latest[node] = {}
+            if here.get(key, float("-inf")) < high:
+                here[key] = high
+        for node in analysis.topological:
+            here = latest[node]
+            if not here:
+                continue
+            for target, _, high, _ in analysis.successors[node]:
+                there = latest[target]
+                if there is None:
+                    there = latest[target] = {}
+                for key, time_ps in here.items():
+                    value = time_ps + high
+                    if there.get(key, float("-inf")) < value:
+                        there[key] = value
+        self.latest = latest
+
+    # Follow the latest path back to its launch
+    def trace(self, node, key):
+        path = [node]
+        while True:
+            value = self.latest[path[-1]][key]
+            step = None
+            for source, _, high, _ in self.analysis.predecessors[path[-1]]:
+                before = self.latest[source]
+                if before and key in before and abs(before[key] + high - value) < 0.01:
+                    step = source
+                    break
+            if step is None:
+                return list(reversed(path))
+            path.append(step)
+
+    # A synchronizer stage takes its input straight from one register
+    def direct(self, node):
+        edges = self.analysis.predecessors[node]
+        return len(edges) == 1 and edges[0][3] != "cell" and edges[0][0] in self.launch_nodes
+
+    def classify(self, node, tag, fifos):
+        role = self.capture_role(node)
+        if role is not None and role[0] in ("reset", "payload"):
+            return role
+        if role is not None:
+            return role if self.direct(node) else ("unlisted", "logic before a synchronizer")
+        if tag is not None and tag[0] == "storage":
+            if tag[1] in fifos:
+                return "payload", "cdc_async_fifo.sv"
+            return "unlisted", "LUT RAM storage of no known FIFO"
+        if tag is not None and tag[0] in PAYLOAD_FILES and tag[1] is None:
+            return "payload", tag[0]
+        return "unlisted", "no synchronizer"
+
+    def collect(self):
+        analysis = self.analysis
+        self.propagate()
+
+        # Find the FIFO instances from their pointer synchronizers
+        fifos = set()
+        for node, _ in analysis.crossing_captures:
+            cell, _ = analysis.nodes[node]
+            instance, name = signal_of(cell)
+            if name in ("write_gray_meta", "read_gray_meta"):
+                fifos.add(instance)
+
+        # Group the path ends by clocks, primitive and role
+        groups = {}
+        for node, clock in analysis.crossing_captures:
+            arrivals = self.latest[node]
+            if not arrivals:
+                continue
+            setup = self.setup(node)
+            for (launch_clock, tag), time_ps in arrivals.items():
+                if launch_clock == clock:
+                    continue
+                time_ps += setup
+                role, primitive = self.classify(node, tag, fifos)
+                key = (launch_clock, clock, PRIMITIVES.get(primitive, primitive), role)
+                group = groups.setdefault(key, {"worst": None, "path_ends": 0})
+                group["path_ends"] += 1
+                if group["worst"] is None or time_ps > group["worst"]:
+                    group.update(worst=time_ps, node=node, launch_key=(launch_clock, tag))
+        rows = []
+        for (launch_clock, clock, primitive, role), group in sorted(groups.items()):
+            path = self.trace(group["node"], group["launch_key"])
+            setup = self.setup(group["node"])
+            launch_cell, launch_port = analysis.nodes[path[0]]
+            capture_cell, capture_port = analysis.nodes[group["node"]]
+            rows.append({"from": launch_clock, "to": clock, "primitive": primitive, "role": role,
+                         "worst_ns": round(group["worst"] / 1000.0, 4), "path_ends": group["path_ends"],
+                         "launch": f"{launch_cell}.{launch_port}", "capture": f"{capture_cell}.{capture_port}",
+                         "setup_ns": round(setup / 1000.0, 4), "path_nodes": len(path)})
+        return rows
+
+
 def describe_path(analysis, entry, extra_hold):
     nodes = analysis.nodes
     launch_cell, launch_port = nodes[entry["launch"]]
@@ -920,7 +1178,7 @@ def describe_path(analysis, entry, extra_hold):
              (f"clock to {launch_port} ({entry['launch_origin']} figure)", entry["launch_time"] - latency)]
     path = entry["path"]
     for first, second in zip(path, path[1:]):
-        for target, delay, label in analysis.successors[first]:
+        for target, delay, _, label in analysis.successors[first]:
             if target == second:
                 cell, port = nodes[second]
                 if label == "cell":
@@ -955,6 +1213,8 @@ def main():
     parser.add_argument("--work", required=True, type=Path, help="folder for the route dump")
     parser.add_argument("--figures", type=Path, help="write the results here")
     parser.add_argument("--endpoints", type=Path, help="write the slack of every checked path end here")
+    parser.add_argument("--crossings", type=Path,
+                        help="write the latest routed delay of each clock crossing here")
     parser.add_argument("--trellis-db", type=Path, default=Path("/usr/local/share/trellis/database"))
     parser.add_argument("--extra-hold", type=float, default=0.0,
                         help="add this many ns to every hold requirement")
@@ -983,6 +1243,10 @@ def main():
         results, worst, crossings, opposite, origins, unchecked, reached, refined = \
             analysis.check(args.refine_limit)
         print(f"hold_check: analysed in {time.time() - started:.0f} s, {refined} endpoints refined")
+        if args.crossings:
+            started = time.time()
+            crossing_rows = Crossings(analysis).collect()
+            print(f"hold_check: {len(crossing_rows)} crossing groups measured in {time.time() - started:.0f} s")
     except HoldError as error:
         print(f"hold_check: FAIL {error}")
         return 1
@@ -1003,6 +1267,18 @@ def main():
         summary["clocks"][clock] = {"path_ends": count, "worst_slack_ns": round(entry["slack"] / 1000, 4),
                                     "launch": f"{launch_cell}.{launch_port}", "capture": f"{cell}.{port}",
                                     "failing": len(misses)}
+    # Report the latency range of every traced clock net
+    latencies = defaultdict(list)
+    for traced in analysis.clock_pins.values():
+        if traced is not None:
+            latencies[traced[0]].append((traced[2][-1], traced[3][-1]))
+    summary["clock_nets"] = {}
+    for net, figures in sorted(latencies.items()):
+        least, greatest = min(low for low, _ in figures), max(high for _, high in figures)
+        print(f"hold_check: clock net {net} traced to {len(figures)} clock pins, latency "
+              f"{least / 1000:.3f} to {greatest / 1000:.3f} ns")
+        summary["clock_nets"][net] = {"clock_pins": len(figures), "least_ns": round(least / 1000, 4),
+                                      "greatest_ns": round(greatest / 1000, 4)}
     capture_types = defaultdict(int)
     for item in results:
         capture_types[design.cells[analysis.nodes[item["node"]][0]]["type"]] += 1
@@ -1034,7 +1310,8 @@ def main():
     for reason, items in sorted(by_reason.items()):
         names = ", ".join(f"{analysis.nodes[node][0]}.{analysis.nodes[node][1]}" for node, _ in items[:3])
         paths = sum(len(domains) for _, domains in items)
-        print(f"hold_check: UNCHECKED {len(items)} inputs ({paths} launch clocks) with no hold arc, "
+        kind = "on an" if reason.startswith("untraced") else "with no hold arc,"
+        print(f"hold_check: UNCHECKED {len(items)} inputs ({paths} launch clocks) {kind} "
               f"{reason}: {names}{' ...' if len(items) > 3 else ''}")
     pips = design.pip_counts
     print(f"hold_check: {pips['single']} of {pips['pips']} routed pip delays are single-valued")
@@ -1045,11 +1322,16 @@ def main():
 
     summary.update({"crossings": {f"{a} -> {b}": n for (a, b), n in sorted(crossings.items())},
                     "opposite_edge_paths": opposite, "unchecked_inputs": len(unchecked),
-                    "failing": len(failing)})
+                    "failing": len(failing), "untraced_clocks": analysis.untraced})
     if args.figures:
         args.figures.parent.mkdir(parents=True, exist_ok=True)
         args.figures.write_text(json.dumps(summary, indent=1) + "\n")
         print(f"hold_check: figures written to {args.figures}")
+    if args.crossings:
+        args.crossings.parent.mkdir(parents=True, exist_ok=True)
+        args.crossings.write_text(json.dumps({"routed": str(args.routed), "crossings": crossing_rows},
+                                             indent=1) + "\n")
+        print(f"hold_check: latest routed delay of every crossing written to {args.crossings}")
     if args.endpoints:
         rows = ["clock\tcapture\tslack_ns\tkind\tlaunch"]
         for item in results:
@@ -1064,6 +1346,10 @@ def main():
         args.endpoints.write_text("\n".join(rows) + "\n")
         print(f"hold_check: slack of every checked path end written to {args.endpoints}")
 
+    # Fail on every clock net that could not be traced
+    for net, entry in sorted(analysis.untraced.items()):
+        print(f"hold_check: FAIL clock net {net} {entry['reason']}. Its {entry['launch pins']} launch and "
+              f"{entry['capture pins']} capture pins on {entry['clock pins']} clock pins are not checked.")
     if not results:
         print("hold_check: FAIL no register path found")
         return 1
@@ -1079,6 +1365,10 @@ def main():
                 print(f"hold_check: MISS {item['domain'][0]} {cell}.{port} slack "
                       f"{item['found']['slack'] / 1000:+.3f} ns from {launch_cell}.{launch_port}")
         print(f"hold_check: FAIL {len(failing)} path ends with negative hold slack")
+        return 1
+    if analysis.untraced:
+        print(f"hold_check: FAIL {len(analysis.untraced)} clock nets cannot be traced, "
+              f"{len(results)} path ends on {len(clocks)} other clocks have no negative slack")
         return 1
     print(f"hold_check: PASS {len(results)} path ends on {len(clocks)} clocks")
     return 0

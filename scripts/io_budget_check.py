@@ -2,6 +2,8 @@
 # I/O budget check on a routed design
 
 import argparse
+import hashlib
+import inspect
 import json
 import os
 import re
@@ -110,6 +112,7 @@ def dump_routes(path):
         wires = {}
         for item in net.wires:
             wires[str(item.first)] = item.second.pip
+        record["wires"] = len(wires)
         for user in net.users:
             if user.cell.name not in chosen:
                 continue
@@ -164,6 +167,16 @@ def read_bounds(path):
     return bounds
 
 
+def dump_key(routed):
+    digest = hashlib.sha256()
+    with open(routed, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    for function in (attribute_map, route_end, dump_routes):
+        digest.update(inspect.getsource(function).encode())
+    return digest.hexdigest()
+
+
 def run_dump(routed, work, nextpnr, timeout):
     if not routed.is_file():
         raise BudgetError(f"routed design {routed} is missing")
@@ -171,13 +184,22 @@ def run_dump(routed, work, nextpnr, timeout):
         raise BudgetError(f"{nextpnr} not found")
     work.mkdir(parents=True, exist_ok=True)
     dump = work / "routes.json"
-    if dump.exists():
-        dump.unlink()
+    stamp = work / "routes.key"
+
+    # Reuse a dump of the same routed design made by the same dump code
+    key = dump_key(routed)
+    if dump.is_file() and stamp.is_file() and stamp.read_text().strip() == key:
+        print(f"io_budget: reusing the route dump {dump} of this routed design", flush=True)
+        return json.loads(dump.read_text())
+    for stale in (dump, stamp):
+        if stale.exists():
+            stale.unlink()
+
     log = work / "dump.log"
     command = [nextpnr, "--85k", "--package", "CABGA381", "--speed", "8", "--json", str(routed),
                "--run", str(Path(__file__).resolve()), "-q", "-l", str(log)]
     environment = dict(os.environ, **{DUMP_ENV: str(dump)})
-    print("io_budget: reading routes with " + " ".join(command))
+    print("io_budget: reading routes with " + " ".join(command), flush=True)
     try:
         result = subprocess.run(command, env=environment, timeout=timeout,
                                 capture_output=True, text=True)
@@ -186,6 +208,7 @@ def run_dump(routed, work, nextpnr, timeout):
     if result.returncode != 0 or not dump.is_file():
         sys.stderr.write(result.stdout + result.stderr)
         raise BudgetError(f"{nextpnr} could not read {routed} (exit {result.returncode}, see {log})")
+    stamp.write_text(key + "\n")
     return json.loads(dump.read_text())
 
 
@@ -242,6 +265,8 @@ class Design:
         # Accept a clock network route that ends on a spine or dedicated wire, because nextpnr
         # binds those networks in segments.
         clock_network = self.cells[self.driver(net)[0]]["type"] in CLOCK_BUFFERS
+        if not self.nets[net]["wires"]:
+            raise BudgetError(f"{net} is not routed to {cell}.{port} (the net has no route at all)")
         if sink["end"] != "source" and not (clock_network and sink["end"] in ("spine", "dedicated")):
             raise BudgetError(f"{net} is not routed to {cell}.{port} ({sink['end']})")
         return sink["delay"]
@@ -469,32 +494,43 @@ def main():
     names = args.only or list(CHECKS)
     misses = 0
     figures = []
+    failed = []
     try:
         # Read the bounds and the routes
         print(f"io_budget: reading bounds from {args.budget}")
         bounds = read_bounds(args.budget)
         design = Design(run_dump(args.routed, args.work, args.nextpnr, args.timeout))
-
-        # Run each check against its bound
-        for name in names:
-            unit = CHECK_UNITS[name]
-            print(f"io_budget: {name} (bound {bounds[name]:g} {unit})")
-            for label, figure, met in CHECKS[name](design, bounds[name]):
-                misses += not met
-                figures.append({"check": name, "label": label, "figure": figure, "unit": unit,
-                                "bound": bounds[name], "met": bool(met)})
-                shown = f"{figure:.3f}" if unit == "ns" else f"{figure:g}"
-                print(f"io_budget: {'PASS' if met else 'MISS'} {name}: {label} {shown} {unit}")
     except BudgetError as error:
         print(f"io_budget: FAIL {error}")
         return 1
 
+    # Run each check against its bound, and the others after one that cannot run
+    for name in names:
+        unit = CHECK_UNITS[name]
+        print(f"io_budget: {name} (bound {bounds[name]:g} {unit})")
+        try:
+            results = CHECKS[name](design, bounds[name])
+        except BudgetError as error:
+            print(f"io_budget: FAIL {name}: {error}")
+            failed.append(name)
+            continue
+        for label, figure, met in results:
+            misses += not met
+            figures.append({"check": name, "label": label, "figure": figure, "unit": unit,
+                            "bound": bounds[name], "met": bool(met)})
+            shown = f"{figure:.3f}" if unit == "ns" else f"{figure:g}"
+            print(f"io_budget: {'PASS' if met else 'MISS'} {name}: {label} {shown} {unit}")
+
     # Record the figures for the run record
     if args.figures:
         args.figures.write_text(json.dumps({"routed": str(args.routed), "figures": figures,
-                                            "advice": ADVICE}, indent=1) + "\n")
+                                            "failed": failed, "advice": ADVICE}, indent=1) + "\n")
         print(f"io_budget: figures written to {args.figures}")
 
+    if failed:
+        print(f"io_budget: FAIL {len(failed)} checks could not run ({', '.join(failed)}), "
+              f"{misses} figures outside their bounds")
+        return 1
     if misses:
         print(f"io_budget: FAIL {misses} figures outside their bounds")
         return 1

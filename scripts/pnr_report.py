@@ -34,6 +34,17 @@ UNITS = [
 
 LUT_TYPES = ("TRELLIS_COMB", "LUT4", "CCU2C")
 
+# Bound of each crossing signal, from the source and target periods in ns
+CROSSING_BOUNDS = {
+    "gray": lambda source, target: min(source, target),
+    "toggle": lambda source, target: target,
+    "level": lambda source, target: target,
+    "reset": lambda source, target: target,
+    "payload": lambda source, target: 2 * target,
+}
+SIGNAL_NAMES = {"gray": "Gray code", "toggle": "toggle", "level": "request or acknowledge",
+                "reset": "reset assertion", "payload": "data", "unlisted": "not synchronized"}
+
 
 def clock_name(net):
     name = net.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "")
@@ -48,7 +59,18 @@ def main():
     parser.add_argument("--markdown", help="write the summary here")
     parser.add_argument("--margin", type=float, default=1.0,
                         help="required Fmax as a multiple of the clock")
+    parser.add_argument("--crossings", help="latest routed delay of each crossing, from hold_check.py")
+    parser.add_argument("--crossings-only", action="store_true", help="report the crossings alone")
+    parser.add_argument("--clock", action="append", metavar="NAME=MHZ",
+                        help="use these clocks in place of the image's")
     args = parser.parse_args()
+    if args.crossings_only and not args.crossings:
+        sys.exit("pnr_report: --crossings-only needs --crossings")
+    if args.clock:
+        CLOCKS.clear()
+        for item in args.clock:
+            name, _, frequency = item.partition("=")
+            CLOCKS[name] = float(frequency)
 
     report = json.loads(Path(args.report).read_text())
     for key in ("fmax", "utilization", "critical_paths"):
@@ -87,29 +109,87 @@ def main():
             figures = report["utilization"][kind]
             lines.append(f"| {kind} | {figures['used']:,} | {figures['available']:,} |")
 
-    # Worst routed crossing per pair of clocks
+    # Keep the crossings alone when asked
+    if args.crossings_only:
+        lines, failed = [], 0
+
+    # Each crossing against its own bound
+    pairs = {(clock_name(path["from"]), clock_name(path["to"])) for path in report["critical_paths"]}
+    pairs = {pair for pair in pairs if pair[0] != pair[1] and "<async>" not in pair}
     lines.append("")
-    lines.append("| From | To | Worst path (ns) | Bound (ns) | Result |")
-    lines.append("|---|---|---|---|---|")
-    for path in report["critical_paths"]:
-        source, target = clock_name(path["from"]), clock_name(path["to"])
-        if source == target:
-            continue
-        delay = sum(step["delay"] for step in path["path"])
-        periods = [1000.0 / CLOCKS[name] for name in (source, target) if name in CLOCKS]
-        bound = min(periods) if periods else None
-        if bound is None:
-            verdict = "no bound"
-        else:
-            verdict = "met" if delay < bound else "MISSED"
-            failed += verdict != "met"
-        bound_text = f"{bound:.2f}" if bound else "-"
-        lines.append(f"| {source} | {target} | {delay:.2f} | {bound_text} | {verdict} |")
+    if args.crossings:
+        rows = json.loads(Path(args.crossings).read_text())["crossings"]
+        lines.append("| From | To | Primitive | Signal | Path ends | Bound (ns) | Worst routed (ns) | Result |")
+        lines.append("|---|---|---|---|---|---|---|---|")
+        measured = set()
+        for row in rows:
+            source, target = clock_name(row["from"]), clock_name(row["to"])
+            measured.add((source, target))
+            if row["role"] not in CROSSING_BOUNDS:
+                bound_text, verdict = "-", "UNLISTED"
+            elif source not in CLOCKS or target not in CLOCKS:
+                bound_text, verdict = "-", "NO CLOCK"
+            else:
+                bound = CROSSING_BOUNDS[row["role"]](1000.0 / CLOCKS[source], 1000.0 / CLOCKS[target])
+                bound_text, verdict = f"{bound:.2f}", "met" if row["worst_ns"] <= bound else "MISSED"
+            if verdict != "met":
+                failed += 1
+                print(f"pnr_report: {verdict} {source} -> {target} {row['primitive']}, worst path from "
+                      f"{row['launch']} to {row['capture']}")
+            lines.append(f"| {source} | {target} | {row['primitive']} | {SIGNAL_NAMES[row['role']]} | "
+                         f"{row['path_ends']} | {bound_text} | {row['worst_ns']:.2f} | {verdict} |")
+        for source, target in sorted(pairs - measured):
+            print(f"pnr_report: FAIL nextpnr times paths {source} -> {target} that no crossing figure covers")
+            failed += 1
+    else:
+        # Hold nextpnr's worst path of each pair of clocks to the smaller period. Every
+        # crossing's own bound is at least that, but LUT RAM reads are not in these paths.
+        print("pnr_report: no crossing figures given, so each pair of clocks is only screened")
+        lines.append("| From | To | Worst path (ns) | Screen (ns) | Result |")
+        lines.append("|---|---|---|---|---|")
+        for path in report["critical_paths"]:
+            source, target = clock_name(path["from"]), clock_name(path["to"])
+            if source == target:
+                continue
+            delay = sum(step["delay"] for step in path["path"])
+            periods = [1000.0 / CLOCKS[name] for name in (source, target) if name in CLOCKS]
+            bound = min(periods) if periods else None
+            if bound is None:
+                verdict = "no bound"
+            else:
+                verdict = "met" if delay < bound else "MISSED"
+                failed += verdict != "met"
+            bound_text = f"{bound:.2f}" if bound else "-"
+            lines.append(f"| {source} | {target} | {delay:.2f} | {bound_text} | {verdict} |")
+
+    # Every global clock must have a route
+    if args.routed:
+        design = json.loads(Path(args.routed).read_text())
+        module = next(iter(design["modules"].values()))
+        cells = module["cells"]
+        routing = {}
+        for name, net in module["netnames"].items():
+            for bit in net["bits"]:
+                # A net without a route keeps a ROUTING attribute of one space
+                if "->" in net.get("attributes", {}).get("ROUTING", ""):
+                    routing[bit] = name
+        buffers = [cell for cell in cells.values() if cell["type"] == "DCCA"]
+        names = {id(cell): name for name, cell in cells.items()}
+        unrouted = 0
+        for cell in buffers:
+            bit = cell["connections"]["CLKO"][0]
+            if bit not in routing:
+                print(f"pnr_report: FAIL global clock net of {names[id(cell)]} has no route")
+                unrouted += 1
+        if not buffers:
+            print("pnr_report: FAIL no global clock buffer in the routed design")
+            unrouted += 1
+        failed += unrouted
+        lines.append("")
+        lines.append(f"Global clocks routed: {len(buffers) - unrouted} of {len(buffers)}")
 
     # Utilization by unit
     if args.routed:
-        design = json.loads(Path(args.routed).read_text())
-        cells = next(iter(design["modules"].values()))["cells"]
         lines.append("")
         lines.append("| Unit | LUT cells | Estimate | EBR | Estimate | Multipliers | Estimate |")
         lines.append("|---|---|---|---|---|---|---|")

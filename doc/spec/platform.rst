@@ -16,15 +16,16 @@ Modules
 Module              Ports (domain)                                         Contents on the ECP5
 ==================  =====================================================  =================================
 pf_pll_camera       clk_in, rst, phase_step, phase_dir, alignwd (sclk),    EHXPLLL, ECLKSYNCB, CLKDIVF /3.5,
-                    eclk, sclk, ref60, locked                              start-up sequencer on ref60
+                    eclk, sclk, ref60, locked                              DCCA on ref60, start-up
+                                                                           sequencer on ref60
 pf_lvds_rx71        pad_p, pad_n, eclk, sclk, rst, alignwd (sclk),         ILVDS, IDDR71B
                     data[6:0] (sclk)
-pf_pll_core         clk_in, sram_clk, sram_clk_out, core_clk, locked       EHXPLLL
+pf_pll_core         clk_in, sram_clk, sram_clk_out, core_clk, locked       EHXPLLL, DCCA on sram_clk_out
 pf_pll_host         clk_in, host_clk, locked                               EHXPLLL
 pf_lvds_in          pad_p, pad_n, q                                        ILVDS
 pf_lvds_out         d, pad_p, pad_n                                        OLVDS
 pf_lvds_fwd         clk, d_rise, d_fall, pad_p, pad_n                      ODDRX1F, OLVDS
-pf_rgmii_rx         rxc, rxd[3:0], rx_ctl, rx_clk, data[7:0], ctl[1:0]     DELAYG, IDDRX1F
+pf_rgmii_rx         rxc, rxd[3:0], rx_ctl, rx_clk, data[7:0], ctl[1:0]     DCCA on rx_clk, DELAYG, IDDRX1F
 pf_rgmii_tx         tx_clk, data[7:0], ctl[1:0], txc, txd[3:0], tx_ctl     ODDRX1F
 pf_sram_io          sram_clk, sram_clk_out, address, write_n, enable_n,    OFS1P3DX, OFS1P3BX, BB, DELAYF,
                     dq_out, dq_oe, dq_delay_load_n, dq_delay_move,         IFS1P3DX, ODDRX1F
@@ -32,6 +33,14 @@ pf_sram_io          sram_clk, sram_clk_out, address, write_n, enable_n,    OFS1P
 pf_mdio             mdio_out, mdio_oe, mdio_in, pad                        BB
 pf_reset_sync       clk, async_reset, reset                                flip-flops only, one shared file
 ==================  =====================================================  =================================
+
+The image has nine global clocks, and only globals 0 to 7 reach the clock
+inputs of block RAM. nextpnr promotes clocks to globals on its own and gives
+each the lowest free global in turn, so the four clocks that drive only
+register and I/O clock pins (both ref60 outputs, the forwarded SRAM clock and
+RXC) each get an instantiated DCCA. nextpnr routes those after the clocks it
+promoted itself, which then hold globals 0 to 4, and the flow fails when any
+global clock is left without a route.
 
 ``pf_pll_camera`` has an ``alignwd`` input that the first interface list did
 not have. The CLKDIVF that makes sclk must slip together with the IDDR71B

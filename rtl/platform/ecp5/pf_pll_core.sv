@@ -12,6 +12,7 @@ module pf_pll_core #(
 );
 
   logic feedback;
+  logic sram_clk_pll;
 
   // Run the VCO at 600 MHz from 25 MHz
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "150", FREQUENCY_PIN_CLKOS = "150", FREQUENCY_PIN_CLKOS2 = "120" *)
@@ -57,12 +58,22 @@ module pf_pll_core #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (sram_clk),
-    .CLKOS        (sram_clk_out),
+    .CLKOS        (sram_clk_pll),
     .CLKOS2       (core_clk),
     .CLKOS3       (),
     .LOCK         (locked),
     .INTLOCK      (),
     .REFCLK       ()
+  );
+
+  // Buffer this clock with its own DCCA. nextpnr gives each promoted clock the
+  // lowest free global, and only globals 0 to 7 reach block RAM clocks, so a
+  // clock with only register loads that is routed first can leave the core clock
+  // without a global. Instantiated DCCAs are routed after the promoted ones.
+  DCCA sram_clk_out_buffer (
+    .CLKI (sram_clk_pll),
+    .CE   (1'b1),
+    .CLKO (sram_clk_out)
   );
 
 endmodule

@@ -14,8 +14,17 @@ module pf_rgmii_rx (
   logic [4:0] rise;
   logic [4:0] fall;
 
-  assign rx_clk = rxc;
-  assign pins   = {rx_ctl, rxd};
+  // Buffer this clock with its own DCCA. nextpnr gives each promoted clock the
+  // lowest free global, and only globals 0 to 7 reach block RAM clocks, so a
+  // clock with only register loads that is routed first can leave the core clock
+  // without a global. Instantiated DCCAs are routed after the promoted ones.
+  DCCA rx_clk_buffer (
+    .CLKI (rxc),
+    .CE   (1'b1),
+    .CLKO (rx_clk)
+  );
+
+  assign pins = {rx_ctl, rxd};
 
   // Delay each pin by the clock insertion, then capture both edges. The value is
   // given explicitly because the front end writes DEL_VALUE 0 into the netlist and

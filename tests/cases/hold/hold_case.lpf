@@ -7,6 +7,9 @@ FREQUENCY PORT "clk_a" 150 MHz;
 LOCATE COMP "clk_b" SITE "L19";
 IOBUF PORT "clk_b" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "clk_b" 125 MHz;
+LOCATE COMP "clk_c" SITE "G2";
+IOBUF PORT "clk_c" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "clk_c" 100 MHz;
 
 # Left side, I/O cells with DDR registers
 LOCATE COMP "ddr_in" SITE "K2";
@@ -35,3 +38,9 @@ IOBUF PORT "registered_out" IO_TYPE=LVCMOS25;
 # Right side, output of the crossing
 LOCATE COMP "crossing_out" SITE "N17";
 IOBUF PORT "crossing_out" IO_TYPE=LVCMOS25;
+
+# Left side, reset and output of the FIFO crossing
+LOCATE COMP "fifo_reset_in" SITE "N1";
+IOBUF PORT "fifo_reset_in" IO_TYPE=LVCMOS25;
+LOCATE COMP "fifo_out" SITE "M1";
+IOBUF PORT "fifo_out" IO_TYPE=LVCMOS25;

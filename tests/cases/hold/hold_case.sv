@@ -3,6 +3,8 @@
 module hold_case (
   input  logic       clk_a,
   input  logic       clk_b,
+  input  logic       clk_c,
+  input  logic       fifo_reset_in,
   input  logic       serial_in,
   input  logic       ddr_in,
   input  logic       registered_in,
@@ -10,7 +12,8 @@ module hold_case (
   output logic       serial_out,
   output logic       ddr_out,
   output logic       registered_out,
-  output logic       crossing_out
+  output logic       crossing_out,
+  output logic       fifo_out
 );
 
   // Shift register and counter
@@ -127,5 +130,36 @@ module hold_case (
   always_ff @(posedge clk_b) crossing_sync <= {crossing_sync[0], count[11]};
 
   assign crossing_out = crossing_sync[1];
+
+  // Crossing into the third clock through the library FIFO, with a reset in each clock
+  logic       fifo_write_reset;
+  logic       fifo_read_reset;
+  logic       fifo_valid;
+  logic [3:0] fifo_data;
+
+  always_ff @(posedge clk_a) fifo_write_reset <= fifo_reset_in;
+
+  cdc_reset_sync fifo_reset_sync (
+    .clock       (clk_c),
+    .async_reset (fifo_write_reset),
+    .reset       (fifo_read_reset)
+  );
+
+  cdc_async_fifo #(.WIDTH(4), .DEPTH_LOG2(2)) crossing_fifo (
+    .write_clock      (clk_a),
+    .write_reset      (fifo_write_reset),
+    .write_valid      (count[0]),
+    .write_ready      (),
+    .write_data       (shift[3:0]),
+    .write_peer_reset (),
+    .read_clock       (clk_c),
+    .read_reset       (fifo_read_reset),
+    .read_valid       (fifo_valid),
+    .read_ready       (1'b1),
+    .read_data        (fifo_data),
+    .read_peer_reset  ()
+  );
+
+  always_ff @(posedge clk_c) fifo_out <= fifo_valid & ^fifo_data;
 
 endmodule
