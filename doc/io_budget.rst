@@ -372,9 +372,9 @@ the verification document, Hold check), so ``valve_skew`` fails with
 ``$glbnet$core_clock is not routed to board.valve0_clock.driver$IOL.CLK (the net
 has no route at all)``. That image has ``REF60_PHASE_STEPS`` = 0 on both
 cameras. The check advises 51 steps for camera A and 47 for camera B, and the
-platform layer gives both cameras one value (``CAM_REF60_PHASE_STEPS``), so no
-setting meets the bound on both. The best shared value leaves about 0.6 ns on
-each camera.
+platform layer then gave both cameras one value, so no setting met the bound on
+both. Each camera now has its own (``CAM_A_REF60_PHASE_STEPS`` and
+``CAM_B_REF60_PHASE_STEPS`` of ``board_io``).
 
 Open points
 -----------
@@ -386,8 +386,8 @@ These budgets are not met or rest on figures that no run has checked:
 * the ref60 word boundary against the platform section's rule, which then calls
   for the board loop of ref60, and against the eye sweep for cameras that drive
   FVAL equal to LVAL,
-* the ref60 offset of the full image, where the two cameras need 51 and 47
-  steps and share one setting,
+* the ref60 offset of the full image, where the two cameras needed 51 and 47
+  steps on the first route and both still have 0,
 * the valve link skew of the full image, whose core clock has no route,
 * every figure marked *(assumed)*, in particular the ECP5 data-sheet tables,
   which have not been read in the data sheet, the silicon insertion of the

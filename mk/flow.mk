@@ -9,7 +9,7 @@ FLOW_SEEDS ?= 1 2 3 4
 FLOW_DEVICE := --85k --package CABGA381 --speed 8
 FLOW_YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: synth synth-check pnr pnr-seeds bitstream $(addprefix pnr-seed-,$(FLOW_SEEDS)) \
+.PHONY: synth synth-check pnr pnr-seeds pnr-checks bitstream $(addprefix pnr-seed-,$(FLOW_SEEDS)) \
   $(addprefix pnr-heap-,$(FLOW_SEEDS))
 
 # Synthesis of the whole image, rerun only when a source changes
@@ -74,8 +74,15 @@ bitstream: pnr-seeds
 	ecppack --compress $(FLOW_BUILD)/seed$(FLOW_SEED)/balasore_top.config $(FLOW_BUILD)/balasore_top.bit
 	@ls -l $(FLOW_BUILD)/balasore_top.bit
 
+# Hold, crossing and I/O budget checks of the committed seed's route
+FLOW_ROUTED = $(abspath $(FLOW_BUILD))/seed$(FLOW_SEED)/routed.json
+
+pnr-checks: pnr-seeds
+	$(MAKE) -f mk/hold.mk hold-check crossing-check HOLD_ROUTED=$(FLOW_ROUTED)
+	$(MAKE) -f mk/iobudget.mk io-budget IOBUDGET_ROUTED=$(FLOW_ROUTED)
+
 # Timing closed on the committed seed and on one other at least
-pnr: bitstream
+pnr: bitstream pnr-checks
 	@test ! -e $(FLOW_BUILD)/seed$(FLOW_SEED)/missed || \
 	  { echo "pnr: the committed seed $(FLOW_SEED) misses timing"; exit 1; }
 	@met=0; for seed in $(FLOW_SEEDS); do \

@@ -2,7 +2,8 @@
 
 module board_io #(
   parameter int PLL_LOCK_TIME_NS = 2000,
-  parameter int CAM_REF60_PHASE_STEPS = 0,
+  parameter int CAM_A_REF60_PHASE_STEPS = 0,
+  parameter int CAM_B_REF60_PHASE_STEPS = 0,
   parameter int SRAM_CLK_PHASE_STEPS = 16,
   parameter int SRAM_DQ_DELAY_TAPS = 0,
   parameter int unsigned CAM_A_SEED = 1,
@@ -145,7 +146,7 @@ module board_io #(
 
   pf_pll_camera #(
     .LOCK_TIME_NS      (PLL_LOCK_TIME_NS),
-    .REF60_PHASE_STEPS (CAM_REF60_PHASE_STEPS),
+    .REF60_PHASE_STEPS (CAM_A_REF60_PHASE_STEPS),
     .SEED              (CAM_A_SEED)
   ) cam_a_pll (
     .clk_in     (cam_a_pad_clock),
@@ -204,7 +205,7 @@ module board_io #(
 
   pf_pll_camera #(
     .LOCK_TIME_NS      (PLL_LOCK_TIME_NS),
-    .REF60_PHASE_STEPS (CAM_REF60_PHASE_STEPS),
+    .REF60_PHASE_STEPS (CAM_B_REF60_PHASE_STEPS),
     .SEED              (CAM_B_SEED)
   ) cam_b_pll (
     .clk_in     (cam_b_pad_clock),
