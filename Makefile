@@ -21,7 +21,7 @@ faults:
 # Checks run on every landing, side by side, then the planted faults
 CHECKS := pins-check pins-test model-test model-vectors platform-lint platform-sim pack-check \
   lib-sim camera-lint camera-sim labeler-lint labeler-sim sram-lint sram-sim hold-check-test \
-  classifier-lint classifier-sim corectl-lint corectl-sim host-lint host-sim
+  classifier-lint classifier-sim patch-lint patch-sim corectl-lint corectl-sim host-lint host-sim
 
 checks: $(CHECKS)
 

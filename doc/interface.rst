@@ -75,6 +75,7 @@ core    4       classifier            15:13 = 1   Classifier
 core    4       cutter A              15:13 = 2   Cutter
 core    4       cutter B              15:13 = 3   Cutter
 core    4       core timing           15:13 = 4   Core timing, below
+core    4       patch export          15:13 = 5   Patch export
 ======  ======  ====================  ==========  ==========================
 
 An address of a unit that does not exist inside a domain reads 0 and ignores a
@@ -104,10 +105,13 @@ Address  Name            Access  Reset   Meaning
 Streams to the host
 -------------------
 
-The board sends one result record per object, and the patches of every object
-when patch export is enabled, to the address and port of the last command. The
-formats are in the specification's Results section. The patch export is not yet
-connected in the image, and its enable has no effect.
+The board sends one result record per object, and the patches of every
+classified object when patch export is enabled, to the address and port of the
+last command. The formats are in the specification's Results section. A patch
+record follows its object's result record and carries its job number. A job
+that finds the export store still taken is skipped and counted in the export
+unit's SKIPPED register, and the host path counts records it drops whole in
+PATCH_DROPPED.
 
 Requests that meet
 ------------------

@@ -36,6 +36,7 @@ rtl/units/classifier_fetch.sv
 rtl/units/classifier_sequencer.sv
 rtl/units/classifier_output.sv
 rtl/units/classifier.sv
+rtl/units/patch_export.sv
 rtl/units/pairing_ram.sv
 rtl/units/pairing_fifo.sv
 rtl/units/pairing.sv

@@ -26,6 +26,7 @@ UNITS = [
     ("line store and SRAM controller", ("core.line_store",), 2500, 6, 0),
     ("cutters", ("core.cutter_a", "core.cutter_b"), 7000, 24, 12),
     ("classifier and patch RAM", ("core.classifier",), 16000, 56, 64),
+    ("patch export", ("core.patch_export",), 0, 0, 0),
     ("pairing, scheduler, valve links", ("core.control",), 3500, 6, 0),
     ("host path", ("core.host",), 3000, 6, 0),
     ("record and result crossings", ("core.records_a", "core.records_b", "core.results"), 0, 0, 0),

@@ -107,7 +107,11 @@ The patch RAM has one bank per view and buffer. A cutter's write of pixel
 ``(v, u)`` goes to address ``32 v + u`` through port A of its view's bank in the
 write buffer. While a job runs, port A of the read buffer's banks is taken from
 the cutters and carries the array's first read. A write to that buffer is dropped
-and sets the collision status bit. The weight RAM holds both banks, bank ``b``
+and sets the collision status bit. Only conv1 reads the patch, so the classifier
+raises ``patch_released`` at the first conv2 pixel, and from then until ``done``
+port B of the read buffer's banks takes ``export_address`` and returns both
+views' pixels on ``export_pixel`` for the patch export (the Results section,
+Patch export format). The weight RAM holds both banks, bank ``b``
 at words ``1416 b`` to ``1416 b + 1415``, as six blocks of 512 words for each
 32-bit half. Every block output is registered before the block is selected,
 because a block RAM output without its own register leaves too little of the

@@ -91,6 +91,7 @@ any             neighbours      reset abort and idle           toggle handshake
 core            host            result records and patches     async FIFO
 rx              host            received frames                async FIFO
 host            every domain    register access                request and acknowledge
+host            core            patch export enable            two-register synchronizer
 ==============  ==============  =============================  ==========================
 
 Crossing resets

@@ -162,19 +162,21 @@ module sorter_core
   localparam int COPY_CLASSIFIER = 5;
   localparam int COPY_CONTROL = 6;
   localparam int COPY_BRIDGE = 7;
+  localparam int COPY_EXPORT = 8;
 
   localparam int CONFIG_CUTTER_A = 0;
   localparam int CONFIG_CUTTER_B = 1;
   localparam int CONFIG_CLASSIFIER = 2;
   localparam int CONFIG_CONTROL = 3;
+  localparam int CONFIG_EXPORT = 4;
 
-  logic [7:0] core_unit_reset;
-  logic [3:0] core_unit_config_reset;
+  logic [8:0] core_unit_reset;
+  logic [4:0] core_unit_config_reset;
 
-  reset_fanout #(.COPIES(8)) core_reset_fanout (
+  reset_fanout #(.COPIES(9)) core_reset_fanout (
     .clock(core_clock), .reset(core_reset), .copies(core_unit_reset)
   );
-  reset_fanout #(.COPIES(4)) core_config_fanout (
+  reset_fanout #(.COPIES(5)) core_config_fanout (
     .clock(core_clock), .reset(core_config_reset), .copies(core_unit_config_reset)
   );
 
@@ -269,6 +271,7 @@ module sorter_core
   localparam int UNIT_CUTTER_A = 2;
   localparam int UNIT_CUTTER_B = 3;
   localparam int UNIT_TIMING = 4;
+  localparam int UNIT_EXPORT = 5;
 
   logic [7:0]       unit_write, unit_read, unit_ack;
   logic [15:0]      unit_address;
@@ -283,8 +286,18 @@ module sorter_core
     .unit_write, .unit_read, .unit_address, .unit_write_data, .unit_read_data, .unit_ack
   );
 
-  assign unit_ack[7:5] = '0;
-  assign unit_read_data[7:5] = '0;
+  // Answer the two unused units a cycle later, reading 0
+  logic [7:6] unused_unit_ack;
+
+  always_ff @(posedge core_clock) begin
+    if (core_config_reset)
+      unused_unit_ack <= '0;
+    else
+      unused_unit_ack <= unit_write[7:6] | unit_read[7:6];
+  end
+
+  assign unit_ack[7:6] = unused_unit_ack;
+  assign unit_read_data[7:6] = '0;
 
   core_registers timing (
     .clock(core_clock), .config_reset(core_config_reset),
@@ -340,12 +353,16 @@ module sorter_core
   logic classify_start, classify_buffer, classify_busy, classify_done;
   logic [7:0][31:0] classify_scores;
   logic [2:0] classify_class;
+  logic [9:0] export_address;
+  pixel_t [1:0] export_pixel;
+  logic patch_released;
 
   classifier classifier (
     .clock(core_clock), .reset(core_unit_reset[COPY_CLASSIFIER]),
     .config_reset(core_unit_config_reset[CONFIG_CLASSIFIER]),
     .patch_write_enable, .patch_write_buffer, .patch_write_row, .patch_write_column,
     .patch_write_pixel,
+    .export_address, .export_pixel, .patch_released,
     .start(classify_start), .start_buffer(classify_buffer), .busy(classify_busy),
     .done(classify_done), .scores(classify_scores), .class_index(classify_class),
     .cfg_write(unit_write[UNIT_CLASSIFIER]), .cfg_read(unit_read[UNIT_CLASSIFIER]),
@@ -376,9 +393,24 @@ module sorter_core
     .cfg_read_data(unit_read_data[UNIT_CONTROL]), .cfg_ack(unit_ack[UNIT_CONTROL])
   );
 
-  // Host path
-  logic patch_ready, patch_enable;
+  // Patch records from the patch RAM
+  logic patch_valid, patch_ready, patch_last, patch_enable;
+  logic [31:0] patch_data;
 
+  patch_export patch_export (
+    .clock(core_clock), .reset(core_unit_reset[COPY_EXPORT]),
+    .config_reset(core_unit_config_reset[CONFIG_EXPORT]),
+    .patch_enable,
+    .classify_start, .classify_busy, .cut_number,
+    .patch_released, .export_address, .export_pixel,
+    .result_valid, .result_ready, .result_data, .result_last,
+    .patch_valid, .patch_ready, .patch_data, .patch_last,
+    .cfg_write(unit_write[UNIT_EXPORT]), .cfg_read(unit_read[UNIT_EXPORT]),
+    .cfg_address(unit_address), .cfg_write_data(unit_write_data),
+    .cfg_read_data(unit_read_data[UNIT_EXPORT]), .cfg_ack(unit_ack[UNIT_EXPORT])
+  );
+
+  // Host path
   host_path host (
     .host_clock, .host_reset,
     .rx_clock, .rx_data, .rx_ctl, .tx_data, .tx_ctl,
@@ -387,17 +419,15 @@ module sorter_core
     .domain_reset_request(reset_request), .domain_clock, .domain_reset,
     .cfg_write, .cfg_read, .cfg_address, .cfg_write_data, .cfg_ack, .cfg_read_data,
     .result_valid, .result_ready, .result_data, .result_last,
-    .patch_valid(1'b0), .patch_ready, .patch_data('0), .patch_last(1'b0), .patch_enable,
+    .patch_valid, .patch_ready, .patch_data, .patch_last, .patch_enable,
     .lost_update(1'b0), .lost_objects('0)
   );
 
   // Mark outputs that nothing reads yet: the camera line status is not reported
-  // to the host, the job number is not used outside the core control, and patch
-  // export is not connected
+  // to the host
   logic unused_status;
   assign unused_status = ^{camera_locked, camera_line_start, camera_bad_line,
-                           record_write_peer_reset, cut_number,
-                           patch_ready, patch_enable};
+                           record_write_peer_reset};
 
   // Status lights
   always_ff @(posedge core_clock) begin

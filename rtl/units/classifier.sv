@@ -14,6 +14,10 @@ module classifier
   input  logic [1:0][4:0]     patch_write_column,
   input  pixel_t [1:0]        patch_write_pixel,
 
+  input  logic [9:0]          export_address,
+  output pixel_t [1:0]        export_pixel,
+  output logic                patch_released,
+
   input  logic                start,
   input  logic                start_buffer,
   output logic                busy,
@@ -122,6 +126,14 @@ module classifier
     .bias_address(bias_address)
   );
 
+  // Release the patch at the first pixel after conv1
+  // Only conv1 reads the patch RAM, and the layer gap keeps its last reads out
+  // of the fetch pipeline by then, so port B is free until done.
+  always_ff @(posedge clock) begin
+    if (reset || job_start || done) patch_released <= 1'b0;
+    else if (busy && issue.valid && issue.layer != '0) patch_released <= 1'b1;
+  end
+
   // Fetch the weights, five cycles to the array's weight input. The RAM is
   // banked by hand in blocks of 512 words and every block output is registered
   // before the select, because a block output has no register of its own and a
@@ -177,10 +189,14 @@ module classifier
     .read_buffer(read_buffer),
     .read_address_first(patch_address_first),
     .read_address_second(patch_address_second),
+    .export_select(patch_released),
+    .export_address(export_address),
     .read_pixel_first(patch_pixel_first),
     .read_pixel_second(patch_pixel_second),
     .write_collision(patch_collision)
   );
+
+  assign export_pixel = patch_pixel_second;
 
   // Feature RAM
   logic [8:0] feature_read_address;

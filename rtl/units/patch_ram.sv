@@ -16,6 +16,8 @@ module patch_ram
   input  logic             read_buffer,
   input  logic [9:0]       read_address_first,
   input  logic [9:0]       read_address_second,
+  input  logic             export_select,
+  input  logic [9:0]       export_address,
   output pixel_t [1:0]     read_pixel_first,
   output pixel_t [1:0]     read_pixel_second,
 
@@ -25,6 +27,13 @@ module patch_ram
   // One bank per view and buffer; port A is shared by the cutter's writes and
   // the array's first read, port B carries the array's second read
   logic [1:0] collision;
+
+  // Give port B to the export once the array has read its last patch pixel.
+  // The array reads the patch in conv1 only, and the select stays set until
+  // done, so the export never sees a buffer that a cutter can write.
+  logic [9:0] address_b;
+
+  assign address_b = export_select ? export_address : read_address_second;
 
   for (genvar view = 0; view < 2; view++) begin : g_view
     for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
@@ -47,7 +56,7 @@ module patch_ram
       end
 
       always_ff @(posedge clock) begin
-        data_second <= memory[read_address_second];
+        data_second <= memory[address_b];
       end
 
       // Register the block outputs before the buffer select

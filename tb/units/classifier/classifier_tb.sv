@@ -32,6 +32,9 @@ module classifier_tb;
   logic [31:0] cfg_write_data = '0;
   logic [31:0] cfg_read_data;
   logic cfg_ack;
+  logic [9:0] export_address = '0;
+  pixel_t [1:0] export_pixel;
+  logic patch_released;
 
   classifier dut (.*);
 
