@@ -28,13 +28,17 @@ corectl-lint:
 		--top-module core_control $(CORECTL_RTL)
 	@echo "corectl-lint: yosys read_slang"
 	yosys -q -p "read_slang $(CORECTL_RTL) --top core_control; hierarchy -check -top core_control"
+	@echo "corectl-lint: icarus"
+	@mkdir -p $(CORECTL_BUILD)/icarus
+	iverilog -g2012 -s core_control -o $(CORECTL_BUILD)/icarus/core_control.vvp $(CORECTL_RTL) \
+		> $(CORECTL_BUILD)/icarus/compile.log 2>&1 || (grep -v "sorry: constant selects" $(CORECTL_BUILD)/icarus/compile.log; exit 1)
 	@echo "corectl-lint: passed"
 
 # Run every case, then corrupt one expected result word and require the failure
 corectl-sim:
 	@mkdir -p $(CORECTL_CASES)
 	$(CORECTL_PYTHON) $(CORECTL_TB_DIR)/make_cases.py $(CORECTL_CASES)
-	verilator --binary --timing -j 4 -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+	verilator --binary --timing -j 2 -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
 		--top-module core_control_tb -Mdir $(CORECTL_BUILD)/obj \
 		$(CORECTL_RTL) $(CORECTL_TB_DIR)/core_control_tb.sv \
 		> $(CORECTL_BUILD)/verilate.log 2>&1 || (tail -40 $(CORECTL_BUILD)/verilate.log; exit 1)
@@ -47,7 +51,7 @@ corectl-sim:
 		else echo "corectl-sim: $$name passed, $$(grep -m1 '^[0-9]* passed' $$log)"; fi; \
 	done; \
 	for run in "straddle_1024 aborted +fail_job=0 +fail_kind=1" "short_mixed line_missing +fail_job=10 +fail_kind=2" \
-		"bean_45 slow +slow_job=1" "bean_45 flood +flood"; do \
+		"bean_45 slow +slow_job=1" "bean_45 flood +flood" "bean_45 flood_reset +flood +reset_line=13"; do \
 		set -- $$run; log=$(CORECTL_BUILD)/sim_$$1_$$2.log; \
 		$(CORECTL_BUILD)/obj/Vcore_control_tb +case=$(CORECTL_CASES)/$$1 $$3 $$4 > $$log 2>&1; \
 		status=$$?; \
@@ -63,6 +67,13 @@ corectl-sim:
 	@grep -q "FAIL: job 0 result word 2 " $(CORECTL_BUILD)/sim_corrupt.log || \
 		(echo "corectl-sim: corrupted run failed for another reason"; exit 1)
 	@echo "corectl-sim: corrupted run failed as required"
+	@echo "corectl-sim: a wrong lost-object expectation must fail"
+	@if $(CORECTL_BUILD)/obj/Vcore_control_tb +case=$(CORECTL_CASES)/bean_45 +flood +reset_line=13 +lost_offset=1 \
+		> $(CORECTL_BUILD)/sim_lost_wrong.log 2>&1; then \
+		echo "corectl-sim: wrong lost-object expectation passed"; exit 1; fi
+	@grep -q "FAIL: lost count 64, expected 65" $(CORECTL_BUILD)/sim_lost_wrong.log || \
+		(echo "corectl-sim: wrong lost-object run failed for another reason"; exit 1)
+	@echo "corectl-sim: wrong lost-object run failed as required"
 
 # Synthesize once, then place and route the seeds side by side
 corectl-ooc:

@@ -64,9 +64,11 @@ sram        Line words in flight are lost. The camera side drops whole lines
             cause ABORTED and restores its credits. Both views' contiguous runs
             restart after release.
 core        Pairing, jobs, cutters, classifier and valve link framers restart.
-            Objects whose records had reached the core and whose commands had
-            not been sent get no command. Their count is taken from the record
-            FIFOs and kept in the host domain. The valve links send idle flags
+            Objects whose records had reached the core control and whose
+            commands had not begun get no command. The core control counts
+            them after release and hands the count through a held register to
+            the host domain, which adds it to LOST_OBJECTS. Records still in
+            the record FIFOs at the reset are not counted. The valve links send idle flags
             from the first cycle after release. Read returns in flight are
             discarded by the sram side's abort.
 rx          Frames being received are dropped. The host retransmits by the
@@ -92,6 +94,7 @@ core            host            result records and patches     async FIFO
 rx              host            received frames                async FIFO
 host            every domain    register access                request and acknowledge
 host            core            patch export enable            two-register synchronizer
+core            host            objects lost to a core reset   held register, toggle
 ==============  ==============  =============================  ==========================
 
 Crossing resets

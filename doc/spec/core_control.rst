@@ -15,7 +15,7 @@ Structure
 =================  ===========================================================
 Block              Function
 =================  ===========================================================
-``pairing``        record intake, one pending table per view, step engine
+``pairing``        record intake, the pending tables of both views, step engine
 ``result_store``   every object record from intake until its result is written
 ``admission``      trigger time table, projected cut and finish, LATE
 ``job_sequencer``  record fetch, cutter jobs, patch buffers, classifier starts
@@ -25,19 +25,24 @@ Block              Function
 =================  ===========================================================
 
 A record is written to the store when it arrives and is referred to by its
-9-bit handle from then on. The pending tables hold only the fields that pairing
-compares. Between the blocks, jobs pass through queues in the order pairing
-forms them, and the formed queue decouples pairing from admission, which must
-wait for a trigger.
+handle from then on. The store keeps a record in two rows of one block RAM
+group, result words 0 to 6 of the record in the lower row and words 7 to 14 in
+the upper one. The pending tables hold only the fields that pairing compares,
+and both views' tables share one RAM, the view in the top address bit. Between
+the blocks, jobs pass through queues in the order pairing forms them, and the
+formed queue decouples pairing from admission, which must wait for a trigger.
 
 Record intake
 -------------
 
 The intake takes at most one message every other cycle from the two record
-channels in turn. An object record gets a handle and a slot in its view's table.
-The store and each table keep their next handle and slot ready in a register and
-replace it in the cycle after it is taken, and the store writes the record in
-that cycle too, so no allocation decision crosses between blocks in one cycle.
+channels in turn, and at most one object record every four cycles. An object
+record gets a handle and a slot in its view's table. The store and each table
+keep their next handle and slot ready in a register and replace it in the cycle
+after it is taken. The take itself is judged a cycle before it is made, from
+flags a cycle old. The store writes the lower row in the cycle after the take
+and the upper row in the cycle after that, so no allocation decision crosses
+between blocks in one cycle.
 View B's columns and centroid column are mirrored as they are written, so that
 the step engine compares mirrored values only. A LINE_DONE marker advances the
 view's completed line, and an ABORT message, the FIFO's peer-reset level or the
@@ -63,9 +68,12 @@ the next step ``n`` in the order of Pairing:
 3. Repeat from 1 until no view A record settles, then expire the view B records
    one at a time in the same key order.
 
-A scan reads all 64 slots, one a cycle, through a nine-stage pipeline that
+A scan reads all 64 slots, one a cycle, through a ten-stage pipeline that
 computes the window test, the overlapping lines and columns, their product and
-the centroid distance. The product is summed in fabric over three stages, four
+the centroid distance. The table's read data is registered twice, once beside
+the block RAM and once for its users. The valid bits of the scanned table are
+copied at the first slot, so a record written during a scan takes part from
+the next scan on. The product is summed in fabric over three stages, four
 groups of three rows, because a hard multiplier with fabric registers on both
 sides does not reach the clock. Each candidate is reduced to one unsigned key,
 smallest best. The key of a match is the inverted product, the distance, the
@@ -74,8 +82,11 @@ arrival order settles the ties that the model leaves to its list order. Line
 numbers in the key are taken relative to the step and arrival numbers relative
 to the table's counter, which keeps serial comparison exact within 2^22 lines.
 The smallest key is found in two interleaved streams of even and odd slots, each
-with two cycles for its compare. The streams are then merged and the winner is
-read back from its table. A scan takes 80 cycles.
+with two cycles for its compare. The compare is split into three parts of 39
+bits. Each part gives ``a >= b`` and ``a > b`` as two carry chains, and the
+parts are joined in the cycle that updates the stream. The streams are then
+merged over two cycles in the same way and the winner is read back from its
+table. A scan takes 83 cycles.
 
 A record settles at step ``n`` when its last line is no later than
 ``n - W - 1`` (view A) or ``n - 2W - 1`` (view B). A record that arrives after
@@ -84,25 +95,26 @@ next step. Steps with both tables empty are skipped at once.
 
 A step costs one pick scan and one match scan for each settling record of view
 A, one scan for each expiring record of view B, and two closing scans, about
-``165 a + 80 b + 160`` cycles, with a scan skipped while its table is empty.
+``170 a + 85 b + 170`` cycles, with a scan skipped while its table is empty.
 The first jobs of a step are normally formed before the trigger of line
-``n + 2``, so up to 16 wait in the formed queue, and each later job follows
-about 165 cycles after the one before it, well inside the cut bound that
+``n + 3``, so up to 16 wait in the formed queue, and each later job follows
+about 170 cycles after the one before it, well inside the cut bound that
 separates their projected starts. In the testbench the clump of 24 keeps the
-engine busy for 5,923 cycles, the wait for the trigger included, and 100
-records of one line in one view for 5,328 cycles.
+engine busy for 5,803 cycles, the wait for the trigger included, and 100
+records of one line in one view for 5,523 cycles.
 
 Admission
 ---------
 
 Admission takes the jobs in order. A job with a cause is decided at once, after
 the trigger of its deadline line, and does not move the projection. A job
-without a cause waits for the trigger of line ``n + 2`` and is projected by the
-rules of Admission in six register stages. The trigger times of the last 512
-lines are kept in a block RAM. A job whose deadline line or line ``n + 2`` is
-no longer held, or was triggered before the core reset, gets LATE with deadline
-0. Such a line is more than 511 lines old, far beyond any deadline. A projection
-older than 2^30 cycles is forgotten so that serial time comparisons stay exact.
+without a cause waits for the trigger of line ``n + 3`` and is projected by the
+rules of Admission in eight register stages, one addition or comparison each.
+The trigger times of the last 512 lines are kept in a block RAM. A job whose
+deadline line or line ``n + 3`` is no longer held, or was triggered before the
+core reset, gets LATE with deadline 0. Such a line is more than 511 lines old,
+far beyond any deadline. A projection older than 2^30 cycles is forgotten so
+that serial time comparisons stay exact.
 
 An admitted job goes to the job queue. When the queue is full the job gets
 QUEUE_FULL and does not move the projection.
@@ -111,11 +123,11 @@ Job sequencer
 -------------
 
 The sequencer takes the next admitted job when the patch buffer it will use is
-free. It reads both records from the store and offers the cut to both cutters.
-When both have reported done it starts the classifier on that buffer as soon as
-the array is free. Buffers alternate, so the cut of one job overlaps the
-classification of the one before. A buffer is free again when the classifier
-reports done, or when its job is dropped.
+free. It reads both rows of both records from the store and offers the cut to
+both cutters. When both have reported done it starts the classifier on that
+buffer as soon as the array is free. Buffers alternate, so the cut of one job
+overlaps the classification of the one before. A buffer is free again when the
+classifier reports done, or when its job is dropped.
 
 =====================  ========================================================
 Outcome                Cause and command
@@ -131,16 +143,17 @@ The commands of these outcomes go to the links' classified queues, ahead of the
 defaults of admission, because each is covered by its job's projection.
 
 Every job finishes no later than its projected finish when the cutters take at
-most ``K - 200`` cycles and at most ``A``, and the classifier at most ``A``.
-By induction over jobs, with ``S``, ``E`` and ``F`` the projected start, cut end
+most ``K - 200`` cycles and at most ``A``, and the classifier at most ``A``. By
+induction over jobs, with ``S``, ``E`` and ``F`` the projected start, cut end
 and finish: the cut of job ``j`` starts when it is ready, when the cut of job
 ``j - 1`` has ended and when job ``j - 2`` has left its buffer, so its cut ends
-by ``max(S(j) + K, F(j - 1))``, and the classification then ends by
-``max(E(j), F(j - 1)) + A = F(j)``. The 200 cycles cover the admission, the two
-record reads and the handover after the trigger of line ``n + 2``. The RTL
-asserts the bound at every classifier done (outside synthesis), and the
-testbench checks every job against the model's projection. The LATE default
-above only acts when a cutter or the classifier breaks these figures.
+by ``max(S(j) + K, F(j - 1))``, and the classification then ends by ``max(E(j),
+F(j - 1)) + A = F(j)``. The 200 cycles cover the admission, the four row reads
+and the handover after the trigger of line ``n + 3``, 37 cycles in the
+testbench. The RTL asserts the bound at every classifier done (outside
+synthesis), and the testbench checks every job against the model's projection.
+The LATE default above only acts when a cutter or the classifier breaks these
+figures.
 
 Valve links
 -----------
@@ -153,10 +166,12 @@ or default queue by its source.
 
 The framer sends continuous flags, and at the end of each flag starts a LINE
 frame if one is due, else the next classified command, else the next default.
-It judges the queues a cycle before the flag ends, so a command written in that
-cycle waits one flag more (32 cycles). A classified command therefore reaches
-the pin within 980 cycles, inside the command margin.
-The CRC is updated byte by byte as each byte is loaded, and a zero is inserted
+Every action of a bit step is judged in the cycle before it, and the queues'
+fill levels are registered once more, so a command whose last word is written
+in the two cycles before the flag ends waits one flag more (32 cycles). A
+classified command therefore reaches the pin within 981 cycles, inside the
+command margin. The CRC is updated byte by byte as each byte is loaded, from a
+next value formed while the byte before it is sent, and a zero is inserted
 after five ones inside a frame. A bit lasts four core cycles. The forwarded
 clock is high in the first two and low in the last two, and the data bit
 changes with the clock's falling edge. Each core cycle gives the same value to
@@ -169,8 +184,9 @@ Result stream
 The router writes each decision as 24 queue entries into a 512-entry result
 queue: 21 data words and, for each view, the last line and a request for the
 stored record. The writer copies data words to the stream and replaces each
-request with the record's 15 words, or 15 zero words when the job has no record
-of that view, and then frees the handle. The format is in Result records.
+request with the record's 15 words, read from the store as its two rows, or 15
+zero words when the job has no record of that view, and then frees the handle.
+The format is in Result records.
 
 Sizes
 -----
@@ -185,9 +201,10 @@ Table or queue    Size     Derivation
 pending table     64 per   A record waits ``W + 2`` lines, view B ``2W + 2``,
                   view     plus up to 32 lines of lag: at most 65 lines, 14
                            records on average, plus the clump of 24
-record store      512      both tables (128), formed queue (32), job queue
-                           (64), sequencer and router (6), result queue (42):
-                           272 records
+record store      256      both tables at their worst case (2 x 38), a full
+                           formed queue and job queue (16 and 31 jobs), the
+                           sequencer and router (5 jobs), the result queue and
+                           writer (22 jobs), two records a job: 224 records
 formed queue      16 jobs  jobs of one step waiting for one trigger. A larger
                            step waits in the engine.
 job queue         31 jobs  admitted jobs not yet finished have projected
@@ -210,13 +227,15 @@ QUEUE_FULL.
 Overflow
 --------
 
-A line can complete up to 1,024 records in one view. When a record finds its
-view's table full it becomes a job at once, with cause QUEUE_FULL (or a lower
-code from its flags), the view's record as its only record and the record's own
-last line as its step. It gets the default action and its result record like
-any other, and its job number is taken in the order it is formed. The
-specification's QUEUE_FULL therefore covers a full pending table as well as a
-full job queue.
+A line can complete up to 1,024 records in one view. The intake takes them at
+one every four cycles, so a full line in both views takes about 1.7 line
+periods, and the record channels hold the rest meanwhile. When a record finds
+its view's table full it becomes a job at once, with cause QUEUE_FULL (or a
+lower code from its flags), the view's record as its only record and the
+record's own last line as its step. It gets the default action and its result
+record like any other, and its job number is taken in the order it is formed.
+The specification's QUEUE_FULL therefore covers a full pending table as well as
+a full job queue.
 
 When the default queue of a link is full, the router waits, then admission and
 pairing, and at last the record channels are held. Nothing is dropped, but the
@@ -231,6 +250,25 @@ Jobs are numbered in the order they enter the formed queue, pairs and unpaired
 records of one step in the order of Pairing, and an overflow job when it
 arrives, after any job that the engine is forming. The model never forms
 overflow jobs, so the numbers equal the model's while no table overflows.
+
+Lost objects
+------------
+
+A core reset discards every object whose records have reached the unit and
+whose command has not begun on the links. The unit counts these objects as it
+runs. An object record taken from a record channel adds one, a pair formed from
+two records takes one away, and a COMMAND frame takes one away when its framer
+loads the first word, on link 0, or on link 1 for a command of the upper half
+only. A command for both halves is therefore counted once.
+
+In the first cycle of a core reset the unit adds the count to a total on the
+power-on reset, which stops at 65,535. From the first cycle after the reset the
+unit offers the total on ``lost_count`` with ``lost_valid`` until ``lost_ready``
+takes it, and the total starts again from 0. The top level passes it to the
+host domain, where it is added to LOST_OBJECTS. Records still in the record
+FIFOs when the reset arrives have not reached the unit and are not counted. A
+frame that the reset cuts short has begun and is not counted either, although
+its valve board gets no valid command.
 
 Ports
 -----
@@ -264,6 +302,9 @@ Port                   Dir    Meaning
 ``valve_*_rise/fall``  out    per link, clock and data for ``pf_lvds_fwd``
 ``result_valid/ready`` both   result word stream, with ``result_data`` and
                               ``result_last``
+``lost_valid/ready``   both   count of objects lost to core resets, offered
+                              from the first cycle after a reset
+``lost_count``         out    16 bits, the count, valid with ``lost_valid``
 ``cfg_*``              both   register port
 =====================  =====  ===============================================
 
@@ -315,17 +356,17 @@ core reset.
 Verification
 ------------
 
-``make corectl-sim`` runs the unit against the reference model on seven short
+``make corectl-sim`` runs the unit against the reference model on eight short
 scenes (a bean at 45 degrees, the clump of 24, a lost view, parallel diagonals,
-an object across pixel 1,024, tall objects and a mixed scene) and on a case
-built from records alone, in which every tie-break of Pairing decides a pair or
-an expiry. The testbench feeds each view's record channel one line at a time,
-view A first, serves the cutters and the classifier with stubs that answer
-after 6,000 and 17,664 cycles with the model's scores, decodes both valve links
-and stalls the result stream one cycle in four. It compares every cutter job,
-every command, every LINE frame and every result record with the model, checks
-each command against its deadline and each classification against its
-projected finish, and reads the cause counters.
+an object whose views end a line apart, an object across pixel 1,024, tall
+objects and a mixed scene) and on a case built from records alone, in which
+every tie-break of Pairing decides a pair or an expiry. The testbench feeds each
+view's record channel one line at a time, view A first, serves the cutters and
+the classifier with stubs that answer after 6,000 and 17,664 cycles with the
+model's scores, decodes both valve links and stalls the result stream one cycle
+in four. It compares every cutter job, every command, every LINE frame and every
+result record with the model, checks each command against its deadline and each
+classification against its projected finish, and reads the cause counters.
 
 Four more runs change one outcome and adjust the expectation to match: a cutter
 that reports an abort, one that reports a missing line, a classification 40,000
@@ -333,5 +374,16 @@ cycles too slow (LATE after admission, one late result), and 100 records of view
 A on one line (36 QUEUE_FULL jobs and 64 UNPAIRED). A run with one expected
 result word corrupted must fail.
 
-The smoke runs do not cover a reset in mid-traffic, a full job queue, a full
-default queue or a view that lags by more than 32 lines.
+Every run ends with a core reset, after which the unit must offer no lost
+objects. One more run resets the core in the middle of the run with 100 records
+of view A, at line 13, when the 36 QUEUE_FULL commands have been sent and table
+A still holds the other 64 records, and requires a lost count of exactly 64. The
+run checks both conditions of that moment before the reset. The same run
+expecting 65 must fail.
+
+``make corectl-lint`` elaborates the unit in Verilator, in Yosys with
+``read_slang`` and in Icarus Verilog (``-g2012``).
+
+The smoke runs do not cover a reset while frames, cuts or classifications are
+in flight, the unit's traffic after a reset, a full job queue, a full default
+queue, a full record store or a view that lags by more than 32 lines.

@@ -27,7 +27,7 @@ classified, and the patch RAM's two buffers let the next job be cut while the
 array classifies the current one. When both views have completed line ``n``, the
 jobs formed at that step are admitted in order with
 
-- ``cut_start = max(T(n + 2), cut_end of the previous admitted job)``
+- ``cut_start = max(T(n + 3), cut_end of the previous admitted job)``
 - ``cut_end = cut_start + K``
 - ``finish = max(cut_end, finish of the previous admitted job) + A``
 
@@ -37,8 +37,15 @@ array bound register (default 18,000 cycles, 150 us). A job whose
 cause LATE at once, and it does not move the projected times of later jobs.
 ``C`` is the command margin register (default 1,200 cycles), the longest time
 from the end of classification to the first bit of the command on the valve
-data pin. ``T(n + 2)`` is used because line ``n`` is read out before trigger
-``n + 1`` and its records and marker reach the core during line ``n + 1``.
+data pin. ``T(n + 3)`` is used because the LINE_DONE marker of line ``n``
+reaches the core about 12,400 cycles (103 us) after ``T(n)``. The camera reads
+line ``n`` out in 34.1 us, the receiver forwards a line once it is complete
+(2,053 camera clocks), and the labeler's pass over it takes another 2,062. With
+the 200 cycles of admission and the first step of the engine, the marker
+therefore leaves about 11 us of the three line periods to the camera's own
+delay from ExSync to the first pixel at 25 kHz, and about 6 us at the shortest
+period that the trigger generator allows (4,608 cycles). The camera model
+starts its readout 1 us after ExSync.
 
 The RTL must always finish a job no later than its projected ``finish``. A
 testbench assertion checks every job against its projection, so the
@@ -88,5 +95,5 @@ The scene generator draws object end lines as a Poisson process from a fixed
 seed, at 3,500 objects a second (0.14 a line at 25 kHz), with 10 ms bursts at
 5,250 a second. The clump limit is the largest number of objects ending on one
 line that all meet their deadlines, ``floor((480,000 - F - K - C) / A)``, with
-``F = T(n + 2) - T(L) = (W + 3)`` line periods the fixed latency of pairing. At
-the default settings ``F`` is 52,800 cycles and the clump limit is 23.
+``F = T(n + 3) - T(L) = (W + 4)`` line periods the fixed latency of pairing. At
+the default settings ``F`` is 57,600 cycles and the clump limit is 23.

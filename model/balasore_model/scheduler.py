@@ -37,13 +37,13 @@ class Scheduler:
 
     def clump_limit(self, window=8, line_period=4800):
         """Most objects ending on one line that all meet the deadline."""
-        fixed = (window + 3) * line_period
+        fixed = (window + 4) * line_period
         return (self.deadline - fixed - self.cut_bound - self.command_margin) // self.array_bound
 
     def admit(self, job, step_line, trigger_time):
         time = trigger_function(trigger_time)
         step_line = int(step_line)
-        ready = int(time((step_line + 2) % LINE_MODULUS))
+        ready = int(time((step_line + 3) % LINE_MODULUS))
         deadline = int(time(job.last)) + self.deadline
         cause = getattr(job, "cause", CAUSE_CLASSIFIED)
 

@@ -19,11 +19,17 @@ module line_trigger
   output logic [31:0] trigger_time
 );
 
-  // Clamp the period to the camera readout limit
-  logic [31:0] period;
-  assign period = (period_setting < 32'(MIN_PERIOD)) ? 32'(MIN_PERIOD) : period_setting;
-
+  // Clamp the period to the camera readout limit and register its last phase
+  // A new setting therefore takes effect one cycle after its register write.
+  logic [31:0] last_phase;
   logic [31:0] phase;
+
+  always_ff @(posedge clock or posedge power_on_reset) begin
+    if (power_on_reset)
+      last_phase <= 32'(MIN_PERIOD - 1);
+    else
+      last_phase <= (period_setting < 32'(MIN_PERIOD)) ? 32'(MIN_PERIOD - 1) : period_setting - 1'b1;
+  end
 
   always_ff @(posedge clock or posedge power_on_reset) begin
     if (power_on_reset) begin
@@ -40,7 +46,7 @@ module line_trigger
       if (!enable) begin
         phase <= '0;
         exsync <= 1'b0;
-      end else if (phase >= period - 1'b1) begin
+      end else if (phase >= last_phase) begin
         phase <= '0;
         trigger <= 1'b1;
         exsync <= 1'b1;

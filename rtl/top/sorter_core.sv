@@ -373,6 +373,8 @@ module sorter_core
   // Pairing, admission, valve links and results
   logic [1:0] view_lost;
   logic result_valid, result_ready, result_last;
+  logic lost_valid, lost_ready;
+  logic [15:0] lost_count;
   logic [31:0] result_data;
 
   assign view_lost = ~camera_good | camera_reset_at_core;
@@ -388,9 +390,21 @@ module sorter_core
     .classify_scores, .classify_class,
     .valve_clock_rise, .valve_clock_fall, .valve_data_rise, .valve_data_fall,
     .result_valid, .result_ready, .result_data, .result_last,
+    .lost_valid, .lost_ready, .lost_count,
     .cfg_write(unit_write[UNIT_CONTROL]), .cfg_read(unit_read[UNIT_CONTROL]),
     .cfg_address(unit_address), .cfg_write_data(unit_write_data),
     .cfg_read_data(unit_read_data[UNIT_CONTROL]), .cfg_ack(unit_ack[UNIT_CONTROL])
+  );
+
+  // Objects lost to a core reset, into the host domain
+  logic lost_update;
+  logic [15:0] lost_objects;
+
+  cdc_held_register #(.WIDTH(16)) lost_crossing (
+    .source_clock(core_clock), .source_reset(core_unit_reset[COPY_CONTROL]),
+    .source_write(lost_valid && lost_ready), .source_value(lost_count), .source_ready(lost_ready),
+    .target_clock(host_clock), .target_reset(host_reset),
+    .target_update(lost_update), .target_value(lost_objects)
   );
 
   // Patch records from the patch RAM
@@ -420,7 +434,7 @@ module sorter_core
     .cfg_write, .cfg_read, .cfg_address, .cfg_write_data, .cfg_ack, .cfg_read_data,
     .result_valid, .result_ready, .result_data, .result_last,
     .patch_valid, .patch_ready, .patch_data, .patch_last, .patch_enable,
-    .lost_update(1'b0), .lost_objects('0)
+    .lost_update, .lost_objects
   );
 
   // Mark outputs that nothing reads yet: the camera line status is not reported

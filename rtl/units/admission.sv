@@ -57,6 +57,12 @@ module admission
     .read_data(time_data)
   );
 
+  // Land the read data beside the block RAM. A read issued in one state is
+  // seen two states later.
+  logic [31:0] time_landed;
+
+  always_ff @(posedge clock) time_landed <= time_data;
+
   logic recorded;
   line_number_t current_line;
   line_number_t first_recorded;
@@ -73,22 +79,19 @@ module admission
     end
   end
 
-  // A line's time is held from its trigger until 511 triggers later
-  function automatic logic held(line_number_t line);
-    line_number_t age;
-    age = current_line - line;
-    return recorded && !line_after(first_recorded, line) && !age[23] && age < 24'(TIME_LINES);
-  endfunction
-
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     ADMIT_IDLE,
+    ADMIT_LINES,
     ADMIT_WAIT,
     ADMIT_READ_DEADLINE,
     ADMIT_READ_READY,
     ADMIT_CAPTURE,
+    ADMIT_DEADLINE,
     ADMIT_START,
+    ADMIT_START_PICK,
     ADMIT_CUT_END,
     ADMIT_BASE,
+    ADMIT_BASE_PICK,
     ADMIT_FINISH,
     ADMIT_MARGIN,
     ADMIT_CHECK,
@@ -102,6 +105,14 @@ module admission
   line_number_t ready_line;
   line_number_t target_line;
   line_number_t ahead;
+  line_number_t deadline_age;
+  line_number_t ready_age;
+  line_number_t deadline_lead;
+  line_number_t ready_lead;
+  logic deadline_age_ok;
+  logic ready_age_ok;
+  logic deadline_early;
+  logic ready_early;
   logic deadline_held;
   logic ready_held;
   logic [31:0] deadline_time;
@@ -112,24 +123,37 @@ module admission
   logic [31:0] finish_base;
   logic [31:0] finish;
   logic [31:0] finish_margin;
+  logic start_later;
+  logic base_later;
   logic late;
   logic has_previous;
   logic [31:0] last_cut_end;
   logic [31:0] last_finish;
   logic [31:0] age;
+  logic stale;
   logic [3:0] outcome;
   projection_t outcome_projection;
 
   assign job_ready = state == ADMIT_IDLE && !reset;
-  assign ahead = target_line - current_line;
   assign age = time_now - last_finish;
 
-  // Judge the wait in a register, from the first waiting cycle on
+  // Judge the wait in a register, from the second waiting cycle on, when the
+  // distance to the target line is the current job's
+  logic waited;
   logic wait_over;
 
+  always_ff @(posedge clock) begin
+    ahead <= target_line - current_line;
+    waited <= !reset && state == ADMIT_WAIT;
+    wait_over <= !reset && state == ADMIT_WAIT && waited && recorded
+                 && !(!ahead[23] && ahead != '0 && ahead <= 24'd64);
+  end
+
+  // Forget a projection older than 2^30 cycles so that serial comparisons of
+  // times stay within half the time range. The flag skips the cycle in which
+  // a new projection is kept.
   always_ff @(posedge clock)
-    wait_over <= !reset && state == ADMIT_WAIT && recorded
-                 && (!line_after(target_line, current_line) || (!ahead[23] && ahead > 24'd64));
+    stale <= state != ADMIT_DECIDE && !age[31] && age[30];
 
   assign time_read = state == ADMIT_READ_DEADLINE || state == ADMIT_READ_READY;
   assign time_address = (state == ADMIT_READ_DEADLINE) ? deadline_line[8:0] : ready_line[8:0];
@@ -146,40 +170,60 @@ module admission
       admitted_valid <= 1'b0;
       case (state)
         ADMIT_IDLE: begin
-          // Forget a projection older than 2^30 cycles so that serial
-          // comparisons of times stay within half the time range
-          if (has_previous && !age[31] && age[30]) has_previous <= 1'b0;
+          if (has_previous && stale) has_previous <= 1'b0;
           current <= job;
-          deadline_line <= job.has_a ? job.last_a : job.last_b;
-          ready_line <= job.step + 24'd2;
-          target_line <= (job.cause == CAUSE_CLASSIFIED) ? job.step + 24'd2
-                                                        : (job.has_a ? job.last_a : job.last_b);
-          if (job_valid) state <= ADMIT_WAIT;
+          if (job_valid) state <= ADMIT_LINES;
+        end
+
+        ADMIT_LINES: begin
+          deadline_line <= current.has_a ? current.last_a : current.last_b;
+          ready_line <= current.step + 24'd3;
+          target_line <= (current.cause == CAUSE_CLASSIFIED) ? current.step + 24'd3
+                                                            : (current.has_a ? current.last_a : current.last_b);
+          state <= ADMIT_WAIT;
         end
 
         // Wait for the trigger of the line the decision needs
         ADMIT_WAIT: if (wait_over) state <= ADMIT_READ_DEADLINE;
 
+        // A line's time is held from its trigger until 511 triggers later
         ADMIT_READ_DEADLINE: begin
-          deadline_held <= held(deadline_line);
-          ready_held <= held(ready_line);
+          deadline_age <= current_line - deadline_line;
+          ready_age <= current_line - ready_line;
+          deadline_lead <= first_recorded - deadline_line;
+          ready_lead <= first_recorded - ready_line;
           state <= ADMIT_READ_READY;
         end
 
         ADMIT_READ_READY: begin
-          deadline_time <= time_data;
+          deadline_age_ok <= !deadline_age[23] && deadline_age < 24'(TIME_LINES);
+          ready_age_ok <= !ready_age[23] && ready_age < 24'(TIME_LINES);
+          deadline_early <= !deadline_lead[23] && deadline_lead != '0;
+          ready_early <= !ready_lead[23] && ready_lead != '0;
           state <= ADMIT_CAPTURE;
         end
 
         ADMIT_CAPTURE: begin
-          ready_time <= time_data;
+          deadline_time <= time_landed;
+          deadline_held <= recorded && !deadline_early && deadline_age_ok;
+          ready_held <= recorded && !ready_early && ready_age_ok;
+          state <= ADMIT_DEADLINE;
+        end
+
+        ADMIT_DEADLINE: begin
+          ready_time <= time_landed;
           deadline <= deadline_held ? deadline_time + DEADLINE_CYCLES : '0;
           state <= ADMIT_START;
         end
 
         // Project the cut and the classification
         ADMIT_START: begin
-          cut_start <= (has_previous && time_after(last_cut_end, ready_time)) ? last_cut_end : ready_time;
+          start_later <= has_previous && time_earlier(ready_time, last_cut_end);
+          state <= ADMIT_START_PICK;
+        end
+
+        ADMIT_START_PICK: begin
+          cut_start <= start_later ? last_cut_end : ready_time;
           state <= ADMIT_CUT_END;
         end
 
@@ -189,7 +233,12 @@ module admission
         end
 
         ADMIT_BASE: begin
-          finish_base <= (has_previous && time_after(last_finish, cut_end)) ? last_finish : cut_end;
+          base_later <= has_previous && time_earlier(cut_end, last_finish);
+          state <= ADMIT_BASE_PICK;
+        end
+
+        ADMIT_BASE_PICK: begin
+          finish_base <= base_later ? last_finish : cut_end;
           state <= ADMIT_FINISH;
         end
 
@@ -204,7 +253,7 @@ module admission
         end
 
         ADMIT_CHECK: begin
-          late <= time_after(finish_margin, deadline);
+          late <= time_earlier(deadline, finish_margin);
           state <= ADMIT_DECIDE;
         end
 

@@ -45,6 +45,10 @@ module core_control
   output logic [31:0]            result_data,
   output logic                   result_last,
 
+  output logic                   lost_valid,
+  input  logic                   lost_ready,
+  output logic [15:0]            lost_count,
+
   input  logic                   cfg_write,
   input  logic                   cfg_read,
   input  logic [15:0]            cfg_address,
@@ -87,9 +91,10 @@ module core_control
   handle_t free_handle;
   logic [1:0] store_request;
   handle_t [1:0] store_handle;
+  logic [1:0] store_upper;
   logic [1:0] store_grant;
   logic [1:0] store_valid;
-  object_record_t store_data;
+  logic [RECORD_ROW_BITS-1:0] store_data;
   logic [9:0] records_live;
   logic formed_valid;
   logic formed_ready;
@@ -97,6 +102,8 @@ module core_control
   logic [1:0] lost;
   logic [1:0][6:0] table_count;
   logic engine_busy;
+  logic object_accepted;
+  logic pair_formed;
 
   pairing pairing (
     .clock(clock),
@@ -116,6 +123,8 @@ module core_control
     .job_valid(formed_valid),
     .job_ready(formed_ready),
     .job(formed),
+    .object_accepted(object_accepted),
+    .pair_formed(pair_formed),
     .lost(lost),
     .table_count(table_count),
     .engine_busy(engine_busy)
@@ -132,6 +141,7 @@ module core_control
     .free_handle(free_handle),
     .read_request(store_request),
     .read_handle(store_handle),
+    .read_upper(store_upper),
     .read_grant(store_grant),
     .read_valid(store_valid),
     .read_data(store_data),
@@ -215,6 +225,7 @@ module core_control
     .admitted(queued),
     .store_request(store_request[0]),
     .store_handle(store_handle[0]),
+    .store_upper(store_upper[0]),
     .store_grant(store_grant[0]),
     .store_valid(store_valid[0]),
     .store_data(store_data),
@@ -301,6 +312,7 @@ module core_control
     .entry(entry),
     .store_request(store_request[1]),
     .store_handle(store_handle[1]),
+    .store_upper(store_upper[1]),
     .store_grant(store_grant[1]),
     .store_valid(store_valid[1]),
     .store_data(store_data),
@@ -314,6 +326,8 @@ module core_control
 
   // Valve links
   logic [1:0][31:0] commands_sent;
+  logic [1:0] command_begun;
+  logic [1:0][1:0] command_halves;
 
   for (genvar link = 0; link < 2; link++) begin : g_link
     valve_link valve (
@@ -330,8 +344,48 @@ module core_control
       .clock_fall(valve_clock_fall[link]),
       .data_rise(valve_data_rise[link]),
       .data_fall(valve_data_fall[link]),
-      .commands_sent(commands_sent[link])
+      .commands_sent(commands_sent[link]),
+      .command_begun(command_begun[link]),
+      .command_halves(command_halves[link])
     );
+  end
+
+  // Count the objects whose records have reached the unit and whose command
+  // has not begun. A pair's two records are one object, and a command on both
+  // links is counted on link 0.
+  logic [2:0] open_change;
+  logic [15:0] objects_open;
+
+  always_ff @(posedge clock) begin
+    open_change <= 3'(object_accepted) - 3'(pair_formed) - 3'(command_begun[0])
+                   - 3'(command_begun[1] && !command_halves[1][0]);
+    if (reset) objects_open <= '0;
+    else objects_open <= objects_open + {{13{open_change[2]}}, open_change};
+  end
+
+  // Keep the count of a core reset's first cycle until the host side takes it
+  logic reset_seen;
+  logic lost_pending;
+  logic [16:0] lost_sum;
+
+  assign lost_sum = 17'(lost_count) + 17'(objects_open);
+  assign lost_valid = lost_pending && !reset;
+
+  always_ff @(posedge clock) begin
+    if (config_reset) begin
+      reset_seen <= 1'b1;
+      lost_pending <= 1'b0;
+      lost_count <= '0;
+    end else begin
+      reset_seen <= reset;
+      if (reset && !reset_seen && objects_open != '0) begin
+        lost_pending <= 1'b1;
+        lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      end else if (lost_valid && lost_ready) begin
+        lost_pending <= 1'b0;
+        lost_count <= '0;
+      end
+    end
   end
 
   // Count causes and keep the peaks

@@ -12,11 +12,12 @@ module job_sequencer
   output logic               admitted_ready,
   input  admitted_t          admitted,
 
-  output logic               store_request,
-  output handle_t            store_handle,
-  input  logic               store_grant,
-  input  logic               store_valid,
-  input  object_record_t     store_data,
+  output logic                       store_request,
+  output handle_t                    store_handle,
+  output logic                       store_upper,
+  input  logic                       store_grant,
+  input  logic                       store_valid,
+  input  logic [RECORD_ROW_BITS-1:0] store_data,
 
   output logic [1:0]         cut_valid,
   input  logic [1:0]         cut_ready,
@@ -59,18 +60,21 @@ module job_sequencer
     CLASS_DONE
   } class_state_t;
 
-  function automatic cut_view_t view_fields(object_record_t record);
-    cut_view_t fields;
-    fields.first = record.first;
-    fields.first_slot = record.first_slot;
-    fields.height = record.height;
-    fields.xmin = record.xmin;
-    fields.xmax = record.xmax;
-    fields.cx_q4 = record.cx_q4;
-    fields.cy_q4 = record.cy_q4;
-    fields.phi = record.phi;
-    return fields;
-  endfunction
+  // Decision sources, in the order they are served
+  typedef enum logic [2:0] {
+    PICK_CLASSIFIED,
+    PICK_LINE_STORE,
+    PICK_ABORTED,
+    PICK_LATE_CLASS,
+    PICK_LATE_CUT
+  } pick_t;
+
+  // Place a stored row in a record to read its fields
+  object_record_t upper_record;
+  object_record_t lower_record;
+
+  assign upper_record = object_record_t'({store_data, RECORD_LOW_BITS'(0)});
+  assign lower_record = object_record_t'({RECORD_ROW_BITS'(0), store_data[RECORD_LOW_BITS-1:0]});
 
   // Alternate the patch buffers
   logic [1:0] buffer_busy;
@@ -94,72 +98,96 @@ module job_sequencer
   logic [7:0][31:0] class_scores;
   logic [31:0] class_finish;
 
-  // Flag jobs past their projected finish
+  // Decode the stages once
+  logic cut_failed;
+  logic cut_live;
+  logic class_done;
+  logic class_live;
+
+  assign cut_failed = cut_state == CUT_FAILED;
+  assign cut_live = cut_state != CUT_EMPTY && cut_state != CUT_FAILED && !cut_defaulted;
+  assign class_done = class_state == CLASS_DONE;
+  assign class_live = class_state == CLASS_RUNNING && !class_defaulted;
+
+  // Flag jobs past their projected finish. Projections stay within 2^30
+  // cycles of the time, so the sign of the difference decides.
   logic overdue_class;
   logic overdue_cut;
+  logic [31:0] class_margin;
+  logic [31:0] cut_margin;
+
+  assign class_margin = class_job.projection.finish - time_now;
+  assign cut_margin = cut_job.projection.finish - time_now;
 
   always_ff @(posedge clock) begin
-    overdue_class <= !reset && class_state == CLASS_RUNNING && !class_defaulted
-                     && time_after(time_now, class_job.projection.finish);
-    overdue_cut <= !reset && cut_state != CUT_EMPTY && cut_state != CUT_FAILED && !cut_defaulted
-                   && time_after(time_now, cut_job.projection.finish);
+    overdue_class <= !reset && class_live && class_margin[31];
+    overdue_cut <= !reset && cut_live && cut_margin[31];
   end
 
-  // Rank the decision sources
+  // Pick a decision source, then build the decision from it a cycle later.
+  // The picked job's registers stay unchanged until that cycle has passed.
+  logic pick_valid;
+  pick_t pick;
+  logic decision_slot;
   logic take_classified;
   logic take_failed;
   logic take_overdue_class;
   logic take_overdue_cut;
-  logic decision_pending;
-  logic decision_slot;
-  logic decision_load;
-  decision_t decision_next;
 
-  assign take_classified = class_state == CLASS_DONE;
-  assign take_failed = !take_classified && cut_state == CUT_FAILED;
-  assign take_overdue_class = !take_classified && !take_failed && overdue_class
-                              && class_state == CLASS_RUNNING && !class_defaulted;
-  assign take_overdue_cut = !take_classified && !take_failed && !take_overdue_class && overdue_cut
-                            && cut_state != CUT_EMPTY && cut_state != CUT_FAILED && !cut_defaulted;
-  // Load the decision register only while it is empty, so its wide load
-  // enable comes straight from a flop. Decisions are rare enough for that.
-  assign decision_pending = take_classified || take_failed || take_overdue_class || take_overdue_cut;
-  assign decision_slot = !decision_valid;
-  assign decision_load = decision_pending && decision_slot;
+  assign decision_slot = !decision_valid && !pick_valid;
+  assign take_classified = decision_slot && class_done;
+  assign take_failed = decision_slot && !class_done && cut_failed;
+  assign take_overdue_class = decision_slot && !class_done && !cut_failed && class_live && overdue_class;
+  assign take_overdue_cut = decision_slot && !class_done && !cut_failed && !(class_live && overdue_class)
+                            && cut_live && overdue_cut;
 
-  always_comb begin
-    decision_next = '0;
-    decision_next.class_code = NO_CLASS;
-    if (take_classified || take_overdue_class) begin
-      decision_next.job = class_job.job;
-      decision_next.projection = class_job.projection;
-    end else begin
-      decision_next.job = cut_job.job;
-      decision_next.projection = cut_job.projection;
-    end
-    if (take_classified) begin
-      decision_next.cause = CAUSE_CLASSIFIED;
-      decision_next.class_code = {1'b0, class_result};
-      decision_next.actual_finish = class_finish;
-      decision_next.scores = class_scores;
-    end else if (take_failed) begin
-      decision_next.cause = (|cut_missing_seen) ? CAUSE_LINE_STORE : CAUSE_ABORTED;
-    end else begin
-      decision_next.cause = CAUSE_LATE;
-    end
-  end
-
-  // Register the decision, and let its job go on as it is taken
   always_ff @(posedge clock) begin
-    if (!decision_valid) decision <= decision_next;
-    if (reset) decision_valid <= 1'b0;
-    else if (decision_valid) decision_valid <= !decision_ready;
-    else decision_valid <= decision_pending;
+    if (reset) pick_valid <= 1'b0;
+    else pick_valid <= take_classified || take_failed || take_overdue_class || take_overdue_cut;
+    if (take_classified) pick <= PICK_CLASSIFIED;
+    else if (take_failed && |cut_missing_seen) pick <= PICK_LINE_STORE;
+    else if (take_failed) pick <= PICK_ABORTED;
+    else if (take_overdue_class) pick <= PICK_LATE_CLASS;
+    else pick <= PICK_LATE_CUT;
   end
 
-  // Read both records of the cut job
+  always_ff @(posedge clock) begin
+    if (pick_valid) begin
+      decision <= '0;
+      decision.class_code <= NO_CLASS;
+      case (pick)
+        PICK_CLASSIFIED: begin
+          decision.job <= class_job.job;
+          decision.projection <= class_job.projection;
+          decision.cause <= CAUSE_CLASSIFIED;
+          decision.class_code <= {1'b0, class_result};
+          decision.actual_finish <= class_finish;
+          decision.scores <= class_scores;
+        end
+        PICK_LATE_CLASS: begin
+          decision.job <= class_job.job;
+          decision.projection <= class_job.projection;
+          decision.cause <= CAUSE_LATE;
+        end
+        default: begin
+          decision.job <= cut_job.job;
+          decision.projection <= cut_job.projection;
+          decision.cause <= (pick == PICK_LINE_STORE) ? CAUSE_LINE_STORE
+                          : (pick == PICK_ABORTED) ? CAUSE_ABORTED : CAUSE_LATE;
+        end
+      endcase
+    end
+    if (reset) decision_valid <= 1'b0;
+    else if (pick_valid) decision_valid <= 1'b1;
+    else if (decision_ready) decision_valid <= 1'b0;
+  end
+
+  // Read both rows of both records of the cut job, the upper row first
+  logic fetch_lower;
+
   assign store_request = cut_state == CUT_FETCH_A || cut_state == CUT_FETCH_B;
   assign store_handle = (cut_state == CUT_FETCH_A) ? cut_job.job.handle_a : cut_job.job.handle_b;
+  assign store_upper = !fetch_lower;
 
   // Take the next admitted job into a register, so the queue sees a ready
   // that comes straight from a flop
@@ -167,8 +195,21 @@ module job_sequencer
   admitted_t waiting;
   logic cut_take;
 
+  // Judge each stage's take a cycle ahead. Nothing but the take itself ends
+  // the conditions of a cut take. A class take also needs the cut job not
+  // defaulted in the meantime.
+  logic cut_take_due;
+  logic class_take_due;
+  logic class_take;
+
+  always_ff @(posedge clock) begin
+    cut_take_due <= !reset && !cut_take && waiting_valid && cut_state == CUT_EMPTY && !buffer_busy[next_buffer];
+    class_take_due <= !reset && !class_take && cut_state == CUT_READY && !cut_defaulted
+                      && class_state == CLASS_EMPTY && !classify_busy;
+  end
+
   assign admitted_ready = !reset && !waiting_valid;
-  assign cut_take = waiting_valid && cut_state == CUT_EMPTY && !buffer_busy[next_buffer];
+  assign cut_take = cut_take_due;
 
   always_ff @(posedge clock) begin
     if (!waiting_valid) waiting <= admitted;
@@ -180,16 +221,32 @@ module job_sequencer
   assign cut_number = cut_job.job.number;
 
   // Start classification of a cut job once the array is free
-  logic class_take;
-  assign class_take = cut_state == CUT_READY && !cut_defaulted && class_state == CLASS_EMPTY
-                      && !classify_busy;
+  assign class_take = class_take_due && !cut_defaulted;
   assign classify_start = class_take;
   assign classify_buffer = cut_buffer;
 
   logic cut_drop;
   assign cut_drop = (cut_state == CUT_RUNNING && &(cut_finished | cut_done) && cut_defaulted)
                     || (cut_state == CUT_READY && cut_defaulted)
-                    || (take_failed && decision_slot);
+                    || take_failed;
+
+  // Load the stage registers straight from the takes, which are flops
+  always_ff @(posedge clock) begin
+    if (cut_take) cut_job <= waiting;
+    if (class_take) class_job <= cut_job;
+    if (cut_take) fetch_lower <= 1'b0;
+    else if ((cut_state == CUT_WAIT_A || cut_state == CUT_WAIT_B) && store_valid) fetch_lower <= !fetch_lower;
+  end
+
+  // Capture every result of the running job. A result that comes after its
+  // default is dropped by the state below.
+  always_ff @(posedge clock) begin
+    if (class_state == CLASS_RUNNING && classify_done) begin
+      class_result <= classify_class;
+      class_scores <= classify_scores;
+      class_finish <= time_now;
+    end
+  end
 
   always_ff @(posedge clock) begin
     late_result <= 1'b0;
@@ -217,7 +274,6 @@ module job_sequencer
       case (cut_state)
         CUT_EMPTY: begin
           if (cut_take) begin
-            cut_job <= waiting;
             cut_buffer <= next_buffer;
             buffer_busy[next_buffer] <= 1'b1;
             next_buffer <= !next_buffer;
@@ -232,15 +288,37 @@ module job_sequencer
         CUT_FETCH_A: if (store_grant) cut_state <= CUT_WAIT_A;
         CUT_WAIT_A: begin
           if (store_valid) begin
-            cut_view[0] <= view_fields(store_data);
-            cut_state <= CUT_FETCH_B;
+            if (fetch_lower) begin
+              cut_view[0].cx_q4 <= lower_record.cx_q4;
+              cut_view[0].cy_q4 <= lower_record.cy_q4;
+              cut_view[0].phi <= lower_record.phi;
+            end else begin
+              cut_view[0].first <= upper_record.first;
+              cut_view[0].first_slot <= upper_record.first_slot;
+              cut_view[0].height <= upper_record.height;
+              cut_view[0].xmin <= upper_record.xmin;
+              cut_view[0].xmax <= upper_record.xmax;
+            end
+            if (fetch_lower) cut_state <= CUT_FETCH_B;
+            else cut_state <= CUT_FETCH_A;
           end
         end
         CUT_FETCH_B: if (store_grant) cut_state <= CUT_WAIT_B;
         CUT_WAIT_B: begin
           if (store_valid) begin
-            cut_view[1] <= view_fields(store_data);
-            cut_state <= CUT_OFFER;
+            if (fetch_lower) begin
+              cut_view[1].cx_q4 <= lower_record.cx_q4;
+              cut_view[1].cy_q4 <= lower_record.cy_q4;
+              cut_view[1].phi <= lower_record.phi;
+            end else begin
+              cut_view[1].first <= upper_record.first;
+              cut_view[1].first_slot <= upper_record.first_slot;
+              cut_view[1].height <= upper_record.height;
+              cut_view[1].xmin <= upper_record.xmin;
+              cut_view[1].xmax <= upper_record.xmax;
+            end
+            if (fetch_lower) cut_state <= CUT_OFFER;
+            else cut_state <= CUT_FETCH_B;
           end
         end
         CUT_OFFER: begin
@@ -255,7 +333,7 @@ module job_sequencer
             else cut_state <= CUT_READY;
           end
         end
-        CUT_FAILED: if (take_failed && decision_slot) cut_state <= CUT_EMPTY;
+        CUT_FAILED: if (take_failed) cut_state <= CUT_EMPTY;
         CUT_READY: begin
           if (cut_defaulted) cut_state <= CUT_EMPTY;
           else if (class_take) cut_state <= CUT_EMPTY;
@@ -263,13 +341,12 @@ module job_sequencer
         default: cut_state <= CUT_EMPTY;
       endcase
 
-      if (take_overdue_cut && decision_slot) cut_defaulted <= 1'b1;
+      if (take_overdue_cut) cut_defaulted <= 1'b1;
       if (cut_drop) buffer_busy[cut_buffer] <= 1'b0;
 
       case (class_state)
         CLASS_EMPTY: begin
           if (class_take) begin
-            class_job <= cut_job;
             class_buffer <= cut_buffer;
             class_defaulted <= 1'b0;
             class_state <= CLASS_RUNNING;
@@ -278,19 +355,16 @@ module job_sequencer
         CLASS_RUNNING: begin
           if (classify_done) begin
             buffer_busy[class_buffer] <= 1'b0;
-            if (class_defaulted || (take_overdue_class && decision_slot)) begin
+            if (class_defaulted || take_overdue_class) begin
               late_result <= 1'b1;
               class_state <= CLASS_EMPTY;
             end else begin
-              class_result <= classify_class;
-              class_scores <= classify_scores;
-              class_finish <= time_now;
               class_state <= CLASS_DONE;
             end
           end
-          if (take_overdue_class && decision_slot) class_defaulted <= 1'b1;
+          if (take_overdue_class) class_defaulted <= 1'b1;
         end
-        CLASS_DONE: if (take_classified && decision_slot) class_state <= CLASS_EMPTY;
+        CLASS_DONE: if (take_classified) class_state <= CLASS_EMPTY;
         default: class_state <= CLASS_EMPTY;
       endcase
     end

@@ -27,39 +27,43 @@ module pairing
   input  logic                   job_ready,
   output job_t                   job,
 
+  output logic                   object_accepted,
+  output logic                   pair_formed,
+
   output logic [1:0]             lost,
   output logic [1:0][6:0]        table_count,
   output logic                   engine_busy
 );
 
-  localparam logic [6:0] SLOTS_EXHAUSTED = 7'(TABLE_ENTRIES);
-
   // Keep a local copy of the skew window, which sits far away
   logic [3:0] window;
   always_ff @(posedge clock) window <= window_setting;
 
-  // Store the pending records
-  logic [1:0][TABLE_ENTRIES-1:0] entry_valid;
-  logic [1:0] table_write;
-  logic [TABLE_INDEX_BITS-1:0] table_write_address;
+  // Store the pending records of both views in one RAM, the view in the top
+  // address bit
+  localparam int TABLE_ADDRESS_BITS = TABLE_INDEX_BITS + 1;
+
+  logic [TABLE_ENTRIES-1:0] valid_a;
+  logic [TABLE_ENTRIES-1:0] valid_b;
+  logic table_write;
+  logic [TABLE_ADDRESS_BITS-1:0] table_write_address;
   entry_t table_write_data;
-  logic [1:0] table_read;
-  logic [TABLE_INDEX_BITS-1:0] table_read_address;
-  entry_t [1:0] table_read_data;
+  logic table_read;
+  logic [TABLE_ADDRESS_BITS-1:0] table_read_address;
+  entry_t table_read_data;
 
-  for (genvar view = 0; view < 2; view++) begin : g_table
-    pairing_ram #(.WIDTH($bits(entry_t)), .DEPTH(TABLE_ENTRIES)) entries (
-      .clock(clock),
-      .write_enable(table_write[view]),
-      .write_address(table_write_address),
-      .write_data(table_write_data),
-      .read_enable(table_read[view]),
-      .read_address(table_read_address),
-      .read_data(table_read_data[view])
-    );
-  end
+  pairing_ram #(.WIDTH($bits(entry_t)), .DEPTH(2 * TABLE_ENTRIES)) entries (
+    .clock(clock),
+    .write_enable(table_write),
+    .write_address(table_write_address),
+    .write_data(table_write_data),
+    .read_enable(table_read),
+    .read_address(table_read_address),
+    .read_data(table_read_data)
+  );
 
-  // Keep one slot ready per view, fresh ones before freed ones
+  // Keep one slot ready per view, fresh ones before freed ones. Bit 6 of the
+  // fresh count marks every fresh slot used.
   logic [1:0][6:0] slot_fresh;
   logic [1:0] free_valid;
   logic [1:0] free_pop;
@@ -84,9 +88,8 @@ module pairing
       .count()
     );
 
-    assign slot_refill[view] = !reset && !slot_ready[view]
-                               && (slot_fresh[view] != SLOTS_EXHAUSTED || free_valid[view]);
-    assign free_pop[view] = slot_refill[view] && slot_fresh[view] == SLOTS_EXHAUSTED;
+    assign slot_refill[view] = !reset && !slot_ready[view] && (!slot_fresh[view][6] || free_valid[view]);
+    assign free_pop[view] = slot_refill[view] && slot_fresh[view][6];
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -94,8 +97,8 @@ module pairing
         slot_fresh[view] <= '0;
       end else begin
         if (slot_refill[view]) begin
-          slot_next[view] <= (slot_fresh[view] != SLOTS_EXHAUSTED) ? slot_fresh[view][5:0] : free_slot[view];
-          if (slot_fresh[view] != SLOTS_EXHAUSTED) slot_fresh[view] <= slot_fresh[view] + 1'b1;
+          slot_next[view] <= slot_fresh[view][6] ? free_slot[view] : slot_fresh[view][5:0];
+          if (!slot_fresh[view][6]) slot_fresh[view] <= slot_fresh[view] + 1'b1;
         end
         if (slot_refill[view]) slot_ready[view] <= 1'b1;
         if (slot_take[view]) slot_ready[view] <= 1'b0;
@@ -111,8 +114,8 @@ module pairing
   logic is_object;
   logic is_line_done;
   logic is_abort;
-  logic store_in_table;
-  logic queue_full_job;
+  logic take_table;
+  logic take_overflow;
   logic intake_done;
   logic engine_job_valid;
   job_t engine_job;
@@ -132,13 +135,15 @@ module pairing
   for (genvar view = 0; view < 2; view++) begin : g_channel
     assign channel_before[view] = channel_message[view].line
                                   + (view == 1 ? line_number_t'({window, 1'b0}) : line_number_t'(window));
-    assign channel_newer[view] = !known[view] || line_after(channel_message[view].line, progress[view]);
+    assign channel_newer[view] = !known[view] || line_earlier(progress[view], channel_message[view].line);
   end
 
   assign chosen = channel_valid[turn] ? turn : !turn;
   assign channel_ready = (!reset && !held_valid) ? {chosen, !chosen} : 2'b00;
 
   always_ff @(posedge clock) begin
+    object_accepted <= !reset && !held_valid && channel_valid[chosen]
+                       && channel_message[chosen].kind == RECORD_OBJECT;
     if (reset) begin
       held_valid <= 1'b0;
       held_view <= 1'b0;
@@ -161,38 +166,43 @@ module pairing
   assign is_line_done = message.kind == RECORD_LINE_DONE;
   assign is_abort = message.kind == RECORD_ABORT;
 
-  // Judge the handle and a full table from flags a cycle old. Takes are at
-  // least two cycles apart, so a handle seen is still there. A record that
-  // meets the cycle in which its table frees a slot may still find it full.
+  // Judge a record's take a cycle before making it, from flags a cycle old.
+  // Only the intake takes handles and slots, so what it judged is still there.
+  // A record that meets the cycle in which its table frees a slot may still
+  // find it full.
   logic handle_room;
   logic [1:0] table_full;
 
+  for (genvar view = 0; view < 2; view++) begin : g_full
+    always_ff @(posedge clock)
+      table_full[view] <= !slot_ready[view] && slot_fresh[view][6] && !free_valid[view];
+  end
+
   always_ff @(posedge clock) begin
     handle_room <= !reset && handle_available;
-    for (int view = 0; view < 2; view++)
-      table_full[view] <= !slot_ready[view] && slot_fresh[view] == SLOTS_EXHAUSTED && !free_valid[view];
+    take_table <= !reset && held_valid && !handle_take && is_object && handle_room && slot_ready[held_view];
+    take_overflow <= !reset && held_valid && !handle_take && is_object && handle_room && !slot_ready[held_view]
+                     && table_full[held_view] && !overflow_valid;
   end
 
   // A record that finds its view's table full becomes a job at once. A record
   // waits while its view's next slot or handle is being fetched.
-  assign store_in_table = held_valid && is_object && handle_room && slot_ready[held_view];
-  assign queue_full_job = held_valid && is_object && handle_room && table_full[held_view]
-                          && !overflow_valid;
-  assign intake_done = held_valid && (!is_object || store_in_table || queue_full_job);
+  assign handle_take = take_table || take_overflow;
+  assign intake_done = held_valid && (!is_object || handle_take);
 
-  assign handle_take = store_in_table || queue_full_job;
+  // Hold an overflow job in its own register until the formed job register takes it
+  logic overflow_taken;
 
-  // Hold an overflow job in its own register until the formed queue takes it
   always_ff @(posedge clock) begin
-    if (queue_full_job) overflow_job <= intake_job;
+    if (take_overflow) overflow_job <= intake_job;
     if (reset) overflow_valid <= 1'b0;
-    else if (queue_full_job) overflow_valid <= 1'b1;
-    else if (!engine_job_valid && job_ready) overflow_valid <= 1'b0;
+    else if (take_overflow) overflow_valid <= 1'b1;
+    else if (overflow_taken) overflow_valid <= 1'b0;
   end
   assign store_record = message.record;
-  assign slot_take = {2{store_in_table}} & {held_view, !held_view};
-  assign table_write = slot_take;
-  assign table_write_address = slot_next[held_view];
+  assign slot_take = {take_table && held_view, take_table && !held_view};
+  assign table_write = take_table;
+  assign table_write_address = {held_view, slot_next[held_view]};
 
   // Mirror view B's columns into the entry
   logic [1:0][15:0] order_count;
@@ -238,11 +248,15 @@ module pairing
   logic [5:0] triggers_seen;
   line_number_t [1:0] behind;
 
+  logic [1:0] far_high;
+  logic [1:0] far_low;
+
   for (genvar view = 0; view < 2; view++) begin : g_lag
     always_ff @(posedge clock) begin
       behind[view] <= trigger_line - progress[view];
-      lagging[view] <= !reset && (known[view] ? (!behind[view][23] && behind[view] > 24'd32)
-                                              : triggers_seen > 6'd32);
+      far_high[view] <= !behind[view][23] && |behind[view][22:6];
+      far_low[view] <= !behind[view][23] && behind[view][5] && |behind[view][4:0];
+      lagging[view] <= !reset && (known[view] ? far_high[view] || far_low[view] : triggers_seen > 6'd32);
     end
   end
 
@@ -265,13 +279,14 @@ module pairing
         if (!view_lost[held_view] && !channel_peer_reset[held_view]) hold[held_view] <= 1'b0;
       end
       if (held_valid && is_abort) hold[held_view] <= 1'b1;
-      if (store_in_table) order_count[held_view] <= order_count[held_view] + 1'b1;
+      if (take_table) order_count[held_view] <= order_count[held_view] + 1'b1;
     end
   end
 
   // Combine the views' completed lines, their order compared a cycle before
   logic completed_valid;
   line_number_t completed;
+  line_number_t completed_held;
   line_number_t completed_before;
   logic [1:0] completed_lost;
   line_number_t [1:0] progress_seen;
@@ -285,14 +300,16 @@ module pairing
       lost_seen <= '0;
       completed_valid <= 1'b0;
       completed <= '0;
+      completed_held <= '0;
       completed_lost <= '0;
       completed_before <= '0;
     end else begin
       progress_seen <= progress;
       known_seen <= known;
       lost_seen <= lost;
-      first_later <= line_after(progress[0], progress[1]);
+      first_later <= line_earlier(progress[1], progress[0]);
       completed_lost <= lost_seen;
+      completed_held <= completed;
       completed_before <= completed - 1'b1;
       case (lost_seen)
         2'b00: begin
@@ -339,6 +356,7 @@ module pairing
   line_number_t step;
   line_number_t settle_a;
   line_number_t settle_b;
+  line_number_t settle_limit;
   logic [1:0] lost_at_step;
   logic settle_known;
   line_number_t settle_before;
@@ -348,6 +366,7 @@ module pairing
   line_number_t reference_span;
 
   logic scan_issue;
+  logic scan_first;
   logic scan_table;
   scan_mode_t scan_mode;
   logic [TABLE_INDEX_BITS-1:0] scan_address;
@@ -356,6 +375,8 @@ module pairing
   logic partner_valid;
   entry_t best;
   logic [TABLE_INDEX_BITS-1:0] best_index;
+  logic [TABLE_ENTRIES-1:0] reference_onehot;
+  logic [TABLE_ENTRIES-1:0] best_onehot;
 
   // Judge the step conditions from registers. The engine waits a cycle after
   // each change of the processed step, so the judgment is never stale.
@@ -363,22 +384,43 @@ module pairing
   logic step_due;
   logic due_fresh;
 
+  always_ff @(posedge clock) begin
+    table_empty[0] <= valid_a == '0;
+    table_empty[1] <= valid_b == '0;
+    step_due <= completed_valid && line_earlier(processed, completed);
+  end
+
+  // Start one step before the earliest record or the completed line, judged
+  // over two cycles from a completed line that held still for one
   logic init_due;
   line_number_t init_processed;
+  logic completed_steady;
+  logic completed_valid_seen;
+  logic settle_earlier;
+  line_number_t settle_seen;
+  line_number_t completed_seen;
 
   always_ff @(posedge clock) begin
-    table_empty[0] <= entry_valid[0] == '0;
-    table_empty[1] <= entry_valid[1] == '0;
-    step_due <= completed_valid && line_after(completed, processed);
+    completed_steady <= !reset && completed == completed_held;
+    completed_valid_seen <= !reset && completed_valid;
+    settle_earlier <= settle_known && line_earlier(settle_before, completed_before);
+    settle_seen <= settle_before;
+    completed_seen <= completed_before;
+    init_due <= !reset && completed_valid_seen && completed_steady;
+    init_processed <= settle_earlier ? settle_seen : completed_seen;
+  end
 
-    // Start one step before the earliest record or the completed line
-    init_due <= !reset && completed_valid && completed_before == completed - 1'b1;
-    init_processed <= (settle_known && line_after(completed_before, settle_before)) ? settle_before
-                                                                                    : completed_before;
+  // Track the step before the earliest settling record until the first
+  // completed line, a cycle after each record is taken
+  logic took_record;
+  logic took_earlier;
+
+  always_ff @(posedge clock) begin
+    took_record <= !reset && !initialized && handle_take;
+    took_earlier <= !settle_known || line_earlier(record_before, settle_before);
   end
 
   assign engine_busy = state != ENGINE_IDLE;
-
 
   // Reduce each candidate to one key
   localparam int KEY_BITS = 36 + 29 + 11 + 24 + 16;
@@ -388,23 +430,24 @@ module pairing
   logic [TABLE_INDEX_BITS-1:0] winner_index;
   logic [15:0] order_base;
   line_number_t step_base;
+  logic [TABLE_ENTRIES-1:0] scan_valid;
 
   logic tag1_active, tag1_valid, tag1_last;
   logic [TABLE_INDEX_BITS-1:0] tag1_index;
+  logic tag1b_active, tag1b_valid, tag1b_last;
+  logic [TABLE_INDEX_BITS-1:0] tag1b_index;
   logic tag2_active, tag2_valid, tag2_last;
   logic [TABLE_INDEX_BITS-1:0] tag2_index;
-  entry_t [1:0] entry_read;
   entry_t entry2;
-  logic table1;
-  logic table2;
-  logic tag3_active, tag3_valid, tag3_last, settled3;
+  logic tag3_active, tag3_valid, tag3_last, settled3, later_first3;
   logic [TABLE_INDEX_BITS-1:0] tag3_index;
   line_number_t last_difference3, first_from_last3, first_difference3, first_key3;
   column_t column_low3, column_high3, xmin3, xmax3;
   logic [15:0] order_key3;
   logic signed [15:0] column_difference3;
   logic signed [12:0] row_difference3;
-  logic tag4_active, tag4_valid, tag4_last, settled4, window_fits4;
+  logic tag4_active, tag4_valid, tag4_last, settled4, window_near4;
+  logic [4:0] window_offset4;
   logic [TABLE_INDEX_BITS-1:0] tag4_index;
   line_number_t first_key4;
   column_t xmin4, xmax4;
@@ -449,10 +492,12 @@ module pairing
   logic [TABLE_INDEX_BITS-1:0] tag9_index;
   key_t key9;
 
-  assign table_read = {2{scan_issue || reread}} & {scan_table, !scan_table};
-  assign table_read_address = reread ? winner_index : scan_address;
+  assign table_read = scan_issue || reread;
+  assign table_read_address = {scan_table, reread ? winner_index : scan_address};
 
-  assign entry2 = entry_read[table2];
+  entry_t table_read_landed;
+  entry_t table_read_data_seen;
+  assign entry2 = table_read_data_seen;
 
   function automatic logic [28:0] magnitude29(logic signed [28:0] value);
     return value[28] ? 29'(-value) : 29'(value);
@@ -468,33 +513,55 @@ module pairing
            + (columns[2] ? 27'({lines, 2'b0}) : 27'd0);
   endfunction
 
+  // Test a signed five-bit line offset against the window
+  function automatic logic within_window(logic [4:0] offset, logic [3:0] limit);
+    logic signed [5:0] value;
+    value = signed'({offset[4], offset});
+    return value <= signed'({2'b00, limit}) && value >= -signed'({2'b00, limit});
+  endfunction
+
   always_ff @(posedge clock) begin
-    if (scan_issue && scan_address == '0) begin
+    if (scan_issue && scan_first) begin
       order_base <= order_count[scan_table] - 16'h8000;
       step_base <= step - 24'h800000;
+      settle_limit <= (scan_mode == SCAN_EXPIRE) ? settle_b : settle_a;
     end
 
-    // Read the table, carrying the table choice along with each slot
-    table1 <= scan_table;
-    table2 <= table1;
+    // Read the table and the slot's valid bit, the bits of a scan copied at
+    // its first slot. A record written during a scan takes part from the next.
     tag1_active <= scan_issue;
-    tag1_valid <= entry_valid[scan_table][scan_address];
+    if (scan_issue) begin
+      if (scan_first) begin
+        tag1_valid <= scan_table ? valid_b[0] : valid_a[0];
+        scan_valid <= (scan_table ? valid_b : valid_a) >> 1;
+      end else begin
+        tag1_valid <= scan_valid[0];
+        scan_valid <= scan_valid >> 1;
+      end
+    end
     tag1_last <= scan_address == TABLE_INDEX_BITS'(TABLE_ENTRIES - 1);
     tag1_index <= scan_address;
 
-    // Register both tables' outputs, straight from the block RAMs
-    tag2_active <= tag1_active;
-    tag2_valid <= tag1_valid;
-    tag2_last <= tag1_last;
-    tag2_index <= tag1_index;
-    entry_read <= table_read_data;
+    // Land the table's output beside the block RAM, then register it again
+    // for its many users
+    table_read_landed <= table_read_data;
+    tag1b_active <= tag1_active;
+    tag1b_valid <= tag1_valid;
+    tag1b_last <= tag1_last;
+    tag1b_index <= tag1_index;
+    tag2_active <= tag1b_active;
+    tag2_valid <= tag1b_valid;
+    tag2_last <= tag1b_last;
+    tag2_index <= tag1b_index;
+    table_read_data_seen <= table_read_landed;
 
     // Take differences to the reference
     tag3_active <= tag2_active;
     tag3_valid <= tag2_valid;
     tag3_last <= tag2_last;
     tag3_index <= tag2_index;
-    settled3 <= !line_after(entry2.last, (scan_mode == SCAN_EXPIRE) ? settle_b : settle_a);
+    settled3 <= !line_earlier(settle_limit, entry2.last);
+    later_first3 <= line_earlier(reference.first, entry2.first);
     last_difference3 <= entry2.last - reference.last;
     first_from_last3 <= entry2.first - reference.last;
     first_difference3 <= reference.first - entry2.first;
@@ -507,7 +574,7 @@ module pairing
     column_difference3 <= signed'({1'b0, reference.column_q4}) - signed'({1'b0, entry2.column_q4});
     row_difference3 <= signed'({1'b0, reference.cy_q4}) - signed'({1'b0, entry2.cy_q4});
 
-    // Test the window, bound the overlap
+    // Bound the overlap, and split the window test at bit 4
     tag4_active <= tag3_active;
     tag4_valid <= tag3_valid;
     tag4_last <= tag3_last;
@@ -517,22 +584,22 @@ module pairing
     order_key4 <= order_key3;
     xmin4 <= xmin3;
     xmax4 <= xmax3;
-    window_fits4 <= signed'(last_difference3) <= signed'({20'd0, window})
-                    && signed'(last_difference3) >= -signed'({20'd0, window});
+    window_near4 <= &last_difference3[23:4] || !(|last_difference3[23:4]);
+    window_offset4 <= last_difference3[4:0];
     last_low4 <= last_difference3[23] ? 26'(signed'(last_difference3)) : 26'sd0;
-    later_first4 <= signed'(first_from_last3) > signed'(reference_span);
+    later_first4 <= later_first3;
     first_from_last4 <= first_from_last3;
     columns4 <= signed'({2'b0, column_low3}) - signed'({2'b0, column_high3}) + 13'sd1;
     row_offset4 <= 29'(signed'({first_difference3, 4'b0})) + 29'(row_difference3);
     column_distance4 <= magnitude16(column_difference3);
 
-    // Count the overlapping lines
+    // Count the overlapping lines, and test the window
     tag5_active <= tag4_active;
     tag5_valid <= tag4_valid;
     tag5_last <= tag4_last;
     tag5_index <= tag4_index;
     settled5 <= settled4;
-    window_fits5 <= window_fits4;
+    window_fits5 <= window_near4 && within_window(window_offset4, window);
     first_key5 <= first_key4;
     order_key5 <= order_key4;
     xmin5 <= xmin4;
@@ -599,6 +666,7 @@ module pairing
 
     if (reset) begin
       tag1_active <= 1'b0;
+      tag1b_active <= 1'b0;
       tag2_active <= 1'b0;
       tag3_active <= 1'b0;
       tag4_active <= 1'b0;
@@ -612,67 +680,113 @@ module pairing
 
   // Choose the smallest key in two interleaved streams, even and odd slots,
   // so that each stream has two cycles for its compare and update. Keys are
-  // unique because they end in the arrival order.
-  // Compare keys in four parts, in parallel, to keep the chains short
-  localparam int PART_BITS = KEY_BITS / 4;
+  // unique because they end in the arrival order. The compare is split into
+  // three parts, and the parts are joined in the update.
+  //
+  // Each part is judged from the carry out of a + ~b, with and without a
+  // carry in, which gives a >= b and a > b as two carry chains. Written as
+  // a < b and b < a, synthesis merges the two into one subtraction and
+  // builds the equality from a tree of LUTs. The carry in enters through a
+  // bit below the operands, so that it stays inside one chain.
+  localparam int PART_BITS = (KEY_BITS + 2) / 3;
+  typedef logic [PART_BITS-1:0] part_t;
 
-  function automatic logic key_less(key_t first, key_t second);
-    logic [3:0] less;
-    logic [3:0] equal;
-    for (int part = 0; part < 4; part++) begin
-      less[part] = first[PART_BITS * part +: PART_BITS] < second[PART_BITS * part +: PART_BITS];
-      equal[part] = first[PART_BITS * part +: PART_BITS] == second[PART_BITS * part +: PART_BITS];
-    end
-    return less[3] || (equal[3] && (less[2] || (equal[2] && (less[1] || (equal[1] && less[0])))));
+  function automatic logic [1:0] order_part(part_t a, part_t b);
+    logic [PART_BITS+1:0] at_least;
+    logic [PART_BITS:0] above;
+    at_least = {1'b0, a, 1'b1} + {1'b0, ~b, 1'b1};
+    above = {1'b0, a} + {1'b0, ~b};
+    return {at_least[PART_BITS+1], above[PART_BITS]};
+  endfunction
+
+  function automatic part_t key_part(key_t key, int part);
+    return part_t'(key >> (PART_BITS * part));
+  endfunction
+
+  // Join the parts' orders, most significant first, into a < b
+  function automatic logic parts_less(logic [2:0][1:0] order);
+    return !order[2][1]
+           || (order[2] == 2'b10 && (!order[1][1] || (order[1] == 2'b10 && !order[0][1])));
   endfunction
 
   logic [1:0] stream_found;
   key_t [1:0] stream_key;
   logic [1:0][TABLE_INDEX_BITS-1:0] stream_index;
-  logic [1:0] candidate_pending;
-  logic [1:0] candidate_smaller;
+  logic [1:0] candidate_first;
+  logic [1:0] candidate_high_less;
+  logic [1:0] candidate_high_equal;
+  logic [1:0] candidate_middle_less;
+  logic [1:0] candidate_middle_equal;
+  logic [1:0] candidate_low_less;
   key_t [1:0] candidate_key;
   logic [1:0][TABLE_INDEX_BITS-1:0] candidate_index;
-  logic [5:0] finish;
+  logic [7:0] finish;
+  logic merge_first;
+  logic [2:0][1:0] merge_order;
   logic winner_odd;
+  logic [1:0] present;
 
-  always_ff @(posedge clock) begin
-    for (int stream = 0; stream < 2; stream++) begin
-      candidate_pending[stream] <= tag9_active && tag9_index[0] == 1'(stream);
-      if (tag9_active && tag9_index[0] == 1'(stream)) begin
-        candidate_key[stream] <= key9;
-        candidate_index[stream] <= tag9_index;
-        candidate_smaller[stream] <= ok9 && (!stream_found[stream] || key_less(key9, stream_key[stream]));
-      end
-      if (scan_issue && scan_address == '0) begin
-        stream_found[stream] <= 1'b0;
-      end else if (candidate_pending[stream] && candidate_smaller[stream]) begin
-        stream_found[stream] <= 1'b1;
+  assign present = {tag9_active && tag9_index[0] && ok9, tag9_active && !tag9_index[0] && ok9};
+
+  // No candidate is pending when a scan starts, so the update needs no reset
+  logic [1:0] better;
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+    logic [2:0][1:0] order;
+
+    assign better[stream] = candidate_first[stream] || candidate_high_less[stream]
+                            || (candidate_high_equal[stream] && (candidate_middle_less[stream]
+                                || (candidate_middle_equal[stream] && candidate_low_less[stream])));
+
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      assign order[part] = order_part(key_part(key9, part), key_part(stream_key[stream], part));
+    end
+
+    always_ff @(posedge clock) begin
+      candidate_first[stream] <= present[stream] && !stream_found[stream];
+      candidate_high_less[stream] <= present[stream] && !order[2][1];
+      candidate_high_equal[stream] <= present[stream] && order[2] == 2'b10;
+      candidate_middle_less[stream] <= !order[1][1];
+      candidate_middle_equal[stream] <= order[1] == 2'b10;
+      candidate_low_less[stream] <= !order[0][1];
+      candidate_key[stream] <= key9;
+      candidate_index[stream] <= tag9_index;
+      if (better[stream]) begin
         stream_key[stream] <= candidate_key[stream];
         stream_index[stream] <= candidate_index[stream];
       end
-    end
-
-    // Merge the streams, then read the winner back from its table
-    finish <= {finish[4:0], tag9_active && tag9_last};
-    if (finish[1]) winner_odd <= stream_found[1] && (!stream_found[0] || key_less(stream_key[1], stream_key[0]));
-    if (finish[2]) begin
-      best_found <= |stream_found;
-      winner_index <= winner_odd ? stream_index[1] : stream_index[0];
-    end
-    if (finish[5]) begin
-      best <= entry2;
-      best_index <= winner_index;
-    end
-    scan_finished <= finish[5];
-    if (reset) begin
-      finish <= '0;
-      scan_finished <= 1'b0;
-      candidate_pending <= '0;
+      if (scan_issue && scan_first) stream_found[stream] <= 1'b0;
+      else if (better[stream]) stream_found[stream] <= 1'b1;
     end
   end
 
-  assign reread = finish[3];
+  for (genvar part = 0; part < 3; part++) begin : g_merge
+    always_ff @(posedge clock)
+      if (finish[1]) merge_order[part] <= order_part(key_part(stream_key[1], part), key_part(stream_key[0], part));
+  end
+
+  always_ff @(posedge clock) begin
+    // Merge the streams over two cycles, then read the winner back from its table
+    finish <= {finish[6:0], tag9_active && tag9_last};
+    if (finish[1]) merge_first <= stream_found[1] && !stream_found[0];
+    if (finish[2]) winner_odd <= merge_first || (stream_found[1] && parts_less(merge_order));
+    if (finish[3]) begin
+      best_found <= |stream_found;
+      winner_index <= winner_odd ? stream_index[1] : stream_index[0];
+    end
+    if (finish[7]) begin
+      best <= entry2;
+      best_index <= winner_index;
+      best_onehot <= TABLE_ENTRIES'(1) << winner_index;
+    end
+    scan_finished <= finish[7];
+    if (reset) begin
+      finish <= '0;
+      scan_finished <= 1'b0;
+    end
+  end
+
+  assign reread = finish[4];
 
   // Form the engine's job
   logic [3:0] lone_cause_a;
@@ -712,54 +826,97 @@ module pairing
 
   assign engine_job_valid = state == ENGINE_FORM_PAIR || state == ENGINE_FORM_LONE;
 
-  // Number the jobs as they leave
+  // Number the jobs as they enter the output register, engine jobs first
   logic [31:0] job_count;
-  logic job_accept;
+  logic job_room;
+  logic engine_taken;
 
-  assign job_valid = engine_job_valid || overflow_valid;
-  assign job_accept = job_valid && job_ready;
+  assign job_room = !job_valid || job_ready;
+  assign engine_taken = engine_job_valid && job_room;
+  assign overflow_taken = !engine_job_valid && overflow_valid && job_room;
 
-  always_comb begin
-    job = engine_job_valid ? engine_job : overflow_job;
-    job.number = job_count;
+  // Load the output register whenever it has room, so that its wide enable
+  // comes from two flops. The valid flag says whether a job was loaded.
+  always_ff @(posedge clock) begin
+    if (job_room) begin
+      job <= engine_job_valid ? engine_job : overflow_job;
+      job.number <= job_count;
+    end
+    pair_formed <= !reset && engine_taken && state == ENGINE_FORM_PAIR && partner_valid;
+    if (reset) begin
+      job_valid <= 1'b0;
+      job_count <= '0;
+    end else begin
+      if (engine_taken || overflow_taken) job_count <= job_count + 1'b1;
+      if (engine_taken || overflow_taken) job_valid <= 1'b1;
+      else if (job_ready) job_valid <= 1'b0;
+    end
   end
 
-  // Release the used entries
-  logic release_a;
-  logic release_b;
-  // Free the entries a cycle after their job leaves, before the next scan
-  logic [1:0] release_pending;
-  logic resume_expire;
+  // Free the used entries a cycle after their job leaves, before the next scan
+  logic [1:0] release_now;
 
-  assign release_a = state == ENGINE_RELEASE && release_pending[0];
-  assign release_b = state == ENGINE_RELEASE && release_pending[1];
-  assign free_push = {release_b, release_a};
+  assign free_push = release_now;
   assign released_slot[0] = reference_index;
   assign released_slot[1] = best_index;
 
   logic [1:0] slot_taken;
   logic [1:0] slot_freed;
 
+  // Keep every slot number that marks or clears a valid bit also as one-hot
+  // bits. A slot's bits follow its number by a cycle, and a take is judged
+  // a cycle after its slot is ready, so they are in time.
+  logic [TABLE_ENTRIES-1:0] slot_onehot_a;
+  logic [TABLE_ENTRIES-1:0] slot_onehot_b;
+
+  always_ff @(posedge clock) begin
+    slot_onehot_a <= TABLE_ENTRIES'(1) << slot_next[0];
+    slot_onehot_b <= TABLE_ENTRIES'(1) << slot_next[1];
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      entry_valid <= '0;
+      valid_a <= '0;
+      valid_b <= '0;
       table_count <= '0;
-      job_count <= '0;
       slot_taken <= '0;
       slot_freed <= '0;
     end else begin
-      if (job_accept) job_count <= job_count + 1'b1;
       slot_taken <= slot_take;
       slot_freed <= free_push;
-      for (int view = 0; view < 2; view++) begin
-        if (slot_take[view]) entry_valid[view][slot_next[view]] <= 1'b1;
-        if (free_push[view]) entry_valid[view][released_slot[view]] <= 1'b0;
+      valid_a <= (valid_a | ({TABLE_ENTRIES{slot_take[0]}} & slot_onehot_a))
+                 & ~({TABLE_ENTRIES{free_push[0]}} & reference_onehot);
+      valid_b <= (valid_b | ({TABLE_ENTRIES{slot_take[1]}} & slot_onehot_b))
+                 & ~({TABLE_ENTRIES{free_push[1]}} & best_onehot);
+      for (int view = 0; view < 2; view++)
         table_count[view] <= table_count[view] + 7'(slot_taken[view]) - 7'(slot_freed[view]);
-      end
     end
   end
 
+  // Judge the start of a step a cycle ahead, and not again in the cycle it
+  // is acted on
+  logic start_init;
+  logic start_skip;
+  logic start_pick;
+  logic start_expire;
+  logic starting;
+  line_number_t start_processed;
+  logic step_go;
+
+  assign starting = start_init || start_skip || start_pick || start_expire;
+  assign step_go = !reset && state == ENGINE_IDLE && !starting && initialized && step_due && due_fresh;
+
+  always_ff @(posedge clock) begin
+    start_init <= !reset && state == ENGINE_IDLE && !starting && !initialized && init_due;
+    start_processed <= init_processed;
+    start_skip <= step_go && &table_empty;
+    start_pick <= step_go && !table_empty[0];
+    start_expire <= step_go && table_empty[0] && !table_empty[1];
+  end
+
   // Run the steps
+  logic resume_expire;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= ENGINE_IDLE;
@@ -769,57 +926,59 @@ module pairing
       settle_known <= 1'b0;
       settle_before <= '0;
       scan_issue <= 1'b0;
+      scan_first <= 1'b0;
       scan_address <= '0;
       scan_table <= 1'b0;
       scan_mode <= SCAN_PICK;
       lost_at_step <= '0;
       partner_valid <= 1'b0;
       due_fresh <= 1'b0;
-      release_pending <= '0;
+      release_now <= '0;
       resume_expire <= 1'b0;
     end else begin
-      // Track the step before the earliest settling one until the first completed line
-      if (!initialized && handle_take && (!settle_known || line_after(settle_before, record_before))) begin
+      if (took_record && took_earlier) begin
         settle_known <= 1'b1;
         settle_before <= record_before;
       end
 
       if (scan_issue) begin
+        scan_first <= 1'b0;
         scan_address <= scan_address + 1'b1;
         if (scan_address == TABLE_INDEX_BITS'(TABLE_ENTRIES - 1)) scan_issue <= 1'b0;
       end
 
       if (state == ENGINE_IDLE) due_fresh <= 1'b1;
+      release_now <= '0;
 
       case (state)
         ENGINE_IDLE: begin
-          if (!initialized) begin
-            if (init_due) begin
-              initialized <= 1'b1;
-              due_fresh <= 1'b0;
-              processed <= init_processed;
-            end
-          end else if (step_due && due_fresh) begin
+          if (start_init) begin
+            initialized <= 1'b1;
             due_fresh <= 1'b0;
-            if (&table_empty) begin
-              processed <= completed;
+            processed <= start_processed;
+          end
+          if (start_skip) begin
+            due_fresh <= 1'b0;
+            processed <= completed;
+          end
+          if (start_pick || start_expire) begin
+            due_fresh <= 1'b0;
+            step <= processed + 1'b1;
+            settle_a <= processed - line_number_t'(window);
+            settle_b <= processed - line_number_t'({window, 1'b0});
+            lost_at_step <= completed_lost;
+            if (start_pick) begin
+              state <= ENGINE_PICK;
+              scan_table <= 1'b0;
+              scan_mode <= SCAN_PICK;
             end else begin
-              step <= processed + 1'b1;
-              settle_a <= processed - line_number_t'(window);
-              settle_b <= processed - line_number_t'({window, 1'b0});
-              lost_at_step <= completed_lost;
-              if (!table_empty[0]) begin
-                state <= ENGINE_PICK;
-                scan_table <= 1'b0;
-                scan_mode <= SCAN_PICK;
-              end else begin
-                state <= ENGINE_EXPIRE;
-                scan_table <= 1'b1;
-                scan_mode <= SCAN_EXPIRE;
-              end
-              scan_issue <= 1'b1;
-              scan_address <= '0;
+              state <= ENGINE_EXPIRE;
+              scan_table <= 1'b1;
+              scan_mode <= SCAN_EXPIRE;
             end
+            scan_issue <= 1'b1;
+            scan_first <= 1'b1;
+            scan_address <= '0;
           end
         end
 
@@ -828,12 +987,14 @@ module pairing
             if (best_found) begin
               reference <= best;
               reference_index <= best_index;
+              reference_onehot <= best_onehot;
               reference_span <= best.first - best.last;
               if (!table_empty[1]) begin
                 state <= ENGINE_MATCH;
                 scan_table <= 1'b1;
                 scan_mode <= SCAN_MATCH;
                 scan_issue <= 1'b1;
+                scan_first <= 1'b1;
                 scan_address <= '0;
               end else begin
                 partner_valid <= 1'b0;
@@ -844,6 +1005,7 @@ module pairing
               scan_table <= 1'b1;
               scan_mode <= SCAN_EXPIRE;
               scan_issue <= 1'b1;
+              scan_first <= 1'b1;
               scan_address <= '0;
             end else begin
               processed <= step;
@@ -860,8 +1022,8 @@ module pairing
         end
 
         ENGINE_FORM_PAIR: begin
-          if (job_ready) begin
-            release_pending <= {partner_valid, 1'b1};
+          if (engine_taken) begin
+            release_now <= {partner_valid, 1'b1};
             resume_expire <= 1'b0;
             state <= ENGINE_RELEASE;
           end
@@ -878,6 +1040,7 @@ module pairing
             scan_mode <= SCAN_PICK;
           end
           scan_issue <= 1'b1;
+          scan_first <= 1'b1;
           scan_address <= '0;
         end
 
@@ -893,8 +1056,8 @@ module pairing
         end
 
         ENGINE_FORM_LONE: begin
-          if (job_ready) begin
-            release_pending <= 2'b10;
+          if (engine_taken) begin
+            release_now <= 2'b10;
             resume_expire <= 1'b1;
             state <= ENGINE_RELEASE;
           end

@@ -25,18 +25,47 @@ module pairing_fifo #(
   logic [DEPTH_LOG2-1:0] write_pointer;
   logic [DEPTH_LOG2-1:0] read_pointer;
   logic [DEPTH_LOG2:0] stored;
+  logic [DEPTH_LOG2:0] stored_up;
+  logic [DEPTH_LOG2:0] stored_down;
   logic push;
+  logic pull;
+  logic taken;
   logic room;
 
   // Judge room from the fill level a cycle old, which leaves space for the one
   // write that can have happened since, so write_ready comes from a flop
   assign write_ready = !reset && room;
   assign push = write_valid && write_ready;
+  assign taken = read_valid && read_ready;
+
+  // Step the fill levels from neighbours formed off the flops, so that the
+  // handshakes only select and enable
+  logic [DEPTH_LOG2+1:0] count_up;
+  logic [DEPTH_LOG2+1:0] count_down;
+
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+  assign stored_up = stored + 1'b1;
+  assign stored_down = stored - 1'b1;
 
   // Count every word held, output register included
   always_ff @(posedge clock) begin
     if (reset) count <= '0;
-    else count <= count + (DEPTH_LOG2 + 2)'(push) - (DEPTH_LOG2 + 2)'(read_valid && read_ready);
+    else if (push != taken) count <= push ? count_up : count_down;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+      room <= 1'b1;
+    end else begin
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (pull) read_pointer <= read_pointer + 1'b1;
+      if (push != pull) stored <= push ? stored_up : stored_down;
+      room <= stored <= (DEPTH_LOG2 + 1)'(DEPTH - 2);
+    end
   end
 
   if (DIRECT_READ) begin : g_direct_read
@@ -44,63 +73,50 @@ module pairing_fifo #(
     // being written, because a write into an empty FIFO is not yet valid.
     (* no_rw_check *)
     logic [WIDTH-1:0] memory [DEPTH];
-    logic pop;
+    logic stored_many;
+    logic stored_one;
 
     assign read_data = memory[read_pointer];
-    assign pop = read_valid && read_ready;
+    assign pull = taken;
+    assign stored_many = stored > (DEPTH_LOG2 + 1)'(1);
+    assign stored_one = stored == (DEPTH_LOG2 + 1)'(1);
 
     always_ff @(posedge clock) begin
       if (push) memory[write_pointer] <= write_data;
     end
 
     always_ff @(posedge clock) begin
-      if (reset) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-        stored <= '0;
-        room <= 1'b1;
-        read_valid <= 1'b0;
-      end else begin
-        if (push) write_pointer <= write_pointer + 1'b1;
-        if (pop) read_pointer <= read_pointer + 1'b1;
-        stored <= stored + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(pop);
-        room <= stored <= (DEPTH_LOG2 + 1)'(DEPTH - 2);
-        read_valid <= push || stored > (DEPTH_LOG2 + 1)'(1) || (stored == (DEPTH_LOG2 + 1)'(1) && !pop);
-      end
+      if (reset) read_valid <= 1'b0;
+      else read_valid <= push || stored_many || (stored_one && !pull);
     end
   end else begin : g_registered_read
     // The memory's output register is one more place, so the memory is never
     // read and written at one address in the same cycle
-    logic load;
     logic memory_valid;
     logic memory_ready;
     logic [WIDTH-1:0] memory_data;
+    logic stored_any;
 
-    assign load = stored != '0 && (!memory_valid || memory_ready);
+    assign pull = stored_any && (!memory_valid || memory_ready);
 
     pairing_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
       .clock(clock),
       .write_enable(push),
       .write_address(write_pointer),
       .write_data(write_data),
-      .read_enable(load),
+      .read_enable(pull),
       .read_address(read_pointer),
       .read_data(memory_data)
     );
 
+    // Keep the words-in-memory test in a flop
     always_ff @(posedge clock) begin
       if (reset) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-        stored <= '0;
-        room <= 1'b1;
+        stored_any <= 1'b0;
         memory_valid <= 1'b0;
       end else begin
-        if (push) write_pointer <= write_pointer + 1'b1;
-        if (load) read_pointer <= read_pointer + 1'b1;
-        stored <= stored + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(load);
-        room <= stored <= (DEPTH_LOG2 + 1)'(DEPTH - 2);
-        if (load) memory_valid <= 1'b1;
+        stored_any <= push || (stored_any && !(pull && stored == (DEPTH_LOG2 + 1)'(1)));
+        if (pull) memory_valid <= 1'b1;
         else if (memory_ready) memory_valid <= 1'b0;
       end
     end
@@ -117,10 +133,13 @@ module pairing_fifo #(
           output_valid <= 1'b0;
         end else if (memory_valid && memory_ready) begin
           output_valid <= 1'b1;
-          read_data <= memory_data;
         end else if (read_ready) begin
           output_valid <= 1'b0;
         end
+      end
+
+      always_ff @(posedge clock) begin
+        if (memory_valid && memory_ready) read_data <= memory_data;
       end
     end else begin : g_memory_output
       assign memory_ready = read_ready;

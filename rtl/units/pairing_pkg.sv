@@ -6,10 +6,16 @@ package pairing_pkg;
   // Sizes
   localparam int TABLE_ENTRIES = 64;
   localparam int TABLE_INDEX_BITS = 6;
-  localparam int HANDLES = 512;
+  localparam int HANDLES = 256;
+  localparam int HANDLE_INDEX_BITS = 8;
   localparam int HANDLE_BITS = 9;
   localparam int RECORD_BITS = $bits(object_record_t);
   localparam int RECORD_WORDS = 15;
+
+  // A stored record takes two rows, words 0 to 6 and words 7 to 14
+  localparam int RECORD_LOW_WORDS = 7;
+  localparam int RECORD_LOW_BITS = 32 * RECORD_LOW_WORDS;
+  localparam int RECORD_ROW_BITS = RECORD_BITS - RECORD_LOW_BITS;
   localparam int RESULT_WORDS = 52;
   localparam logic [31:0] DEADLINE_CYCLES = 32'd480000;
   localparam logic [3:0] NO_CLASS = 4'd15;
@@ -103,6 +109,17 @@ package pairing_pkg;
     logic [31:0] difference;
     difference = a - b;
     return !difference[31] && difference != '0;
+  endfunction
+
+  // Judge order by the sign of the difference alone, one carry chain deep.
+  // This equals the serial rule except at a distance of exactly half the range,
+  // which the callers' operands never reach.
+  function automatic logic line_earlier(line_number_t a, line_number_t b);
+    return 1'((a - b) >> 23);
+  endfunction
+
+  function automatic logic time_earlier(logic [31:0] a, logic [31:0] b);
+    return 1'((a - b) >> 31);
   endfunction
 
   // Causes

@@ -46,10 +46,12 @@ module result_router
     default_action <= default_action_setting;
   end
 
-  // Take a decision, then wait until every queue it feeds has room
+  // Take a decision, wait until every queue it feeds has room, then look up
+  // the action and stamp the decision
   typedef enum logic [1:0] {
     ROUTE_IDLE,
     ROUTE_SPACE,
+    ROUTE_ACTION,
     ROUTE_EMIT
   } route_state_t;
 
@@ -60,17 +62,26 @@ module result_router
   logic [7:0] action;
   logic [31:0] decided;
   logic [4:0] index;
+  logic [7:0] position;
   logic [1:0] link_space;
+  logic route_ok;
 
   assign classified_ready = !reset && state == ROUTE_IDLE;
   assign default_ready = !reset && state == ROUTE_IDLE && !classified_valid;
   assign link_space = current_default ? link_default_space : link_classified_space;
+  assign current_mask = half_mask(current.job.xmin, current.job.xmax);
+
+  // Judge the room a cycle before acting on it. Only this router writes the
+  // queues, so room seen once stays.
+  always_ff @(posedge clock)
+    route_ok <= !reset && state == ROUTE_SPACE && result_space && (current_mask & ~link_space) == 2'b00;
 
   always_ff @(posedge clock) begin
     count_valid <= 1'b0;
     if (reset) begin
       state <= ROUTE_IDLE;
       index <= '0;
+      position <= 8'd1;
     end else begin
       case (state)
         ROUTE_IDLE: begin
@@ -78,26 +89,25 @@ module result_router
           current_default <= !classified_valid;
           if (classified_valid || default_valid) state <= ROUTE_SPACE;
         end
-        ROUTE_SPACE: begin
-          current_mask <= half_mask(current.job.xmin, current.job.xmax);
-          if (result_space && (half_mask(current.job.xmin, current.job.xmax) & ~link_space) == 2'b00) begin
-            decided <= time_now;
-            count_valid <= 1'b1;
-            count_cause <= current.cause;
-            index <= '0;
-            state <= ROUTE_EMIT;
-          end
+        ROUTE_SPACE: if (route_ok) state <= ROUTE_ACTION;
+        ROUTE_ACTION: begin
+          action <= (current.class_code == NO_CLASS) ? default_action : valve_table[current.class_code[2:0]];
+          decided <= time_now;
+          count_valid <= 1'b1;
+          count_cause <= current.cause;
+          index <= '0;
+          position <= 8'd1;
+          state <= ROUTE_EMIT;
         end
         ROUTE_EMIT: begin
           index <= index + 1'b1;
+          position <= {position[6:0], position[7]};
           if (index == 5'(STEPS - 1)) state <= ROUTE_IDLE;
         end
         default: state <= ROUTE_IDLE;
       endcase
     end
   end
-
-  assign action = (current.class_code == NO_CLASS) ? default_action : valve_table[current.class_code[2:0]];
 
   // Order command words before result entries
   function automatic result_entry_t step_entry(decision_t decision, logic [1:0] mask, logic [7:0] chosen_action,
@@ -144,16 +154,28 @@ module result_router
     return value;
   endfunction
 
-  // Select the word in two stages, within groups of eight, then the group
+  // Select the word in two stages, within groups of eight by a one-hot
+  // position, then the group
   result_entry_t [3:0] group_entry;
   logic [1:0] group;
   logic group_valid;
   logic group_command;
 
+  result_entry_t [3:0] group_next;
+
+  always_comb begin
+    for (int index_group = 0; index_group < 4; index_group++) begin
+      group_next[index_group] = '0;
+      for (int place = 0; place < 8; place++)
+        if (index_group * 8 + place < STEPS)
+          group_next[index_group] = group_next[index_group]
+                                    | (step_entry(current, current_mask, action, decided, 5'(index_group * 8 + place))
+                                       & {$bits(result_entry_t){position[place]}});
+    end
+  end
+
   always_ff @(posedge clock) begin
-    for (int index_group = 0; index_group < 4; index_group++)
-      group_entry[index_group] <= step_entry(current, current_mask, action, decided,
-                                             {2'(index_group), index[2:0]});
+    group_entry <= group_next;
     group <= index[4:3];
     group_valid <= !reset && state == ROUTE_EMIT;
     group_command <= index < 5'(COMMAND_WORDS);

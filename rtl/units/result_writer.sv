@@ -11,11 +11,12 @@ module result_writer
   output logic              entry_ready,
   input  result_entry_t     entry,
 
-  output logic              store_request,
-  output handle_t           store_handle,
-  input  logic              store_grant,
-  input  logic              store_valid,
-  input  object_record_t    store_data,
+  output logic                       store_request,
+  output handle_t                    store_handle,
+  output logic                       store_upper,
+  input  logic                       store_grant,
+  input  logic                       store_valid,
+  input  logic [RECORD_ROW_BITS-1:0] store_data,
 
   output logic              handle_free,
   output handle_t           free_handle,
@@ -34,29 +35,44 @@ module result_writer
   } write_state_t;
 
   write_state_t state;
-  logic [RECORD_WORDS-1:0][31:0] record;
+  logic passing;
+  logic [RECORD_WORDS-RECORD_LOW_WORDS-1:0][31:0] record;
   logic [3:0] word;
+  logic upper;
   logic final_record;
   logic absent;
+  handle_t handle;
   logic can_load;
 
+  // Take every entry in the pass state, so the queue's ready comes from a
+  // flop and the output handshake. A record's place is held in registers.
   assign can_load = !result_valid || result_ready;
-  assign entry_ready = !reset && entry_valid && can_load
-                       && ((state == WRITE_PASS && entry.kind == RESULT_DATA)
-                           || (state == WRITE_RECORD && word == 4'(RECORD_WORDS - 1)));
+  assign entry_ready = !reset && passing && can_load;
   assign store_request = state == WRITE_REQUEST;
-  assign store_handle = entry.data[HANDLE_BITS-1:0];
-  assign free_handle = entry.data[HANDLE_BITS-1:0];
-  assign handle_free = state == WRITE_WAIT && store_valid;
+  assign store_handle = handle;
+  assign store_upper = upper;
+  assign free_handle = handle;
 
-  // Load the record only from the store, so its wide load enable stays short
+  // Free the handle a cycle after its last row arrives. The handle register
+  // holds until the next record entry, eight words later at the earliest.
+  always_ff @(posedge clock) handle_free <= !reset && state == WRITE_WAIT && store_valid && upper;
+
+  // Load a row from the store and shift a word out at each send, so every
+  // flop chooses between two sources only
+  logic sending;
+
+  assign sending = state == WRITE_RECORD && can_load;
+
   always_ff @(posedge clock) begin
-    if (state == WRITE_WAIT && store_valid) record <= (RECORD_WORDS * 32)'(store_data);
+    if (state == WRITE_WAIT && store_valid)
+      record <= upper ? $bits(record)'(store_data) : $bits(record)'(store_data[RECORD_LOW_BITS-1:0]);
+    else if (sending) record <= record >> 32;
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= WRITE_PASS;
+      passing <= 1'b1;
       result_valid <= 1'b0;
       result_last <= 1'b0;
       word <= '0;
@@ -71,9 +87,13 @@ module result_writer
               result_last <= 1'b0;
             end else begin
               final_record <= entry.kind == RESULT_RECORD_LAST;
-              word <= '0;
+              handle <= entry.data[HANDLE_BITS-1:0];
               absent <= !entry.data[HANDLE_BITS];
-              state <= entry.data[HANDLE_BITS] ? WRITE_REQUEST : WRITE_RECORD;
+              word <= '0;
+              upper <= 1'b0;
+              passing <= 1'b0;
+              if (entry.data[HANDLE_BITS]) state <= WRITE_REQUEST;
+              else state <= WRITE_RECORD;
             end
           end
         end
@@ -82,14 +102,22 @@ module result_writer
 
         WRITE_WAIT: if (store_valid) state <= WRITE_RECORD;
 
-        // Send the record's words in order, or zeros for a missing view
+        // Send the record's words in order, fetching the upper row after
+        // word 6, or zeros for a missing view
         WRITE_RECORD: begin
           if (can_load) begin
             result_valid <= 1'b1;
-            result_data <= absent ? 32'd0 : record[word];
+            result_data <= absent ? 32'd0 : record[0];
             result_last <= final_record && word == 4'(RECORD_WORDS - 1);
             word <= word + 1'b1;
-            if (word == 4'(RECORD_WORDS - 1)) state <= WRITE_PASS;
+            if (word == 4'(RECORD_LOW_WORDS - 1) && !absent) begin
+              upper <= 1'b1;
+              state <= WRITE_REQUEST;
+            end
+            if (word == 4'(RECORD_WORDS - 1)) begin
+              passing <= 1'b1;
+              state <= WRITE_PASS;
+            end
           end
         end
       endcase

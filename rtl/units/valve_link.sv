@@ -21,7 +21,9 @@ module valve_link
   output logic         data_rise,
   output logic         data_fall,
 
-  output logic [31:0]  commands_sent
+  output logic [31:0]  commands_sent,
+  output logic         command_begun,
+  output logic [1:0]   command_halves
 );
 
   localparam int CLASSIFIED_LOG2 = 4;
@@ -84,7 +86,6 @@ module valve_link
   logic [1:0] phase;
   logic clock_level;
   logic data_bit;
-  logic bit_step;
 
   assign clock_rise = clock_level;
   assign clock_fall = clock_level;
@@ -93,12 +94,12 @@ module valve_link
 
   // Framer state
   logic in_frame;
+  logic command_frame;
   logic [2:0] bit_index;
   logic [7:0] shift;
   logic [2:0] ones;
   logic stuff;
   logic [4:0] next_byte;
-  logic [4:0] length;
   logic [15:0] crc;
   logic [127:0] payload;
   logic line_due;
@@ -106,36 +107,70 @@ module valve_link
   logic loading;
   logic load_default;
   logic [1:0] load_word;
-  logic [7:0] payload_byte;
-  logic send_bit;
+  logic fetched_valid;
+  logic [31:0] fetched_word;
 
-  // Judge the next bit a cycle ahead. Everything judged here changes only at
-  // bit steps, four cycles apart, or at a queue write, which at worst delays a
-  // frame by one flag.
-  logic flag_last;
-  logic byte_last;
+  // Judge every action of the next bit step a cycle ahead, as a pulse in the
+  // step's own cycle. The framer's own state changes only at bit steps, four
+  // cycles apart. A trigger or a queue write in the judging cycle waits one
+  // flag more.
+  localparam logic [15:0] CRC_LINE = crc_update(16'hFFFF, TYPE_LINE);
+  localparam logic [15:0] CRC_COMMAND = crc_update(16'hFFFF, TYPE_COMMAND);
+
+  logic judge;
+  logic byte_done;
   logic classified_waiting;
   logic default_waiting;
-  logic more_payload;
-  logic crc_high_next;
-  logic crc_low_next;
+  logic [4:0] length;
+  logic send_next;
+  logic step_stuff;
+  logic step_send;
+  logic start_line;
+  logic start_command;
+  logic start_default;
+  logic byte_end;
+  logic send_payload;
+  logic send_crc_high;
+  logic send_crc_low;
+  logic close_frame;
+  logic [15:0] crc_next;
+
+  assign judge = !reset && phase == 2'd0;
+  assign byte_done = judge && !stuff && bit_index == 3'd7;
+  assign length = command_frame ? 5'd14 : 5'd3;
 
   always_ff @(posedge clock) begin
-    bit_step <= !reset && phase == 2'd0;
-    flag_last <= !stuff && !in_frame && bit_index == 3'd7;
-    byte_last <= !stuff && in_frame && bit_index == 3'd7;
     classified_waiting <= classified_count >= (CLASSIFIED_LOG2 + 2)'(4);
     default_waiting <= default_count >= (DEFAULT_LOG2 + 2)'(4);
-    more_payload <= next_byte < length;
-    crc_high_next <= next_byte == length;
-    crc_low_next <= next_byte == length + 5'd1;
+    send_next <= in_frame ? shift[bit_index] : FLAG[bit_index];
+    step_stuff <= judge && stuff;
+    step_send <= judge && !stuff;
+    start_line <= byte_done && !in_frame && line_due;
+    start_command <= byte_done && !in_frame && !line_due && (classified_waiting || default_waiting);
+    start_default <= !classified_waiting;
+    byte_end <= byte_done && in_frame;
+    send_payload <= byte_done && in_frame && next_byte < length;
+    send_crc_high <= byte_done && in_frame && next_byte == length;
+    send_crc_low <= byte_done && in_frame && next_byte == length + 5'd1;
+    close_frame <= byte_done && in_frame && next_byte > length + 5'd1;
+    crc_next <= crc_update(crc, payload[7:0]);
   end
 
-  assign payload_byte = payload[7:0];
-  assign send_bit = in_frame ? shift[bit_index] : FLAG[bit_index];
+  // Fetch a command's four words into the payload while its type byte goes out
+  logic fetch;
 
-  assign classified_pop = loading && !load_default && classified_valid;
-  assign default_pop = loading && load_default && default_valid;
+  assign fetch = loading && (load_default ? default_valid : classified_valid);
+  assign classified_pop = fetch && !load_default;
+  assign default_pop = fetch && load_default;
+
+  always_ff @(posedge clock) begin
+    fetched_valid <= !reset && fetch;
+    fetched_word <= load_default ? default_word : classified_word;
+    command_begun <= !reset && fetch && load_word == 2'd0;
+  end
+
+  // Report each command as begun with its first word, which holds the half mask
+  assign command_halves = fetched_word[25:24];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -143,11 +178,11 @@ module valve_link
       clock_level <= 1'b0;
       data_bit <= FLAG[0];
       in_frame <= 1'b0;
+      command_frame <= 1'b0;
       bit_index <= 3'd1;
       ones <= '0;
       stuff <= 1'b0;
       next_byte <= '0;
-      length <= '0;
       crc <= 16'hFFFF;
       line_due <= 1'b0;
       loading <= 1'b0;
@@ -163,66 +198,59 @@ module valve_link
         line_value <= trigger_line;
       end
 
-      // Fetch a command's four words while its type byte goes out
-      if (loading && (load_default ? default_valid : classified_valid)) begin
-        payload[32 * load_word +: 32] <= load_default ? default_word : classified_word;
+      if (fetch) begin
         load_word <= load_word + 1'b1;
         if (load_word == 2'd3) loading <= 1'b0;
       end
+      if (fetched_valid) payload <= {fetched_word, payload[127:32]};
 
       // Send the next bit, then start a frame at the end of a flag or load
       // the next byte at the end of a byte, never both
-      if (bit_step) begin
-        if (stuff) begin
-          data_bit <= 1'b0;
-          stuff <= 1'b0;
-          ones <= '0;
-        end else begin
-          data_bit <= send_bit;
-          bit_index <= bit_index + 1'b1;
-          if (in_frame) begin
-            ones <= send_bit ? ones + 1'b1 : 3'd0;
-            stuff <= send_bit && ones == 3'd4;
-          end
-        end
-
-        if (flag_last) begin
-          if (line_due) begin
-            line_due <= trigger;
-            in_frame <= 1'b1;
-            shift <= TYPE_LINE;
-            crc <= crc_update(16'hFFFF, TYPE_LINE);
-            payload <= {104'd0, line_value};
-            length <= 5'd3;
-            next_byte <= '0;
-            ones <= '0;
-          end else if (classified_waiting || default_waiting) begin
-            in_frame <= 1'b1;
-            shift <= TYPE_COMMAND;
-            crc <= crc_update(16'hFFFF, TYPE_COMMAND);
-            length <= 5'd14;
-            next_byte <= '0;
-            ones <= '0;
-            loading <= 1'b1;
-            load_default <= !classified_waiting;
-            load_word <= '0;
-            commands_sent <= commands_sent + 1'b1;
-          end
-        end else if (byte_last) begin
-          if (more_payload) begin
-            shift <= payload_byte;
-            crc <= crc_update(crc, payload_byte);
-            payload <= payload >> 8;
-          end else if (crc_high_next) begin
-            shift <= crc[15:8];
-          end else if (crc_low_next) begin
-            shift <= crc[7:0];
-          end else begin
-            in_frame <= 1'b0;
-          end
-          next_byte <= next_byte + 1'b1;
+      if (step_stuff) begin
+        data_bit <= 1'b0;
+        stuff <= 1'b0;
+        ones <= '0;
+      end
+      if (step_send) begin
+        data_bit <= send_next;
+        bit_index <= bit_index + 1'b1;
+        if (in_frame) begin
+          ones <= send_next ? ones + 1'b1 : 3'd0;
+          stuff <= send_next && ones == 3'd4;
         end
       end
+
+      if (start_line) begin
+        line_due <= trigger;
+        in_frame <= 1'b1;
+        command_frame <= 1'b0;
+        shift <= TYPE_LINE;
+        crc <= CRC_LINE;
+        payload <= {104'd0, line_value};
+        next_byte <= '0;
+        ones <= '0;
+      end
+      if (start_command) begin
+        in_frame <= 1'b1;
+        command_frame <= 1'b1;
+        shift <= TYPE_COMMAND;
+        crc <= CRC_COMMAND;
+        next_byte <= '0;
+        ones <= '0;
+        loading <= 1'b1;
+        load_default <= start_default;
+        load_word <= '0;
+        commands_sent <= commands_sent + 1'b1;
+      end
+      if (send_payload) begin
+        shift <= payload[7:0];
+        crc <= crc_next;
+        payload <= payload >> 8;
+      end
+      if (send_crc_high) shift <= crc[15:8];
+      if (send_crc_low) shift <= crc[7:0];
+      if (close_frame) in_frame <= 1'b0;
+      if (byte_end) next_byte <= next_byte + 1'b1;
     end
   end
 

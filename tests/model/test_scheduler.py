@@ -76,8 +76,8 @@ def clump(model, count, last=1000):
 
 def test_clump_limit_formula():
     # Derive the limit from the default registers
-    fixed_latency = (WINDOW + 3) * LINE_PERIOD
-    assert fixed_latency == 52800
+    fixed_latency = (WINDOW + 4) * LINE_PERIOD
+    assert fixed_latency == 57600
     assert (DEADLINE - fixed_latency - CUT_BOUND - COMMAND_MARGIN) // ARRAY_BOUND == 23
 
 
@@ -89,7 +89,7 @@ def test_clump_at_limit_and_one_over(model, base):
     decisions = [scheduler.admit(job, 1009, times) for job in clump(model, 25)]
 
     # Admit 23 with the stated projections, compared as 32-bit times
-    start = times(1011)
+    start = times(1012)
     for index, decision in enumerate(decisions[:23]):
         assert decision.cut, index
         assert int(decision.cause) == CAUSE_CLASSIFIED, index
@@ -112,26 +112,26 @@ def test_late_job_does_not_move_later_jobs(model):
     decisions = [scheduler.admit(job, 1009, times) for job in clump(model, 24)]
     assert [int(decision.cause) for decision in decisions].count(CAUSE_LATE) == 1
 
-    # Fit one more object ending three lines later only behind the 23rd
-    job = clump(model, 1, last=1003)[0]
-    decision = scheduler.admit(job, 1012, times)
+    # Fit one more object ending four lines later only behind the 23rd
+    job = clump(model, 1, last=1004)[0]
+    decision = scheduler.admit(job, 1013, times)
     assert decision.cut
-    assert int(decision.cut_start) == times(1011) + 23 * CUT_BOUND
-    assert int(decision.finish) == times(1011) + CUT_BOUND + 24 * ARRAY_BOUND
+    assert int(decision.cut_start) == times(1012) + 23 * CUT_BOUND
+    assert int(decision.finish) == times(1012) + CUT_BOUND + 24 * ARRAY_BOUND
     assert int(decision.finish) + COMMAND_MARGIN <= int(decision.deadline)
 
 
-def test_first_job_waits_for_trigger_two_lines_on(model):
-    # Start two single objects far apart, each at T(n + 2)
+def test_first_job_waits_for_trigger_three_lines_on(model):
+    # Start two single objects far apart, each at T(n + 3)
     times = TriggerTimes()
     scheduler = model.scheduler.Scheduler()
     first = scheduler.admit(clump(model, 1, last=1000)[0], 1009, times)
     second = scheduler.admit(clump(model, 1, last=1100)[0], 1109, times)
     for decision, step in ((first, 1009), (second, 1109)):
         assert decision.cut
-        assert int(decision.cut_start) == times(step + 2)
-        assert int(decision.cut_end) == times(step + 2) + CUT_BOUND
-        assert int(decision.finish) == times(step + 2) + CUT_BOUND + ARRAY_BOUND
+        assert int(decision.cut_start) == times(step + 3)
+        assert int(decision.cut_end) == times(step + 3) + CUT_BOUND
+        assert int(decision.finish) == times(step + 3) + CUT_BOUND + ARRAY_BOUND
 
 
 def test_registers_change_the_projection(model):
@@ -142,8 +142,8 @@ def test_registers_change_the_projection(model):
     decisions = [scheduler.admit(job, 1009, times) for job in clump(model, 43)]
     admitted = [bool(decision.cut) for decision in decisions]
 
-    # Admit while 52,800 + 1,000 + 10,000 (index + 1) + 500 fits in 480,000
-    limit = (DEADLINE - 52800 - 1000 - 500) // 10000
+    # Admit while 57,600 + 1,000 + 10,000 (index + 1) + 500 fits in 480,000
+    limit = (DEADLINE - 57600 - 1000 - 500) // 10000
     assert limit == 42
     assert admitted == [True] * limit + [False] * (43 - limit)
 
@@ -182,7 +182,7 @@ def test_lowest_cause_over_late(model):
     assert int(decision.cause) == CAUSE_LATE
 
 
-@pytest.mark.parametrize("array_bound, admitted", [(418800, True), (418801, False)])
+@pytest.mark.parametrize("array_bound, admitted", [(414000, True), (414001, False)])
 def test_deadline_boundary(model, array_bound, admitted):
     # Land finish + C exactly on the deadline, then one cycle past it
     times = TriggerTimes()
@@ -247,7 +247,7 @@ def test_defaulted_jobs_do_not_move_projections(model):
     # Project the clean pairs as if they were alone
     times = TriggerTimes()
     scheduler = model.scheduler.Scheduler()
-    start = times(1011)
+    start = times(1012)
     clean = 0
     for job, (_, _, _, flags_a, flags_b) in zip(jobs, objects):
         decision = scheduler.admit(job, 1009, times)

@@ -50,6 +50,9 @@ module core_control_tb;
   logic result_ready = 1'b0;
   logic [31:0] result_data;
   logic result_last;
+  logic lost_valid;
+  logic lost_ready = 1'b0;
+  logic [15:0] lost_count;
   logic cfg_write = 1'b0;
   logic cfg_read = 1'b0;
   logic [15:0] cfg_address = '0;
@@ -81,6 +84,8 @@ module core_control_tb;
   int fail_job = -1;
   int fail_kind = 0;
   int slow_job = -1;
+  int reset_line = -1;
+  int lost_offset = 0;
   int changed_job = -1;
   logic [3:0] changed_cause;
 
@@ -597,6 +602,31 @@ module core_control_tb;
     end
   end
 
+  // Reset the core and check the count of lost objects it reports, then take it
+  task automatic check_lost(int expected);
+    @(posedge clock);
+    #1 reset = 1'b1;
+    repeat (4) @(posedge clock);
+    #1 reset = 1'b0;
+    repeat (2) @(posedge clock);
+    #1;
+    if (expected == 0) begin
+      if (lost_valid) fail($sformatf("lost count %0d after a core reset with nothing open", lost_count));
+      else pass();
+    end else if (!lost_valid) begin
+      fail($sformatf("no lost count after the core reset, expected %0d", expected));
+    end else if (lost_count != 16'(expected)) begin
+      fail($sformatf("lost count %0d, expected %0d", lost_count, expected));
+    end else begin
+      pass();
+    end
+    lost_ready = 1'b1;
+    @(posedge clock);
+    #1 lost_ready = 1'b0;
+    if (lost_valid) fail("lost count still offered after it was taken");
+    $display("%s: core reset, lost count checked against %0d", directory, expected);
+  endtask
+
   // Run one case from reset to the final counts
   task automatic run_case();
     logic [31:0] value;
@@ -640,6 +670,22 @@ module core_control_tb;
     fork
       drive_channels();
     join_none
+    // Reset the core in mid-traffic where the flood's overflow commands have
+    // all gone and its table still holds every other record
+    if (reset_line >= 0) begin
+      int overflow_commands;
+      wait (cycle >= origin + longint'(reset_line) * period + period / 2);
+      overflow_commands = 0;
+      for (int index = 0; index < FLOOD_RECORDS - TABLE_ENTRIES; index++)
+        overflow_commands += command_seen[1][index];
+      if (!flood || overflow_commands != FLOOD_RECORDS - TABLE_ENTRIES
+          || dut.pairing.table_count[0] != 7'(TABLE_ENTRIES))
+        fail($sformatf("the reset at line %0d is not a quiet point of the flood (%0d commands, %0d in table A)",
+                       reset_line, overflow_commands, dut.pairing.table_count[0]));
+      check_lost(TABLE_ENTRIES + lost_offset);
+      running = 1'b0;
+      return;
+    end
     for (int line = 0; line < total_lines; line += 50) begin
       wait (cycle >= origin + longint'(line) * period);
       $display("%s: line %0d of %0d, %0d passed, %0d failed", directory, line, total_lines, passed, failed);
@@ -671,6 +717,7 @@ module core_control_tb;
     config_read(16'h0007, value);
     $display("%s: peaks: table A %0d, table B %0d, job queue %0d, longest step %0d cycles", directory,
              value[6:0], value[14:8], value[22:16], longest_step);
+    check_lost(0);
     running = 1'b0;
   endtask
 
@@ -682,6 +729,8 @@ module core_control_tb;
     void'($value$plusargs("fail_job=%d", fail_job));
     void'($value$plusargs("fail_kind=%d", fail_kind));
     void'($value$plusargs("slow_job=%d", slow_job));
+    void'($value$plusargs("reset_line=%d", reset_line));
+    void'($value$plusargs("lost_offset=%d", lost_offset));
     run_case();
     $display("%s: %0d passed, %0d failed", directory, passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
