@@ -12,7 +12,7 @@ CLOCKS = {
     "cam_a_clock": 60.0, "cam_b_clock": 60.0,
     "cam_a_ref60": 60.0, "cam_b_ref60": 60.0,
     "sram_clock": 150.0, "core_clock": 120.0,
-    "host_clock": 125.0, "rgmii_rxc": 125.0,
+    "host_clock": 125.0, "rx_clock": 125.0,
 }
 
 # Units by instance path below the top level, with the plan's estimates

@@ -16,8 +16,7 @@ Modules
 Module              Ports (domain)                                         Contents on the ECP5
 ==================  =====================================================  =================================
 pf_pll_camera       clk_in, rst, phase_step, phase_dir, alignwd (sclk),    EHXPLLL, ECLKSYNCB, CLKDIVF /3.5,
-                    eclk, sclk, ref60, locked                              DCCA on ref60, start-up
-                                                                           sequencer on ref60
+                    eclk, sclk, ref60, locked                              start-up sequencer on ref60
 pf_lvds_rx71        pad_p, pad_n, eclk, sclk, rst, alignwd (sclk),         ILVDS, IDDR71B
                     data[6:0] (sclk)
 pf_pll_core         clk_in, sram_clk, sram_clk_out, core_clk, locked       EHXPLLL, DCCA on sram_clk_out
@@ -34,13 +33,15 @@ pf_mdio             mdio_out, mdio_oe, mdio_in, pad                        BB
 pf_reset_sync       clk, async_reset, reset                                flip-flops only, one shared file
 ==================  =====================================================  =================================
 
-The image has nine global clocks, and only globals 0 to 7 reach the clock
-inputs of block RAM. nextpnr promotes clocks to globals on its own and gives
-each the lowest free global in turn, so the four clocks that drive only
-register and I/O clock pins (both ref60 outputs, the forwarded SRAM clock and
-RXC) each get an instantiated DCCA. nextpnr routes those after the clocks it
-promoted itself, which then hold globals 0 to 4, and the flow fails when any
-global clock is left without a route.
+The image has nine global clocks, and only globals 0 to 7 reach a load other
+than a register or I/O clock pin, such as a block RAM clock or the receiver's
+ref60 sampler, which takes ref60 as data. nextpnr promotes clocks to globals
+on its own and gives each the lowest free global in turn, so the two clocks
+that drive only register and I/O clock pins (the forwarded SRAM clock and RXC)
+each get an instantiated DCCA. nextpnr routes those after the seven clocks it
+promoted itself, which then hold globals 0 to 6, and the flow fails when any
+global clock is left without a route. With DCCAs on both ref60 outputs as well,
+ref60 of camera A found globals 0 to 7 taken and had no route.
 
 ``pf_pll_camera`` has an ``alignwd`` input that the first interface list did
 not have. The CLKDIVF that makes sclk must slip together with the IDDR71B

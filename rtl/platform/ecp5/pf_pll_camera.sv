@@ -17,7 +17,6 @@ module pf_pll_camera #(
 );
 
   logic clkop;
-  logic ref60_pll;
   logic feedback;
   logic pll_lock;
   logic eclk_stop;
@@ -68,22 +67,12 @@ module pf_pll_camera #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (clkop),
-    .CLKOS        (ref60_pll),
+    .CLKOS        (ref60),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (pll_lock),
     .INTLOCK      (),
     .REFCLK       ()
-  );
-
-  // Buffer this clock with its own DCCA. nextpnr gives each promoted clock the
-  // lowest free global, and only globals 0 to 7 reach block RAM clocks, so a
-  // clock with only register loads that is routed first can leave the core clock
-  // without a global. Instantiated DCCAs are routed after the promoted ones.
-  DCCA ref60_buffer (
-    .CLKI (ref60_pll),
-    .CE   (1'b1),
-    .CLKO (ref60)
   );
 
   // Edge clock and divide by 3.5
