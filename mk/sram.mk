@@ -8,11 +8,9 @@ SRAM_BUILD := $(BUILD)/sram
 SRAM_TB := tb/units/sram
 SRAM_PACKAGES := rtl/pkg/sorter_pkg.sv rtl/units/pairing_pkg.sv rtl/units/line_store_pkg.sv
 SRAM_STORE_RTL := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_held_register.sv rtl/lib/cdc_reset_sync.sv \
-  rtl/units/line_store_skid.sv rtl/units/line_store_landing.sv rtl/units/line_store_fifo.sv \
-  rtl/units/line_store_input.sv \
-  rtl/units/sram_controller.sv rtl/units/line_store.sv
+  rtl/units/line_store_input.sv rtl/units/sram_controller.sv rtl/units/line_store.sv
 SRAM_CUTTER_RTL := rtl/units/line_store_skid.sv rtl/units/cutter.sv
-SRAM_RTL := $(SRAM_PACKAGES) $(SRAM_STORE_RTL) rtl/units/cutter.sv
+SRAM_RTL := $(SRAM_PACKAGES) $(SRAM_STORE_RTL) $(SRAM_CUTTER_RTL)
 SRAM_TB_SOURCES := rtl/units/line_writer.sv rtl/platform/sim/pf_sram_io.sv $(SRAM_TB)/nobl_model.sv \
   $(SRAM_TB)/line_store_tb.sv
 SRAM_CASES := short_mixed tall_objects comb edges bean_wrap

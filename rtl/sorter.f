@@ -20,10 +20,8 @@ rtl/units/run_labeler_pass.sv
 rtl/units/angle_cordic.sv
 rtl/units/moment_record.sv
 rtl/units/run_labeler.sv
-rtl/units/line_store_fifo.sv
 rtl/units/line_store_skid.sv
 rtl/units/line_store_input.sv
-rtl/units/line_store_landing.sv
 rtl/units/sram_controller.sv
 rtl/units/line_store.sv
 rtl/units/cutter.sv

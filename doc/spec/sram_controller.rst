@@ -25,8 +25,9 @@ cut line with an abort. The entries are those of the flat field section (Line
 writer). The camera side of each line FIFO has a three-entry buffer, whose
 ``line_ready`` is high while it holds at most one entry, which is the line
 writer's rule of room for two. The sram side moves each entry through a
-two-entry head buffer into the view's write queue, and the controller takes
-the entries from the queue in order:
+two-entry head buffer into the view's write queue. The controller fetches the
+entries from the queue's block RAM into two landing registers and a five-entry
+head, and takes them from the head in order:
 
 ==========  ================  =====================================================
 Entry       Line open         Action
@@ -125,9 +126,13 @@ longest cut with both queues urgent        8,192 / 67.4 M/s                     
 queue depth                                ``W`` + 64 (hysteresis) + margin      4,096
 =========================================  ====================================  ==========
 
-The margin above the watermark is far more than the few entries that can
-arrive while an urgent queue waits for its first write. The write queues use
-20 EBR. A cut that starts 63 us (7,560 core cycles) or more after the previous
+The level of a queue counts the entries in its block RAM, and the watermark
+flags follow it one cycle late. Up to five more entries are on their way to the
+writer in the landing registers and the head. The margin above the watermark is
+far more than these and the few entries that can arrive while an urgent queue
+waits for its first write.
+
+A cut that starts 63 us (7,560 core cycles) or more after the previous
 cut ended finds both queues at 1,394 entries or fewer and runs at the full rate.
 A cut that starts only ``d`` after the previous cut ended, with ``d`` below 63
 us, finds them fuller. It first runs at the full rate until a queue reaches the
@@ -136,9 +141,24 @@ about 121.5 us less ``d`` (14,600 - ``d`` core cycles). The patch cutter section
 why these two bounds keep every job within its projection.
 
 The smoke test confirms the figures. Cuts that start with drained queues take
-6,604 to 6,606 core cycles, a cut that starts with empty queues leaves them at
-most 1,950 entries full, and the longest cut, right after another, takes 12,697
-cycles with the queues at the watermark.
+6,603 to 6,606 core cycles, a cut that starts with empty queues leaves them at
+most 1,948 entries full, and the longest cut, right after another, takes 12,702
+cycles with the queues at the watermark (``make -f mk/sram.mk sram-sim``,
+working tree).
+
+The write queues use 20 EBR, ten for each view's 4,096 entries of 38 bits, and
+the tag RAM three more, 23 in all against the estimate of 6. The depth follows
+from the table above, because reads go first until the watermark, so a queue
+must hold the 2,187 entries that arrive during a full-rate cut on top of what it
+holds when the cut starts. A queue of 2,048 entries would save ten EBR, but its
+watermark of 1,792 would be reached in every cut that starts with the queues
+drained. By the rates above and the fill of 1,948 entries that such a cut
+reaches in the smoke test, the cut would then take about 7,150 core cycles
+instead of 6,606, more than the cutter's bound of 7,000. Entries of 36 bits
+would fit 4,096 entries into eight EBR, but the header and abort entries would
+then need a path of their own beside the words, which the protocol's model does
+not cover. The tag RAM holds 25 bits for each of its 2,048 entries, which takes
+three EBR at any depth from 1,520 up.
 
 Read pipeline and latency
 -------------------------
@@ -191,7 +211,10 @@ the crossing is out of reset, but never twice within 16 cycles. The held
 register takes at most one write per five core cycles, 42 ns, and 16 sram
 cycles are 107 ns. The repeat restores the core's copy within 6.8 us after a
 core reset. The core's copy is cleared while the view's read FIFOs are in
-reset, so a cutter never sees a run from before an sram reset.
+reset, so a cutter never sees a run from before an sram reset. The controller
+sees the crossing's ready one cycle late, so a write can fall into the first
+cycle of a crossing reset and be dropped. The status is then written again at
+the next chance.
 
 Resets
 ------
@@ -210,19 +233,35 @@ core        The read FIFOs of both views are held in reset from both sides. The
             controller grants no read, empties its read heads and drops every read
             still in its pipeline, so no return of an old job reaches the core
             after release. Writes go on.
-cam_a/b     The view's line FIFO is held in reset from both sides, which also
-            drops the entries it had already taken, and the controller queues an
-            abort behind the entries already in the write queue. The partial line
-            is dropped and the view's run restarts at its next committed line.
+cam_a/b     The view's line FIFO and the sram side's head buffer behind it are
+            emptied, and the controller queues an abort behind every entry that
+            its write queue already holds. Those entries are written in order,
+            so whole lines among them are still committed, and the abort closes
+            a line left open. Writes of the other view and all reads go on.
 ==========  ======================================================================
 
-The crossing FIFO of the library empties both of its sides on a reset of
-either domain, so a camera reset loses up to 21 entries (16 in the FIFO, three
-in the camera side buffer and two in the head), while the write queue keeps
-and writes everything behind them. A line whose last words were among the lost
-entries is counted as written by the line writer but is never committed. The
-protocol's model keeps any number of the oldest entries at a camera reset, so
-it covers this split.
+A camera reset drops the newest entries of the view, up to 21 of them: 16 in
+the crossing FIFO, which empties both of its sides on a reset of either
+domain, three in the camera side buffer, which the domain reset clears, and two
+in the sram side's head buffer, which is held empty while the crossing reports
+the camera side in reset. The entries already in the write queue, its landing
+registers and its head are kept. The abort is queued in the first sram cycle
+that sees the reset, and no entry of the head buffer enters the queue while it
+waits, so it always precedes the line writer's own abort, which is the first
+entry after release.
+
+What the view's run does depends on where the reset falls. A line cut by the
+reset is dropped and counted in DROPPED if its header was among the kept
+entries. If the header was among the dropped entries, the sram side never saw
+the line and neither the line writer nor the controller counts it. A line whose
+last words were among the dropped entries is counted as written by the line
+writer, and the controller drops it and counts it in DROPPED. In each of these
+cases the line number is missing from the committed lines, so the run restarts
+at the next committed line. A reset that falls between lines after every entry
+of the last line has reached the write queue drops nothing, and the run restarts
+only if a line number is missed while the domain is in reset. The protocol's
+model keeps any number of the oldest entries at a camera reset, so it covers
+every one of these splits.
 
 I/O timing budget
 -----------------
@@ -288,13 +327,17 @@ Timing
 ------
 
 Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --placer
-static`` on three seeds, the line store reaches 170.8 to 176.5 MHz on the sram
-clock, with 4,354 LUTs, 2,923 flip-flops, 148 distributed RAM slices and 23 EBR.
-That misses its 200 MHz target and leaves 0.8 to 1.0 ns of slack at 150 MHz.
-The worst paths run through the return FIFO's full comparison into its write
-enable and through the comparison of the PEAK register. The run record,
-Out-of-context timing of the line store and the cutter, lists the figures and
-the changes that led to them.
+static`` on three seeds, the line store reaches 194.4 to 196.5 MHz on the sram
+clock (``make -f mk/sram.mk sram-ooc``, working tree), with 4,174 LUTs, 3,309
+flip-flops, 148 distributed RAM slices and 23 EBR. That misses its 200 MHz
+target. Every path over 5 ns runs from a block RAM output into the flip-flop
+that lands it. nextpnr gives the DP16KD 4.26 ns from clock to output without its
+output register, and the routes to the landing flip-flops take 0.56 to 0.88 ns.
+The same netlist with the output register set, which is one cycle late and
+serves only to time the logic, reaches 211.3 to 215.4 MHz on the same seeds.
+Yosys does not infer the output register, and only the platform layer
+instantiates primitives. The run record, Out-of-context timing of the line
+store and the cutter, lists the figures and the changes that led to them.
 
 Ports
 -----
@@ -344,7 +387,8 @@ Address  Name         R/W  Contents
 0x0008   DROPPED_B    R    lines of view B closed before their last word
 0x0009   STRAY        R    words outside a line, both views
 0x000A   REFUSED      R    reads answered with ``ok`` clear
-0x000B   LEVEL        R    bits 15:0 view A queue level, bits 31:16 view B
+0x000B   LEVEL        R    bits 15:0 view A queue level, bits 31:16 view B,
+                           each the entries in the queue's block RAM
 0x000C   PEAK         R    highest queue levels since power on, as LEVEL
 0x000D   DQ_DELAY     R/W  write: bit 0 one step, bit 1 direction (1 shorter),
                            bit 2 reload ``DQ_DELAY_TAPS``; read: bits 7:0 steps
@@ -372,12 +416,13 @@ model's patch.
 
 The test fails on any mismatch, a job's flags, a cut longer than 7,000 cycles
 after a gap of 7,560 or longer than ``A - d`` after a gap of ``d``, an error
-of the SRAM model, the return overflow bit, or a time-out.
+of the SRAM model, the return overflow bit, or a time-out. The results below
+are those of the working tree.
 
 ==============  =====================================  ====  ======  ===========================
 Case            Scene and numbering                    Jobs  Result  Longest cut (drained)
 ==============  =====================================  ====  ======  ===========================
-short_mixed     ``short_mixed``                        41    pass    12,697 (6,606)
+short_mixed     ``short_mixed``                        41    pass    12,702 (6,606)
 tall_objects    ``tall_objects``, 256-line object      2     pass    6,606 (6,606)
 comb            ``comb``, 2,047 columns wide           1     pass    6,605 (6,605)
 edges           ``edges``, both ends of the line       3     pass    6,605 (6,605)

@@ -19,7 +19,9 @@ module cdc_async_fifo #(
   output logic             read_peer_reset
 );
 
-  localparam int DEPTH = 1 << DEPTH_LOG2;
+  // Split the storage into banks of 16, the depth of one distributed RAM
+  localparam int BANK_LOG2 = DEPTH_LOG2 < 4 ? DEPTH_LOG2 : 4;
+  localparam int BANKS = 1 << (DEPTH_LOG2 - BANK_LOG2);
 
   // Hold both sides empty while either domain is in reset, so a reset of one
   // side never leaves the other with a stale pointer
@@ -35,8 +37,6 @@ module cdc_async_fifo #(
   assign write_side_reset = write_reset | write_peer_reset;
   assign read_side_reset = read_reset | read_peer_reset;
 
-  logic [WIDTH-1:0] storage [DEPTH];
-
   logic [DEPTH_LOG2:0] write_binary, write_gray, read_binary, read_gray;
   logic [DEPTH_LOG2:0] read_gray_at_write, write_gray_at_read;
   logic [DEPTH_LOG2:0] read_gray_meta, write_gray_meta;
@@ -45,14 +45,31 @@ module cdc_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Compare the pointers two bits to a LUT and keep each pair's result and the
+  // flag as nets, because synthesis otherwise chains the comparison through
+  // more LUT levels
+  localparam int PAIRS = (DEPTH_LOG2 + 2) / 2;
+
+  function automatic logic [PAIRS-1:0] pairs_equal(logic [DEPTH_LOG2:0] left,
+                                                    logic [DEPTH_LOG2:0] right);
+    logic [2*PAIRS-1:0] left_padded, right_padded;
+    left_padded = (2*PAIRS)'(left);
+    right_padded = (2*PAIRS)'(right);
+    for (int pair = 0; pair < PAIRS; pair++)
+      pairs_equal[pair] = left_padded[2*pair +: 2] == right_padded[2*pair +: 2];
+  endfunction
+
   // Write side
   wire [DEPTH_LOG2:0] write_binary_next = write_binary + 1'b1;
-  wire full = write_gray == {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1],
-                             read_gray_at_write[DEPTH_LOG2-2:0]};
+  (* keep *) wire [PAIRS-1:0] full_pairs = pairs_equal(write_gray,
+      {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]});
+  (* keep *) wire full = &full_pairs;
 
-  // Gate ready with a local flop, so the domain reset's wide fan-out never
-  // sits in the handshake path
+  // Gate ready and the bank write enables with local flops, so that neither
+  // the domain reset's wide fan-out nor the bank decode sits behind the Gray
+  // comparison
   logic write_live;
+  logic [BANKS-1:0] write_bank;
 
   always_ff @(posedge write_clock or posedge write_side_reset) begin
     if (write_side_reset)
@@ -63,20 +80,20 @@ module cdc_async_fifo #(
 
   assign write_ready = write_live && !full;
 
-  always_ff @(posedge write_clock) begin
-    if (write_valid && write_ready)
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
-  end
-
   always_ff @(posedge write_clock or posedge write_side_reset) begin
     if (write_side_reset) begin
       write_binary <= '0;
       write_gray <= '0;
+      write_bank <= '0;
       read_gray_meta <= '0;
       read_gray_at_write <= '0;
     end else begin
       read_gray_meta <= read_gray;
       read_gray_at_write <= read_gray_meta;
+      if (!write_live)
+        write_bank <= BANKS'(1);
+      else if (write_valid && write_ready && &write_binary[BANK_LOG2-1:0])
+        write_bank <= (write_bank << 1) | (write_bank >> (BANKS - 1));
       if (write_valid && write_ready) begin
         write_binary <= write_binary_next;
         write_gray <= to_gray(write_binary_next);
@@ -84,9 +101,26 @@ module cdc_async_fifo #(
     end
   end
 
+  // Join the offer with the bank before the comparison, so that each bank's
+  // write enable is one LUT behind it
+  (* keep *) wire [BANKS-1:0] bank_offer = {BANKS{write_valid}} & write_bank;
+  logic [BANKS-1:0][WIDTH-1:0] bank_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [WIDTH-1:0] storage [1 << BANK_LOG2];
+
+    always_ff @(posedge write_clock) begin
+      if (bank_offer[bank] && !full)
+        storage[write_binary[BANK_LOG2-1:0]] <= write_data;
+    end
+
+    assign bank_data[bank] = storage[read_binary[BANK_LOG2-1:0]];
+  end
+
   // Read side
   wire [DEPTH_LOG2:0] read_binary_next = read_binary + 1'b1;
-  wire empty = read_gray == write_gray_at_read;
+  (* keep *) wire [PAIRS-1:0] empty_pairs = pairs_equal(read_gray, write_gray_at_read);
+  (* keep *) wire empty = &empty_pairs;
 
   logic read_live;
 
@@ -98,7 +132,12 @@ module cdc_async_fifo #(
   end
 
   assign read_valid = read_live && !empty;
-  assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+
+  if (BANKS == 1) begin : g_single
+    assign read_data = bank_data[0];
+  end else begin : g_banked
+    assign read_data = bank_data[read_binary[DEPTH_LOG2-1:BANK_LOG2]];
+  end
 
   always_ff @(posedge read_clock or posedge read_side_reset) begin
     if (read_side_reset) begin

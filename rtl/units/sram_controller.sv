@@ -77,30 +77,49 @@ module sram_controller
   end
 
   // Write queues, one per view
-  logic [1:0] queue_push, queue_valid, queue_ready;
-  logic [1:0][37:0] queue_in, queue_out;
+  localparam int HEAD_DEPTH = 5;
+
+  logic [1:0] queue_push, fetch, fetched;
+  logic [1:0][37:0] queue_in, fetched_entry, landed;
   logic [1:0][LEVEL_BITS-1:0] queue_level;
   logic [1:0] marker_pending, camera_aborted_seen, line_room, marker_room;
-  logic [1:0] head_valid, head_pop;
+  logic [1:0] landed_valid, head_valid, head_pop;
   logic [37:0] head_entry [2];
 
   // Take the crossing FIFO's words through a head buffer, so that the queue
-  // push depends on registers only
-  logic [1:0] arrival_valid, arrival_plenty, arrival_pop, head_plenty;
+  // push depends on registers only. Every head below loads a slot whenever it
+  // is free or the head moves on, so that no slot enable waits for the valid
+  // in front of it.
+  logic [1:0] arrival_valid, arrival_pop;
   logic [1:0][37:0] arrival_data;
 
   for (genvar view = 0; view < 2; view++) begin : g_arrival
-    line_store_skid #(.WIDTH(38)) arrival (
-      .clock(clock),
-      .reset(reset || camera_aborted[view]),
-      .in_valid(line_valid[view]),
-      .in_ready(line_ready[view]),
-      .in_data(line_data[view]),
-      .out_valid(arrival_valid[view]),
-      .out_plenty(arrival_plenty[view]),
-      .out_ready(arrival_pop[view]),
-      .out_data(arrival_data[view])
-    );
+    logic [37:0] slot [2];
+    logic [1:0] count, count_next;
+    logic push;
+
+    assign push = line_valid[view] && line_ready[view];
+    assign count_next = count + {1'b0, push} - {1'b0, arrival_pop[view]};
+    assign arrival_data[view] = slot[0];
+
+    always_ff @(posedge clock) begin
+      if (arrival_pop[view] || count == 2'd0)
+        slot[0] <= count == 2'd2 ? slot[1] : line_data[view];
+      if (count != 2'd2)
+        slot[1] <= line_data[view];
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset || camera_aborted[view]) begin
+        count <= '0;
+        arrival_valid[view] <= 1'b0;
+        line_ready[view] <= 1'b1;
+      end else begin
+        count <= count_next;
+        arrival_valid[view] <= count_next != 2'd0;
+        line_ready[view] <= count_next != 2'd2;
+      end
+    end
   end
 
   for (genvar view = 0; view < 2; view++) begin : g_queue
@@ -130,74 +149,151 @@ module sram_controller
     assign queue_push[view] = marker_pending[view] ? marker_room[view] : arrival_pop[view];
     assign queue_in[view] = marker_pending[view] ? {ENTRY_ABORT, 36'd0} : arrival_data[view];
 
-    line_store_fifo #(
-      .WIDTH(38),
-      .DEPTH_LOG2(QUEUE_DEPTH_LOG2)
-    ) queue (
-      .clock(clock),
-      .reset(reset),
-      .write_valid(queue_push[view]),
-      .write_data(queue_in[view]),
-      .level(queue_level[view]),
-      .read_valid(queue_valid[view]),
-      .read_ready(queue_ready[view]),
-      .read_data(queue_out[view])
-    );
+    // Count the level as the entries pushed and not yet fetched
+    (* no_rw_check *)
+    logic [37:0] memory [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH_LOG2-1:0] write_pointer, read_pointer, store_pointer;
+    logic [2:0] room, room_next;
+    logic room_left, entry_left, landing_valid, store;
+    logic [37:0] landing, store_entry;
 
-    logic landed_valid, landed_ready;
-    logic [37:0] landed;
+    // Write each pushed entry into the block RAM a cycle later from registers,
+    // because the write enable spreads over ten blocks. The fetch of an entry
+    // comes a cycle after its write at the earliest, because the entry flag
+    // ignores the last cycle's push.
+    always_ff @(posedge clock) begin
+      store <= queue_push[view] && !reset;
+      store_pointer <= write_pointer;
+      store_entry <= queue_in[view];
+      if (store)
+        memory[store_pointer] <= store_entry;
+      if (fetch[view])
+        fetched_entry[view] <= memory[read_pointer];
+    end
 
-    line_store_landing #(.WIDTH(38)) landing (
-      .clock(clock),
-      .reset(reset),
-      .in_valid(queue_valid[view]),
-      .in_ready(queue_ready[view]),
-      .in_data(queue_out[view]),
-      .out_valid(landed_valid),
-      .out_ready(landed_ready),
-      .out_data(landed)
-    );
+    // Fetch against a count of free head slots that includes the entries on
+    // their way, so that every fetched entry lands and moves on without a stall.
+    // Both flags are registered, and the entry flag ignores the last cycle's
+    // push, which delays the first fetch after an empty queue by one cycle.
+    assign fetch[view] = room_left && entry_left;
+    assign room_next = room - 3'(fetch[view]) + 3'(head_pop[view]);
 
-    line_store_skid #(.WIDTH(38)) entry_head (
-      .clock(clock),
-      .reset(reset),
-      .in_valid(landed_valid),
-      .in_ready(landed_ready),
-      .in_data(landed),
-      .out_valid(head_valid[view]),
-      .out_plenty(head_plenty[view]),
-      .out_ready(head_pop[view]),
-      .out_data(head_entry[view])
-    );
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queue_level[view] <= '0;
+        room <= 3'(HEAD_DEPTH);
+        room_left <= 1'b1;
+        entry_left <= 1'b0;
+        fetched[view] <= 1'b0;
+        landing_valid <= 1'b0;
+        landed_valid[view] <= 1'b0;
+      end else begin
+        if (queue_push[view])
+          write_pointer <= write_pointer + 1'b1;
+        if (fetch[view])
+          read_pointer <= read_pointer + 1'b1;
+        queue_level[view] <= queue_level[view] + LEVEL_BITS'(queue_push[view])
+                           - LEVEL_BITS'(fetch[view]);
+        entry_left <= queue_level[view] > LEVEL_BITS'(1)
+                   || (queue_level[view] == LEVEL_BITS'(1) && !fetch[view]);
+        room <= room_next;
+        room_left <= room_next != 3'd0;
+        fetched[view] <= fetch[view];
+        landing_valid <= fetched[view];
+        landed_valid[view] <= landing_valid;
+      end
+    end
+
+    // Land each block RAM output bit in one flip-flop of its own, because the
+    // block's clock to output leaves no time for logic, and stage it once more
+    // so that nothing else pulls the landing flip-flop away from the block. The
+    // block holds its output between fetches, so neither stage needs an enable.
+    always_ff @(posedge clock) begin
+      landing <= fetched_entry[view];
+      landed[view] <= landing;
+    end
+
+    // Keep a head of five entries, one for each cycle of the fetch loop, so that a
+    // view can write every cycle
+    logic [37:0] slot [HEAD_DEPTH];
+    logic [2:0] count, count_next;
+
+    assign count_next = count + 3'(landed_valid[view]) - 3'(head_pop[view]);
+    assign head_entry[view] = slot[0];
+
+    always_ff @(posedge clock) begin
+      for (int index = 0; index < HEAD_DEPTH; index++)
+        if (head_pop[view] || int'(count) <= index)
+          slot[index] <= index + 1 < HEAD_DEPTH && int'(count) > index + 1 ? slot[index + 1]
+                                                                             : landed[view];
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        count <= '0;
+        head_valid[view] <= 1'b0;
+      end else begin
+        count <= count_next;
+        head_valid[view] <= count_next != 3'd0;
+      end
+    end
   end
 
-  // Read request heads, one per view
+  // Hold three read requests per view
   logic [1:0] read_head_valid, read_head_plenty, read_head_pop;
   read_request_t [1:0] read_head;
 
   for (genvar view = 0; view < 2; view++) begin : g_request
-    line_store_skid #(.WIDTH($bits(read_request_t)), .DEPTH(3)) request_head (
-      .clock(clock),
-      .reset(reset || core_aborted || sweeping),
-      .in_valid(request_valid[view]),
-      .in_ready(request_ready[view]),
-      .in_data(request_data[view]),
-      .out_valid(read_head_valid[view]),
-      .out_plenty(read_head_plenty[view]),
-      .out_ready(read_head_pop[view]),
-      .out_data(read_head[view])
-    );
+    read_request_t slot [3];
+    logic [1:0] count, count_next;
+    logic push;
+
+    assign push = request_valid[view] && request_ready[view];
+    assign count_next = count + {1'b0, push} - {1'b0, read_head_pop[view]};
+    assign read_head[view] = slot[0];
+
+    always_ff @(posedge clock) begin
+      for (int index = 0; index < 3; index++)
+        if (read_head_pop[view] || int'(count) <= index)
+          slot[index] <= index < 2 && int'(count) > index + 1 ? slot[index + 1]
+                                                                : request_data[view];
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset || core_aborted || sweeping) begin
+        count <= '0;
+        read_head_valid[view] <= 1'b0;
+        read_head_plenty[view] <= 1'b0;
+        request_ready[view] <= 1'b1;
+      end else begin
+        count <= count_next;
+        read_head_valid[view] <= count_next != 2'd0;
+        read_head_plenty[view] <= count_next >= 2'd2;
+        request_ready[view] <= count_next != 2'd3;
+      end
+    end
   end
 
-  // Watermark with hysteresis, so writes go in bursts and turnarounds stay rare
-  logic [1:0] urgent, urgent_next;
+  // Watermark with hysteresis, so writes go in bursts and turnarounds stay rare.
+  // The comparisons are registered a cycle behind the level, which the margin
+  // above the watermark covers.
+  logic [1:0] urgent, urgent_next, above_watermark, below_watermark;
+
+  always_ff @(posedge clock) begin
+    for (int view = 0; view < 2; view++) begin
+      above_watermark[view] <= queue_level[view] > LEVEL_BITS'(WATERMARK);
+      below_watermark[view] <= queue_level[view] <= LEVEL_BITS'(WATERMARK_LOW);
+    end
+  end
 
   always_comb begin
     for (int view = 0; view < 2; view++) begin
       urgent_next[view] = urgent[view];
-      if (queue_level[view] > LEVEL_BITS'(WATERMARK))
+      if (above_watermark[view])
         urgent_next[view] = 1'b1;
-      else if (queue_level[view] <= LEVEL_BITS'(WATERMARK_LOW))
+      else if (below_watermark[view])
         urgent_next[view] = 1'b0;
     end
   end
@@ -216,7 +312,10 @@ module sram_controller
     sram_word_t word;
   } offer_t;
 
+  // The run check compares in two stages, which the 1,366 words between a
+  // header and its commit leave ample time for
   logic [1:0] line_open, on_last_word, extends_run;
+  logic [1:0][3:0] next_parts;
   line_number_t [1:0] open_line;
   slot_t [1:0] open_slot;
   logic [1:0][10:0] word_count;
@@ -226,31 +325,38 @@ module sram_controller
   sram_address_t [1:0] base_high_part, base_low_part;
   line_status_t [1:0] run;
   line_number_t [1:0] run_next;
-  logic [1:0] base_idle;
+  logic [1:0] writer_ready, header_gate;
 
-  logic [1:0] offer_push, offer_room, offer_valid, offer_plenty, offer_pop, offer_empty;
+  logic [1:0] offer_push, offer_valid, offer_plenty, offer_pop, offer_empty;
   offer_t [1:0] offer_in, offer;
-  logic [1:0] take_word, take_stray, take_header, take_abort, header_allowed, commit_pending;
+  logic [1:0] take_word, take_stray, take_header, take_abort, commit_pending;
   logic header_phase;
   logic [1:0] event_commit, event_drop, event_stray;
 
   // The tag RAM takes one write a cycle, view A's in even cycles and view B's
   // in odd ones, a commit before a header. A header also waits for its view's
   // last word to leave, so that the commit still finds the line it closes.
-  // Every entry waits for room in the offers and for the start address, which
-  // keeps the pop shallow.
+  // Every entry waits for room in the offers and for the start address. Both
+  // conditions are registered a cycle ahead, so that the pop is one LUT deep.
+  // The header gate sees the offers and the commit a cycle late, which can only
+  // hold a header back, because a view whose offers are empty and whose head is
+  // a header gets no new offer and no commit.
   always_ff @(posedge clock) begin
-    if (reset)
+    if (reset) begin
       header_phase <= 1'b0;
-    else
+      header_gate <= '0;
+    end else begin
       header_phase <= !header_phase;
+      for (int view = 0; view < 2; view++)
+        header_gate[view] <= offer_empty[view] && !take_word[view] && !commit_pending[view]
+                          && header_phase != 1'(view);
+    end
   end
 
   always_comb begin
     for (int view = 0; view < 2; view++) begin
-      header_allowed[view] = offer_empty[view] && !commit_pending[view] && header_phase == 1'(view);
-      head_pop[view] = head_valid[view] && base_idle[view] && offer_room[view]
-                    && (!head_entry[view][36] || header_allowed[view]);
+      head_pop[view] = head_valid[view] && writer_ready[view]
+                    && (!head_entry[view][36] || header_gate[view]);
       take_word[view] = head_pop[view] && head_entry[view][37:36] == ENTRY_WORD && line_open[view];
       take_stray[view] = head_pop[view] && head_entry[view][37:36] == ENTRY_WORD && !line_open[view];
       take_header[view] = head_pop[view] && head_entry[view][37:36] == ENTRY_HEADER;
@@ -264,17 +370,30 @@ module sram_controller
     assign offer_in[view].address = write_address[view];
     assign offer_in[view].word = head_entry[view][35:0];
 
-    line_store_skid #(.WIDTH($bits(offer_t)), .DEPTH(3)) offers (
-      .clock(clock),
-      .reset(reset),
-      .in_valid(offer_push[view]),
-      .in_ready(offer_room[view]),
-      .in_data(offer_in[view]),
-      .out_valid(offer_valid[view]),
-      .out_plenty(offer_plenty[view]),
-      .out_ready(offer_pop[view]),
-      .out_data(offer[view])
-    );
+    // Hold three offers
+    offer_t slot [3];
+    logic [1:0] count, count_next;
+
+    assign count_next = count + {1'b0, offer_push[view]} - {1'b0, offer_pop[view]};
+    assign offer[view] = slot[0];
+
+    always_ff @(posedge clock) begin
+      for (int index = 0; index < 3; index++)
+        if (offer_pop[view] || int'(count) <= index)
+          slot[index] <= index < 2 && int'(count) > index + 1 ? slot[index + 1] : offer_in[view];
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        count <= '0;
+        offer_valid[view] <= 1'b0;
+        offer_plenty[view] <= 1'b0;
+      end else begin
+        count <= count_next;
+        offer_valid[view] <= count_next != 2'd0;
+        offer_plenty[view] <= count_next >= 2'd2;
+      end
+    end
 
     assign offer_empty[view] = !offer_valid[view];
 
@@ -282,12 +401,12 @@ module sram_controller
       event_drop[view] <= 1'b0;
       event_stray[view] <= take_stray[view];
       base_busy[view] <= {base_busy[view][0], take_header[view]};
-      base_idle[view] <= !take_header[view] && !base_busy[view][0];
+      writer_ready[view] <= !take_header[view] && !base_busy[view][0] && count_next != 2'd3;
       if (reset) begin
         line_open[view] <= 1'b0;
         on_last_word[view] <= 1'b0;
         base_busy[view] <= '0;
-        base_idle[view] <= 1'b1;
+        writer_ready[view] <= 1'b1;
         word_count[view] <= '0;
       end else if (take_header[view]) begin
         event_drop[view] <= line_open[view];
@@ -317,7 +436,11 @@ module sram_controller
         write_address[view] <= base_high_part[view] + base_low_part[view];
       else if (take_word[view])
         write_address[view] <= write_address[view] + 21'd1;
-      extends_run[view] <= run[view].valid && open_line[view] == run_next[view];
+      next_parts[view] <= {open_line[view][23:18] == run_next[view][23:18],
+                           open_line[view][17:12] == run_next[view][17:12],
+                           open_line[view][11:6] == run_next[view][11:6],
+                           open_line[view][5:0] == run_next[view][5:0]};
+      extends_run[view] <= run[view].valid && &next_parts[view];
     end
   end
 
@@ -485,12 +608,20 @@ module sram_controller
     sram_dq_out <= write_data_second;
   end
 
-  // Read pipeline, the slot tag a cycle after the command and then the word
+  // Read pipeline, the slot tag a cycle after the command and then the word.
+  // The tag lands in flip-flops of its own for the same reason as the queue
+  // entries and is compared over the next two cycles, which needs a capture
+  // edge of 3 or more.
+  if (CAPTURE_EDGE < 3) begin : g_capture_check
+    $error("sram_controller: CAPTURE_EDGE must be 3 or more for the tag check");
+  end
+
   logic [LAST_STAGE:0] stage_valid;
   logic [LAST_STAGE:0] stage_view;
   logic [LAST_STAGE:0] stage_ok;
   line_number_t [2:0] stage_line;
-  logic [24:0] check_tag;
+  logic [24:0] tag_landing;
+  logic [4:0] tag_parts;
   logic event_refused;
 
   always_ff @(posedge clock) begin
@@ -502,17 +633,19 @@ module sram_controller
       stage_valid <= {stage_valid[LAST_STAGE-1:0], operation == OP_READ};
       return_valid[0] <= stage_valid[LAST_STAGE] && !stage_view[LAST_STAGE];
       return_valid[1] <= stage_valid[LAST_STAGE] && stage_view[LAST_STAGE];
-      if (stage_valid[3] && !stage_ok[3])
+      if (stage_valid[4] && !stage_ok[4])
         event_refused <= 1'b1;
     end
 
     stage_view <= {stage_view[LAST_STAGE-1:0], operation_view};
     tag_read_index <= {read_request.slot, operation_view};
     stage_line <= {stage_line[1:0], read_request.line};
-    check_tag <= tag_read;
-    stage_ok[2:0] <= '0;
-    stage_ok[3] <= check_tag == {1'b1, stage_line[2]};
-    for (int stage = 4; stage <= LAST_STAGE; stage++)
+    tag_landing <= tag_read;
+    for (int part = 0; part < 5; part++)
+      tag_parts[part] <= tag_landing[5*part +: 5] == 5'({1'b1, stage_line[2]} >> (5*part));
+    stage_ok[3:0] <= '0;
+    stage_ok[4] <= &tag_parts;
+    for (int stage = 5; stage <= LAST_STAGE; stage++)
       stage_ok[stage] <= stage_ok[stage-1];
 
     return_data[0].ok <= stage_ok[LAST_STAGE];
@@ -521,13 +654,38 @@ module sram_controller
     return_data[1].word <= sram_dq_in;
   end
 
-  // Line status toward the core, rate limited for the held register
+  // Line status toward the core, rate limited for the held register. The
+  // comparison with the status last sent runs in two stages, so the flags are
+  // up to two cycles old, and the hold of 15 cycles covers that. The held
+  // register's ready is also taken a cycle late, so a write can meet the first
+  // cycle of its reset and be dropped, and the status is then sent again at the
+  // next chance.
   logic [1:0][3:0] status_hold;
   logic [1:0][10:0] heartbeat;
-  logic [1:0] status_changed, status_idle, heartbeat_due;
+  logic [1:0][6:0] status_differs;
+  logic [1:0] status_changed, status_idle, heartbeat_due, status_send, status_open;
+
+  for (genvar view = 0; view < 2; view++) begin : g_status_compare
+    logic [$bits(line_status_t)-1:0] run_bits, status_bits;
+
+    assign run_bits = run[view];
+    assign status_bits = status[view];
+
+    always_ff @(posedge clock) begin
+      for (int part = 0; part < 7; part++)
+        status_differs[view][part] <= run_bits[7*part +: 7] != status_bits[7*part +: 7];
+    end
+  end
+
+  always_comb begin
+    for (int view = 0; view < 2; view++)
+      status_send[view] = status_idle[view] && status_open[view]
+                       && (status_changed[view] || heartbeat_due[view]);
+  end
 
   always_ff @(posedge clock) begin
     status_write <= '0;
+    status_open <= status_ready;
     if (reset) begin
       status_hold <= '0;
       status_changed <= '0;
@@ -539,22 +697,20 @@ module sram_controller
       end
     end else begin
       for (int view = 0; view < 2; view++) begin
-        status_changed[view] <= run[view] != status[view];
+        status_changed[view] <= status_differs[view] != '0;
         status_idle[view] <= status_hold[view] == 4'd0;
         heartbeat_due[view] <= heartbeat[view] == 11'd0;
         if (status_hold[view] != 4'd0)
           status_hold[view] <= status_hold[view] - 4'd1;
         if (heartbeat[view] != 11'd0)
           heartbeat[view] <= heartbeat[view] - 11'd1;
-        // The flags are a cycle old, and the hold of 15 cycles covers that
-        if (status_idle[view] && status_hold[view] == 4'd0 && status_ready[view]
-            && (status_changed[view] || heartbeat_due[view])) begin
+        if (status_send[view]) begin
           status_write[view] <= 1'b1;
           status[view] <= run[view];
           status_hold[view] <= 4'd15;
           status_idle[view] <= 1'b0;
           status_changed[view] <= 1'b0;
-          heartbeat_due[view] <= 1'b0;
+          heartbeat_due[view] <= !status_ready[view];
           heartbeat[view] <= 11'(STATUS_HEARTBEAT);
         end
       end
@@ -567,6 +723,22 @@ module sram_controller
   logic [1:0][LEVEL_BITS-1:0] peak_level;
   logic return_overflow;
   logic [1:0] return_refused;
+
+  // Follow the level a cycle late. The peak stays exact because the level moves
+  // by at most one entry a cycle. The comparison is the borrow of one
+  // subtraction, because synthesis otherwise checks its whole difference.
+  logic [1:0][LEVEL_BITS-1:0] level_seen;
+  logic [1:0][LEVEL_BITS:0] peak_margin;
+  logic [1:0] peak_behind;
+
+  for (genvar view = 0; view < 2; view++) begin : g_peak
+    assign peak_margin[view] = {1'b0, peak_level[view]} - {1'b0, queue_level[view]};
+
+    always_ff @(posedge clock) begin
+      level_seen[view] <= queue_level[view];
+      peak_behind[view] <= peak_margin[view][LEVEL_BITS];
+    end
+  end
 
   // Both FIFO sides drop ready at once when either domain resets, a cycle before
   // the pipeline is cleared, so only a refusal outside a reset is an overflow
@@ -584,8 +756,8 @@ module sram_controller
       for (int view = 0; view < 2; view++) begin
         committed_count[view] <= committed_count[view] + 32'(event_commit[view]);
         dropped_count[view] <= dropped_count[view] + 32'(event_drop[view]);
-        if (queue_level[view] > peak_level[view])
-          peak_level[view] <= queue_level[view];
+        if (peak_behind[view])
+          peak_level[view] <= level_seen[view];
       end
       stray_count <= stray_count + 32'(event_stray[0]) + 32'(event_stray[1]);
       refused_count <= refused_count + 32'(event_refused);
@@ -616,7 +788,7 @@ module sram_controller
   end
 
   logic unused;
-  assign unused = ^{cfg_write_data[31:3], arrival_plenty, head_plenty};
+  assign unused = ^cfg_write_data[31:3];
 
   // Register reads
   always_ff @(posedge clock) begin

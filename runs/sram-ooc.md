@@ -4,32 +4,109 @@
 `synth_ecp5 -nowidelut` after `read_slang`, and places and routes each on the
 LFE5U-85F-8BG381 with `nextpnr-ecp5 --out-of-context --placer static` for seeds
 1, 2 and 3, three runs side by side. The targets are 200 MHz on `sram_clock`
-for the line store and 160 MHz on the cutter's clock. The runs
-below used `--timing-allow-fail` so that nextpnr wrote its whole log when a clock
-missed. The target has since dropped that option, because nextpnr writes its log
-and report when a clock misses anyway. `tb/units/sram/check_ooc.py` then judges every figure, and it is first
-shown to reject a slow log. Yosys 0.69, nextpnr 0.11.1.
+for the line store and 160 MHz on the cutter's clock. nextpnr exits non-zero
+when a clock misses but still writes its log and report, and
+`tb/units/sram/check_ooc.py` judges every figure after it is first shown to
+reject a slow log. Yosys 0.69, nextpnr 0.11.1.
 
 ## Result
 
-| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Verdict |
-|---|---|---|---|---|---|---|
-| line_store | sram_clock | 200 MHz | 170.82 | 176.52 | 174.83 | missed |
-| cutter | clock | 160 MHz | 161.92 | 176.83 | 178.86 | met |
+| Unit | Clock | Target | Run | Seed 1 | Seed 2 | Seed 3 | Verdict |
+|---|---|---|---|---|---|---|---|
+| line_store | sram_clock | 200 MHz | 6f0e862 | 170.82 | 176.52 | 174.83 | missed |
+| line_store | sram_clock | 200 MHz | aedf844 | 185.60 | 167.22 | 183.82 | missed |
+| line_store | sram_clock | 200 MHz | working tree | 196.50 | 194.36 | 195.08 | missed |
+| line_store | camera_clock[0], [1] | none | aedf844 | 247.8, 288.4 | 254.3, 280.0 | 234.4, 283.6 | |
+| line_store | camera_clock[0], [1] | none | working tree | 272.8, 305.7 | 283.5, 309.7 | 261.6, 288.2 | |
+| line_store | core_clock | none | aedf844 | 211.60 | 207.04 | 222.92 | |
+| line_store | core_clock | none | working tree | 252.65 | 239.18 | 240.67 | |
+| cutter | clock | 160 MHz | 6f0e862 | 161.92 | 176.83 | 178.86 | met |
+| cutter | clock | 160 MHz | working tree | 164.23 | 182.05 | 169.29 | met |
 
-The line store's other clocks, which the check does not judge, reached 238 to
-270 MHz on the camera clocks and 189 to 215 MHz on the core clock at the same
-200 MHz request. Resources of seed 1:
+The check judges only the sram clock of the line store. Its camera clocks (60
+MHz, 80 MHz out of context for the camera chain) and its core clock (120 MHz,
+160 MHz out of context for the core units) are well above their own targets at
+the 200 MHz request. The aedf844 run is the starting point of this record, with
+the crossing FIFO's local ready flop already in. Resources of seed 1:
 
-| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
-|---|---|---|---|---|---|
-| line_store | 4,354 | 2,923 | 148 | 23 | 0 |
-| cutter | 3,598 | 2,729 | 65 | 2 | 4 |
+| Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| aedf844 | 4,384 | 2,929 | 148 | 23 |
+| working tree | 4,174 | 3,309 | 148 | 23 |
+
+## Causes and fixes
+
+At aedf844 about 550 sram endpoints of seed 2 missed 5 ns. The worst ran from
+the crossing FIFOs' Gray comparisons into the logic behind them, as in the
+critical paths of seeds 1 and 2.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_read[1].returns.write_gray_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  4.43 Source g_read[1].returns.write_binary_next_CCU2C_S1_B1_LUT4_C.F
+Info:      setup  0.27  5.39 Source g_read[1].returns.storage.0.33$DPRAM_COMB3.WRE
+```
+
+```
+Info:      logic  0.18  4.79 Source controller.g_request[0].request_head.count_LUT4_A_1.F
+Info:    routing  1.19  5.98 Net controller.g_request[0].request_head.count_LUT4_A_1_Z (79,37) -> (83,41)
+Info:      setup  0.00  5.98 Source controller.g_request[0].request_head.slot[0]_TRELLIS_FF_Q_44.CE
+```
+
+Synthesis chained each pointer comparison through three LUT levels and shared
+the valid and full term between the bank write enables, so a return FIFO write
+enable sat five levels deep. The comparison now keeps each two-bit pair and the
+flag as nets, and a registered one-hot bank select joins the valid before the
+comparison, which puts every write enable and pointer enable three levels deep.
+The flags stay combinational. Registering them adds a cycle each way, and the
+library's throughput test then moves 1,144 words where it requires 1,331 at
+depth 4 and 125 MHz. The new FIFO passes `make lib-sim` and the same testbench
+at depths 32 and 64. A one-off model check with SymbiYosys (`abc pdr`, both
+clocks free, not a make target) proved it equal to the aedf844 FIFO at depth 4
+and found the difference planted by dropping the full term from the bank write
+enable. At depth 32 it had not finished after 20 minutes.
+
+The head buffers behind the crossings and in the write path decided each slot
+enable from the incoming valid and the count, two more levels on a signal that
+already ended a comparison. The controller's heads now load a slot whenever it
+is free or the head moves on, so that the enables depend on the pop and the
+count only. The write queue's block RAM output went into two landing entries
+that the placer pulled toward the writer. It now lands in one flip-flop per bit
+without a clock enable, because the block holds its output between fetches, is
+staged once more, and enters a five-entry head, with fetches counted against the
+free head slots from registered flags. The writer's
+pop depended on seven flags through two levels before the take decode. Room in
+the offers, the start address and the header's turn are now registered a cycle
+ahead, so that the pop is one LUT. The status, run and tag comparisons and the
+watermark each moved into their own register stage, the PEAK comparison became
+the borrow of one subtraction, and the write queue's block RAM takes its writes
+a cycle late from registers, because its write enable spreads over ten blocks.
+
+## The missed target
+
+The line store still misses 200 MHz by 1.8 to 2.8%. Every path over 5 ns
+starts at a block RAM output.
+
+```
+Info:   clk-to-q  4.26  4.26 Source controller.g_queue[1].memory.0.8.DOB0
+Info:    routing  0.88  5.14 Net controller.fetched_entry[70] (71,22) -> (69,24)
+Info:   clk-to-q  4.26  4.26 Source controller.tags.0.1.DOB5
+Info:    routing  0.83  5.09 Net controller.tag_read[14] (55,70) -> (54,72)
+```
+
+nextpnr gives the DP16KD 4.26 ns from clock to output in NOREG mode, which
+leaves 0.74 ns of route at 200 MHz. The 101 routes from the 23 blocks to their
+landing flip-flops take 0.56 to 0.88 ns, and 8, 16 and 13 of them are longer
+than 0.74 ns on seeds 1 to 3. With `REGMODE_B` set to `OUTREG` on every DP16KD
+of the same netlist, the three seeds reach 215.38, 213.90 and 211.28 MHz with no
+sram endpoint over 5 ns. That netlist is a cycle late at every block RAM output
+and serves only to time the logic. Yosys maps no output register, and only the
+platform layer may instantiate the DP16KD, so the fix is a block RAM with its
+output register there. The sram clock itself runs at 150 MHz, where these paths
+keep 1.5 ns of slack. The best figure of the final netlist is 196.50 MHz.
 
 ## How the figures moved
 
-The first netlists reached 113 MHz and 124 MHz. Each row below is one change
-and the routed figure of seed 1 after it (seeds 1 to 3 where three were run).
+Each row is one change and the routed figure of seed 1, or seeds 1 to 3.
 
 | Change | line_store | cutter |
 |---|---|---|
@@ -45,38 +122,37 @@ and the routed figure of seed 1 after it (seeds 1 to 3 where three were run).
 | status writes held while the crossing library's held register is in reset | 170.8, 176.5, 174.8 | |
 | stage clears on the core reset too (a fault the core reset test found) | | 152.1, 162.3, 146.4 |
 | stage clears from registers, sampling started by a strobe | | 161.9, 176.8, 178.9 |
+| crossing FIFO handshakes gated by a local flop (aedf844) | 185.6, 167.2, 183.8 | |
+| heads that load free slots, write queue with one landing flip-flop per bit | 184.2, 181.1, 181.7 | |
+| FIFO pairs and flags kept, bank enables, landing staged once more, tag landing | 182.2, 189.6, 189.5 | |
+| status, run and tag comparisons in two stages | 188.7, 186.4, 192.6 | |
+| writer pop from flags registered a cycle ahead, four-entry head | 192.0, 192.0, 192.0 | |
+| five-entry head | 186.3, 188.5, 191.5 | |
+| crossing ready for the status taken a cycle late | 189.0, 188.8, 195.2 | 164.2, 182.1, 169.3 |
+| status comparison per view for Icarus | 195.0, 189.0, 173.9 | |
+| landing flip-flops without a clock enable | 192.7, 188.7, 197.0 | |
+| PEAK comparison as one borrow | 193.8, 193.0, 195.6 | |
+| block RAM written a cycle late from registers | 196.5, 194.4, 195.1 | |
 
-Two of these were forced by the tools rather than by logic depth. nextpnr
-gives the DP16KD a clock to output of 4.26 ns in NOREG mode, and Yosys maps no
-output register, so a block RAM output must go straight into a flip-flop at
-200 MHz. The first landing buffer was mapped into distributed RAM, whose write
-port was 1.56 ns of routing away, and only separate flip-flops fixed that.
-
-## The missed target
-
-The line store misses 200 MHz by 12 to 15%. Its critical paths in the final
-runs are
-
-```
-Info:   clk-to-q  0.40  0.40 Source g_read[0].returns.write_gray_TRELLIS_FF_Q_1.Q     (5.85 ns, seed 1)
-Info:   clk-to-q  0.40  0.40 Source g_read[1].returns.write_gray_TRELLIS_FF_Q_4.Q     (5.66 ns, seed 2)
-Info:   clk-to-q  0.40  0.40 Source controller.g_queue[1].queue.level_TRELLIS_FF_Q_1.Q (5.72 ns, seed 3)
-```
-
-The first two run inside the crossing library's return FIFO, from its Gray
-pointer comparison for full to the write enable of its distributed RAM, five
-LUT levels with 0.6 to 1.2 ns routes. The third is the comparison that keeps
-the PEAK register. In the runs before these, the worst paths ran from the line
-FIFO's empty comparison into the head buffer behind it and through the write
-engine's take decision. Each of the changes above took one more level off the
-worst path, and the next path was always within 0.3 ns of it. The sram clock
-itself runs at 150 MHz, where these paths keep 0.8 to 1.0 ns of slack. The
-target stays listed as missed, with 178.1 MHz as the best figure of any run
-and 176.5 MHz the best of the final netlist.
+The four-entry head let a view write only four entries in five cycles, and the
+cut that follows another at once grew from 12,697 to 15,696 core cycles in
+`make -f mk/sram.mk sram-sim`. That still passed the smoke test, whose bound
+after a short gap is `A - d`, but broke the controller section's own figure of
+about `14,600 - d`. The five-entry head restored one entry a cycle and 12,702
+cycles. Seed 3 fell to 173.9 MHz when one write queue block was placed 18 rows
+from its landing flip-flop, a route of 1.49 ns. Without the shared clock enable
+the landing flip-flops stayed within 0.93 ns of their blocks on every later
+run. The cutter's code did not change, and its figures moved with the packages
+it shares.
 
 ## Not checked
 
 Only the two units alone were run, with no I/O placement and no clock
 constraints other than the one requested frequency. The crossings were not
 timed, as nextpnr does not time them, and the I/O budget of the SRAM pins is
-calculated in the specification, not taken from these runs.
+calculated in the specification, not taken from these runs. The whole image was
+neither synthesized nor placed and routed with these changes, and the host path
+and top-level tests, which also use the crossing FIFO, were not run. The line
+store compiles in Icarus but was not simulated there. `make -f mk/sram.mk
+sram-lint` stops on two unused-bit warnings in the pairing package, which these
+changes did not touch. The line store alone lints clean without that package.
