@@ -768,23 +768,32 @@ module sram_controller
 
   // DQ input delay steps from the register port
   logic signed [7:0] delay_offset;
+  logic delay_move, delay_load_n, delay_direction;
 
   always_ff @(posedge clock) begin
-    sram_dq_delay_move <= 1'b0;
-    sram_dq_delay_load_n <= 1'b1;
+    delay_move <= 1'b0;
+    delay_load_n <= 1'b1;
     if (config_reset) begin
-      sram_dq_delay_direction <= 1'b0;
+      delay_direction <= 1'b0;
       delay_offset <= '0;
     end else if (cfg_write && cfg_address == 16'h000d) begin
-      sram_dq_delay_direction <= cfg_write_data[1];
+      delay_direction <= cfg_write_data[1];
       if (cfg_write_data[2]) begin
-        sram_dq_delay_load_n <= 1'b0;
+        delay_load_n <= 1'b0;
         delay_offset <= '0;
       end else if (cfg_write_data[0]) begin
-        sram_dq_delay_move <= 1'b1;
+        delay_move <= 1'b1;
         delay_offset <= cfg_write_data[1] ? delay_offset - 8'sd1 : delay_offset + 8'sd1;
       end
     end
+  end
+
+  // Register the controls again, so that the decode sits beside the register
+  // port and only a register-to-register route reaches the delays at the pins
+  always_ff @(posedge clock) begin
+    sram_dq_delay_move <= delay_move;
+    sram_dq_delay_load_n <= delay_load_n;
+    sram_dq_delay_direction <= delay_direction;
   end
 
   logic unused;
