@@ -134,9 +134,13 @@ PLL lock
 ==================  ======================================================
 0                   ECLKSYNCB ``STOP`` high, CLKDIVF in reset, ``locked``
                     low, lanes in reset
-8                   CLKDIVF and lanes leave reset, ``locked`` high
-24                  ``STOP`` low, eclk and sclk start
+9                   CLKDIVF and lanes leave reset, ``locked`` high
+25                  ``STOP`` low, eclk and sclk start
 ==================  ======================================================
+
+``STOP``, the CLKDIVF reset and ``locked`` come from registers one ref60 cycle
+behind the sequence's count, because these inputs are asynchronous and a decode
+of the count can glitch when several of its bits change.
 
 ``locked`` is asynchronous to sclk and must be synchronized by its user. An
 ECP5 PLL whose input has stopped can keep toggling and keep ``LOCK`` high, so

@@ -86,14 +86,23 @@ module sorter_core
   logic [1:0][15:0] camera_count;
   logic core_reset, sram_reset, cam_a_reset, cam_b_reset;
   logic cam_a_reset_source, cam_b_reset_source;
+  logic [1:0] camera_reset_request;
+
+  // Bring the host's camera reset requests into the core clock before they meet the clock state
+  cdc_reset_sync cam_a_request_sync (
+    .clock(core_clock), .async_reset(reset_request[DOMAIN_CAM_A]), .reset(camera_reset_request[0])
+  );
+  cdc_reset_sync cam_b_request_sync (
+    .clock(core_clock), .async_reset(reset_request[DOMAIN_CAM_B]), .reset(camera_reset_request[1])
+  );
 
   always_ff @(posedge core_clock or posedge power_on) begin
     if (power_on) begin
       cam_a_reset_source <= 1'b1;
       cam_b_reset_source <= 1'b1;
     end else begin
-      cam_a_reset_source <= reset_request[DOMAIN_CAM_A] || !camera_good[0];
-      cam_b_reset_source <= reset_request[DOMAIN_CAM_B] || !camera_good[1];
+      cam_a_reset_source <= camera_reset_request[0] || !camera_good[0];
+      cam_b_reset_source <= camera_reset_request[1] || !camera_good[1];
     end
   end
 

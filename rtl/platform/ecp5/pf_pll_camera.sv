@@ -110,8 +110,19 @@ module pf_pll_camera #(
     end
   end
 
-  assign eclk_stop     = start_count < 5'd24;
-  assign divider_reset = start_count < 5'd8;
-  assign locked        = start_count >= 5'd8;
+  // Register the phases of the sequence. A decode of the count can glitch when
+  // several bits change, and STOP, the divider reset and the lane resets are
+  // asynchronous, as is the core clock that samples locked.
+  always_ff @(posedge ref60 or posedge start_reset) begin
+    if (start_reset) begin
+      eclk_stop     <= 1'b1;
+      divider_reset <= 1'b1;
+      locked        <= 1'b0;
+    end else begin
+      eclk_stop     <= start_count < 5'd24;
+      divider_reset <= start_count < 5'd8;
+      locked        <= start_count >= 5'd8;
+    end
+  end
 
 endmodule
