@@ -39,7 +39,9 @@ the crossing FIFO gates its handshakes with a local register.
 
 All three seeds finished routing, in 46, 54 and 70 minutes of router1. Seed 1
 used 55,064 TRELLIS_COMB (66%), 47,870 TRELLIS_FF, 172 of 208 DP16KD and 86 of
-156 multipliers. The utilization by unit is within 1% of the first record's.
+156 multipliers. By unit, seed 1 differs from the first record by under 1%
+except for the host path, which has 4,414 LUT cells and 10 EBR against 3,838 and
+8 (the host registers and stream headers were still being written then).
 
 ```
 Info:     routing clock net $glbnet$core_clock using global 4
