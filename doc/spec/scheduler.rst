@@ -81,8 +81,9 @@ Valve command
 
 A job's bar columns are view A's ``xmin`` to ``xmax``. An unpaired record of
 view B uses its mirrored columns. The command's first and last lines are those
-of the same record. Jobs are numbered from 0 in the order pairing forms them, and
-a command's object id is that number modulo 65,536. The half mask has bit 0 set
+of the same record. Jobs are numbered from 0 in the order pairing forms them, again
+from 0 after a core reset, and a command's object id is that number modulo
+65,536. The half mask has bit 0 set
 when the columns reach 0 to 1,023 and bit 1 when they reach 1,024 to 2,047. The command is sent on
 link 0 when bit 0 is set and on link 1 when bit 1 is set, and it is counted once.
 The action comes from the eight-entry valve table indexed by the class, or is the
