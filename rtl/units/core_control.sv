@@ -344,7 +344,6 @@ module core_control
       .clock_fall(valve_clock_fall[link]),
       .data_rise(valve_data_rise[link]),
       .data_fall(valve_data_fall[link]),
-      .commands_sent(commands_sent[link]),
       .command_begun(command_begun[link]),
       .command_halves(command_halves[link])
     );
@@ -413,6 +412,7 @@ module core_control
       table_peak <= '0;
       queue_peak <= '0;
       record_peak <= '0;
+      commands_sent <= '0;
     end else begin
       for (int cause = 0; cause < CAUSES; cause++)
         if (cause_hit[cause]) cause_count[cause] <= cause_count[cause] + 1'b1;
@@ -421,6 +421,8 @@ module core_control
         if (table_count[view] > table_peak[view]) table_peak[view] <= table_count[view];
       if (queued_count > queue_peak) queue_peak <= queued_count;
       if (records_live > record_peak) record_peak <= records_live;
+      for (int link = 0; link < 2; link++)
+        if (command_begun[link]) commands_sent[link] <= commands_sent[link] + 1'b1;
     end
   end
 

@@ -21,7 +21,6 @@ module valve_link
   output logic         data_rise,
   output logic         data_fall,
 
-  output logic [31:0]  commands_sent,
   output logic         command_begun,
   output logic [1:0]   command_halves
 );
@@ -187,7 +186,6 @@ module valve_link
       line_due <= 1'b0;
       loading <= 1'b0;
       load_word <= '0;
-      commands_sent <= '0;
     end else begin
       phase <= phase + 1'b1;
       clock_level <= !(phase + 2'd1 >= 2'd2);
@@ -240,7 +238,6 @@ module valve_link
         loading <= 1'b1;
         load_default <= start_default;
         load_word <= '0;
-        commands_sent <= commands_sent + 1'b1;
       end
       if (send_payload) begin
         shift <= payload[7:0];
