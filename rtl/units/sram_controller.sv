@@ -799,15 +799,25 @@ module sram_controller
   logic unused;
   assign unused = ^cfg_write_data[31:3];
 
-  // Register reads
+  // Register reads, with the request registered beside the multiplexer first,
+  // because the register bridge's request arrives from across the die
+  logic request_read, request_write;
+  logic [15:0] request_address;
+
+  always_ff @(posedge clock) begin
+    request_read <= cfg_read && !config_reset;
+    request_write <= cfg_write && !config_reset;
+    request_address <= cfg_address;
+  end
+
   always_ff @(posedge clock) begin
     if (config_reset) begin
       cfg_ack <= 1'b0;
       cfg_read_data <= '0;
     end else begin
-      cfg_ack <= cfg_write || cfg_read;
-      if (cfg_read) begin
-        case (cfg_address)
+      cfg_ack <= request_write || request_read;
+      if (request_read) begin
+        case (request_address)
           16'h0000: cfg_read_data <= {23'd0, return_overflow, 2'd0, line_open, 2'd0, status[1].valid,
                                       status[0].valid};
           16'h0001: cfg_read_data <= {8'd0, status[0].committed};
