@@ -19,7 +19,8 @@ faults:
 	$(PYTHON) scripts/faults.py run
 
 # Checks run on every landing, side by side, then the planted faults
-CHECKS := pins-check pins-test model-test model-vectors platform-lint platform-sim pack-check \
+# The top-level cases take longest, so they start first.
+CHECKS := top-ci pins-check pins-test model-test model-vectors platform-lint platform-sim pack-check \
   lib-sim camera-lint camera-sim labeler-lint labeler-sim sram-lint sram-sim hold-check-test \
   classifier-lint classifier-sim patch-lint patch-sim corectl-lint corectl-sim host-lint host-sim
 

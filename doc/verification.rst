@@ -204,6 +204,7 @@ CLOCK_TO_OUTPUT_PS    3500     tCO     CLK to valid data, assumed
 OUTPUT_HOLD_PS        1500     tDOH    data hold after CLK, assumed
 CLOCK_TO_LOW_Z_PS     1500     tCLZ    CLK to low-Z, assumed
 CLOCK_TO_HIGH_Z_PS    3000     tCHZ    CLK to high-Z, assumed
+BOARD_DELAY_PS        0                extra delay of read data to the FPGA pins
 CHECK_TIMING          1                0 turns off the setup, hold and clock checks
 ====================  =======  ======  ========================================
 
@@ -344,11 +345,11 @@ the section above and three parts of its own:
 Part                   Job
 =====================  ==============================================================
 ``rgmii_phy_host``     the Ethernet PHY and a UDP host behind it: frames, ARP, IPv4,
-                       UDP, the commands of the host command protocol, the result
-                       stream, and a clause 22 management slave
+                       UDP, the commands of the host command protocol, both streams
+                       of the host path, and a clause 22 management slave
 ``valve_scoreboard``   every frame of both valve boards against ``commands.hex`` and
                        ``jobs.hex``, and every trigger at the ExSync pin
-``result_scoreboard``  every result and patch record of the stream against
+``result_scoreboard``  every result and patch record of the streams against
                        ``results.hex`` and ``patches.hex``
 =====================  ==============================================================
 
@@ -357,24 +358,49 @@ A case is a scene of the model with its settings and faults, listed in
 writes the expected files into ``build/top/<case>/``, turns the case into a
 script of testbench steps (``script.txt`` beside them) and runs the Verilator
 binary on it. The binary is built once for all cases, so every setting that
-differs between cases is a script step and not a parameter. The register
-addresses come from ``tb/top/cases/board.json``, which holds the interface
-document's address map (domain in bits 19:16, unit in bits 15:14 of a camera
-domain and 15:13 of the core domain) and the host link's addresses and ports.
+differs between cases is a script step and not a parameter. It is kept in
+``build/top/verilator/`` under a digest of the Verilator version, the command
+and the content of every source, so a fresh checkout with the same sources
+does not build it again.
+
+``tb/top/cases/board.json`` holds everything the script needs to know about the
+board: the host link's addresses and ports, the host registers with the values
+that a case reads back, the bits of DOMAIN_RESET, the bits of STREAM_CONTROL,
+the read-back register that stands for the protocol vectors' SCRATCH, the
+interface document's address map (domain in bits 19:16, unit in bits 15:14 of a
+camera domain and 15:13 of the core domain) and the address of every unit
+register that a case writes or reads.
+
+=====================  ====================  =====================================================
+Setting                Value                 Source
+=====================  ====================  =====================================================
+board MAC, IPv4        02:00:00:00:00:01,    the defaults of ``host_path``, because the host path
+                       192.168.10.2          section gives no power-on address
+command port           7000                  COMMAND_PORT
+stream source port     7001                  Host path, IPv4 and UDP
+host MAC, IPv4, port   02:00:00:00:00:10,    the testbench's own
+                       192.168.10.1, 50001
+SCRATCH                SERIAL_A_DIVISOR      a host register that reads back what was written,
+                       (0x00000022)          restored to 13,021 after the vectors
+=====================  ====================  =====================================================
 
 Running the cases
 ~~~~~~~~~~~~~~~~~
 
-=====================================  ==========================================================
-Command                                What it runs
-=====================================  ==========================================================
-``make -f mk/top.mk top-sim``          the self-tests, then every CI case, three at a time
-``make -f mk/top.mk top-sim-full``     the full-length load runs and the longer review scenes
-``make -f mk/top.mk top-icarus``       a four-state power-up run in Icarus
-``make -f mk/top.mk top-selftest``     the scoreboards and the host model against planted faults
-``make -f mk/top.mk top-lint``         Verilator lint of the testbench with the top level
-``scripts/run_top.py CASE ...``        the named cases only
-=====================================  ==========================================================
+=========================================  ==========================================================
+Command                                    What it runs
+=========================================  ==========================================================
+``make -f mk/top.mk top-ci``               lint, the self-tests, then the six cases of CI, three at
+                                           a time
+``make -f mk/top.mk top-sim``              the self-tests, then every short case, CI's among them
+``make -f mk/top.mk top-sim-full``         the full-length load runs and the longer review scenes
+``make -f mk/top.mk top-icarus``           a four-state power-up run in Icarus
+``make -f mk/top.mk top-selftest``         the scoreboards and the host model against planted faults
+``make -f mk/top.mk top-lint``             Verilator lint of the testbench with the top level
+``scripts/run_top.py CASE ...``            the named cases only
+``scripts/run_top.py --case-list FILE``    the cases of another list, such as a scratch list under
+                                           ``build/``
+=========================================  ==========================================================
 
 ``run_top.py`` prints each case's model summary, the testbench's own steps as
 they pass or fail, the first model errors and a verdict line per case, and ends
@@ -383,73 +409,134 @@ file is missing, when the case list or a script has a line it cannot parse, and
 when a case runs past its simulated or wall-clock limit. ``--parallel N`` runs
 up to N cases at once (``TOP_PARALLEL``, 3 in the make targets), and
 ``--prepare-only`` writes the expected files and scripts without simulating.
-Each case leaves ``sim.log`` in its folder. A case that lacks a register address
+Each case leaves ``sim.log`` in its folder and ``received.hex``, every record
+that arrived, beside the expected files. A case that lacks a register address
 or a link setting fails at once with the missing item named.
 
 The top level's sources are ``balasore_top.sv`` with the core's file list
 ``rtl/sorter.f`` when that list exists, and with ``core_placeholder.sv``
-otherwise. The PLL models lock after 20 us in these runs.
+otherwise. The build turns on the RTL's own assertions (``--assert``) and
+compiles with ``-O2``, which ran the smoke case about 1.4 times as fast as
+Verilator's default ``-Os``. The PLL models lock after 20 us in these runs.
+
+Three shortcuts keep a case short and are not the board's own behaviour:
+
+- The host path holds the PHY in reset for 2^21 host clocks (16.8 ms) after
+  power on, and ``balasore_top`` has no parameter for that count. The script's
+  first step therefore loads the host path's counter
+  (``dut.core.host.registers.phy_timer``) with 2,000 once the power-on reset has
+  ended, so the PHY leaves reset 16 us later.
+- The host sends ARP requests every 50 us until one is answered, because the
+  board ignores frames until its receive clock monitor has seen RXC for two
+  windows.
+- ``nobl_sram`` delays its read data by ``BOARD_DELAY_PS`` = 4,750 ps, the SRAM
+  budget's typical FPGA clock to output (3.75 ns) and two flights of 0.5 ns.
+  The platform's pin models have no delay of their own, and without this delay
+  every read word lies outside the capture edge and reads 0.
 
 Cases
 ~~~~~
 
-Every scene case starts its scene at line 100. The expected files take the ring
-slot of a line as its line number modulo 760, and the testbench checks that
-against the core timing registers LINE and SLOT before the scene. The case list
-moves the scene there, cuts empty leading lines from hand-built scenes
-(``crop``) to save simulated time, and adds its own faults. All cases run with
-drifting clocks: camera A at +80 ppm with a 40 ppm sine wander over 5 ms,
-camera B at -60 ppm with 30 ppm over 7 ms, the core oscillator at +20 ppm, the
-host oscillator at -30 ppm and the PHY's receive clock at +45 ppm. The lanes are
-skewed by up to 380 ps on camera A and 300 ps on camera B. Camera A drives DVAL
-equal to LVAL with FVAL high, camera B a constant DVAL with FVAL equal to LVAL.
-The interface document states that the patch export is not yet connected, so
-only ``patch_export`` turns it on and expects patch records.
+Every scene case starts its scene at line 33, about 6 lines after the
+configuration has ended and about 4 lines after both receivers have locked. The
+expected files take the ring slot of a line as its line number modulo 760, and
+the testbench checks that against the core timing registers LINE and SLOT before
+the scene. The case list moves the scene there
+and adds its own faults. It can also shorten a hand-built scene:
 
-==============================  ======================  ============================================================
-Case                            Scene                   Faults and what the case adds
-==============================  ======================  ============================================================
-``smoke``                       none                    power-up, clock frequencies, LINE frames at the trigger
-                                                        rate, unknown outputs, ARP and the first BOARD_ID read
-``bean_45``                     bean_45                 none, patches that reach past the object's own lines
-``patch_export``                bean_45                 the same with the patch export on and every patch byte
-                                                        compared
-``tall_objects``                tall_objects            none, objects of 256, 257 and 300 lines
-``edges``                       edges                   a bad line in view A and a missing line in view B
-``parallel_diagonals``          parallel_diagonals      none, pairing of two overlapping records
-``straddle_1024``               straddle_1024           none, one command on both links
-``skewed_pair``                 skewed_pair             none, views ending one line apart
-``round``                       round                   none, ROUND records and a noise speck
-``short_mixed``                 short_mixed             none, 41 mixed objects with skew
-``cable_pull``                  bean_45                 camera A cable out from scene line 100 to 155 in mid-object,
-                                                        back for 45 lines, released at 200
-``camera_absent``               straddle_1024           camera B unplugged from power-up and plugged in as the scene
-                                                        starts, locked within 1,000 lines
-``domain_resets``               skewed_pair             cam_a, cam_b, sram, core and rx each held in reset for two
-                                                        lines in turn, each followed at once by an access to that
-                                                        domain
-``host_protocol``               round                   a repeated command, a host restart with a late duplicate of
-                                                        the closed session, a malformed command and every
-                                                        ``host_*.vec`` protocol vector
-``clump_23``, ``clump_24``      clump_23, clump_24      outside CI: the clump limit and one over
-``comb``, ``staircase``         comb, staircase         outside CI
-``load_rated``, ``load_burst``  load_rated, load_burst  outside CI: 25,000 lines each
-==============================  ======================  ============================================================
+=============  ================================================================================
+Key            Effect
+=============  ================================================================================
+``crop``       removes that many empty leading lines, so the first object starts a few lines
+               after the scene does
+``lines``      ends the scene early. The model is then also run on the whole scene, and the case
+               fails unless its jobs, commands, records and patches are the same
+``objects``    keeps only the listed objects of the scene
+=============  ================================================================================
 
-A scene case runs these steps: power-up and the clock checks, four triggers,
-ARP, a session opened with a read of BOARD_ID, the whole configuration through
+All cases run with drifting clocks: camera A at +80 ppm with a 40 ppm sine
+wander over 5 ms, camera B at -60 ppm with 30 ppm over 7 ms, the core
+oscillator at +20 ppm, the host oscillator at -30 ppm and the PHY's receive
+clock at +45 ppm. The lanes are skewed by up to 380 ps on camera A and 300 ps on
+camera B. Camera A drives DVAL equal to LVAL with FVAL high, camera B a constant
+DVAL with FVAL equal to LVAL.
+
+==============================  ======  ====================  ==============================================
+Case                            Group   Scene                 Faults and what the case adds
+==============================  ======  ====================  ==============================================
+``tall_256``                    ci      tall_objects, boxes   the 256-line box classified, the 257-line box
+                                        of 256 and 257 lines  TOO_LONG
+``patch_export``                ci      bean_45               two beans at 45 degrees whose patches reach
+                                                              past their own lines, with the patch export
+                                                              on and every patch byte compared
+``edges``                       ci      edges                 objects on pixel 0 and pixel 2,047, a bad line
+                                                              in view A and a missing line in view B
+``parallel_diagonals``          ci      parallel_diagonals    pairing of two overlapping records
+``straddle_1024``               ci      straddle_1024         one command on both links, and between the
+                                                              objects a repeated command, a host restart with
+                                                              a late duplicate, a malformed command, every
+                                                              ``host_*.vec`` vector, and resets of sram, core
+                                                              and rx, each followed at once by an access
+``smoke``                       ci      none                  power-up, clock frequencies, LINE frames at the
+                                                              trigger rate, unknown outputs, ARP, BOARD_ID,
+                                                              VERSION, SERIAL_A_DIVISOR and COMMAND_PORT
+``bean_45``                     short   bean_45               ``patch_export`` without the export
+``tall_objects``                short   tall_objects          objects of 256, 257 and 300 lines and a long
+                                                              bar at 45 degrees
+``skewed_pair``                 short   skewed_pair           views ending one line apart
+``round``                       short   round                 ROUND records and a noise speck
+``short_mixed``                 short   short_mixed           41 mixed objects with skew
+``cable_pull``                  short   bean_45               camera A cable out from scene line 100 to 155
+                                                              in mid-object, back for 45 lines, released at
+                                                              200
+``camera_absent``               short   straddle_1024         camera B unplugged from power-up, its registers
+                                                              answering BUS_ERROR while view A, the core and
+                                                              the host link are configured, then plugged in,
+                                                              locked within 1,000 lines and configured before
+                                                              the scene at line 80
+``domain_resets``               short   skewed_pair           cam_a, cam_b, sram, core and rx each held in
+                                                              reset for two lines in turn, each followed at
+                                                              once by an access to that domain
+``host_protocol``               short   round                 the host steps of ``straddle_1024``
+``clump_23``, ``clump_24``      full    clump_23, clump_24    the clump limit and one over
+``comb``, ``staircase``         full    comb, staircase
+``load_rated``, ``load_burst``  full    load_rated,           25,000 lines each
+                                        load_burst
+==============================  ======  ====================  ==============================================
+
+A scene case runs these steps: the PHY reset shortcut, power-up and the clock
+checks, ARP, a session opened with a read of BOARD_ID, the configuration through
 the host path (flat-field coefficients into bank 1 and the bank switch,
 backgrounds, thresholds, windows, minimum areas, skew window, cut, array and
-command bounds, default action, valve table, all network weights, biases and
-shifts into the classifier's inactive bank and its bank switch, and the trigger
-period), the slot check, a wait for both receivers to lock, the scene, its
-events at their lines, a drain of every command and record, and the reads of
-the counters: every cause counter, COMMANDS_LINK0 and 1, LATE_RESULTS, the
-classifier's and both cutters' job counts and the cutters' LINE_STORE counts,
-and, in cases without loss or reset, each receiver's bad lines, each labeler's
-records and noise, the cutters' aborts and the SRAM controller's dropped lines,
-stray words and refused reads. The first failed step of a scene case stops the
-script, because every later step depends on it.
+command bounds, default action, valve table, the trigger period and, for
+``patch_export``, STREAM_CONTROL), the slot check, a wait for both receivers to
+lock, the start of the scene, and then the network: all weights, biases and
+shifts into the classifier's inactive bank and its bank switch. The network
+takes about 12 of the scene's first lines, long before the first job, and the
+reads after it require the switch to be still pending and no job to have run.
+No event of a case may fall in the first 16 lines for that reason. Then come
+the scene's events at their lines, a drain of every command and record, and the
+reads of the counters. The first failed step skips the rest of the script up to
+the counters, because every later step depends on it, and the counters are read
+in every case.
+
+A core reset stops the valve bit clock and makes the core control number its
+jobs from 0 again. The valve scoreboard therefore measures the core period only
+over bit periods near the nominal 33.3 ns, and after a core reset both
+scoreboards add the number of result records received so far to every job
+number and object id. This is exact only because the reset falls where every
+earlier job has its record.
+
+The counters are every cause counter, COMMANDS_LINK0 and 1, LATE_RESULTS, the
+classifier's and both cutters' job counts, the cutters' LINE_STORE counts and
+LOST_OBJECTS. In cases without loss or reset they are also each receiver's bad
+lines, each labeler's records and noise, the cutters' aborts, the SRAM
+controller's dropped lines, stray words and refused reads, RESULT_DROPPED,
+PATCH_DROPPED, FRAMES_BAD and COMMANDS_DROPPED. A few more registers are read
+for the log only and have no expected value: the classifier's STATUS and
+JOB_CYCLES, the core control's STATUS, PEAKS and RECORD_PEAK, the SRAM
+controller's PEAK and committed lines, and each view's longest cut, locks, good
+lines and labeler peak.
 
 The reference model applies a loss exactly at the scene's line boundaries,
 while the board returns from a loss when its receiver has relocked, between
@@ -457,14 +544,25 @@ about 17 and 40 lines after the cable is back. The camera sends the background
 while it is back but the scene still counts the view as lost, so the board and
 the model see the same pixels. The outcome is the same only if no object of
 the lost view has a run on the scene's release line and no record of the other
-view settles between the board's return and the model's. ``cable_pull`` and
-``camera_absent`` are placed to meet both conditions, and so are the camera
-domain resets of ``domain_resets``, where the model counts the view as lost for
-the two lines of the reset and 40 lines of relock. The sram, core and rx resets
-fall where no object is open or waiting, because the model has no resets of
+view settles between the board's return and the model's. ``cable_pull`` is
+placed to meet both conditions, and so are the camera domain resets of
+``domain_resets``, where the model counts the view as lost for
+the two lines of the reset and 40 lines of relock. Every sram, core and rx reset
+falls where no object is open or waiting, because the model has no resets of
 those domains. The review scene ``lost_view`` has an object across its release
 line on purpose, so it is not a top-level case.
 
+CI cases and their time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+CI runs the five review cases of the design review (a long object at 45
+degrees, a 256-line object, objects on both line edges, a parallel diagonal
+pair and an object across pixel 1,024), the patch export on the first of them,
+the host protocol steps and three domain resets, and the smoke case. A scene
+line is 40 us and the 256-line box alone needs 270 lines, 12.1 ms with the
+1.3 ms before the scene, so ``tall_256`` sets the least time of any CI that
+contains it. The cases are listed longest first, and three at a time fill three
+lanes of about 12 ms of simulated time each.
 What is compared
 ~~~~~~~~~~~~~~~~
 
@@ -483,12 +581,17 @@ COMMAND frames              matched to jobs by object id, every byte of the payl
                             link of the half mask exactly once and never on another, the first bit
                             on the pin by the deadline
 result records              every word but 7 to 11 equal to the model's, matched by job number,
-                            exactly one record per job
+                            exactly one record per job, so every centroid, angle, moment, flag,
+                            class and class score
 record times                words 7 to 9 equal to the model's plus one offset for the whole case,
                             0 where the model has 0, word 10 of a classified job between words 8
                             and 9 and 0 otherwise, word 11 no later than word 7 and, for a
                             classified job, no earlier than word 10
-patch records               all 6,144 bytes of every classified job, after its result record
+patch records               all 6,144 bytes of every classified job, after its result record, and
+                            none while the export is off
+stream datagrams            the header's stream, fragment index and record length, fragments of
+                            364 words, word 1 counting the stream's records without a gap, word 2
+                            never showing a dropped record
 counters                    the counters listed above against the model's summary and the case
 host protocol               16-byte responses with the command's session, sequence and opcode, the
                             count of registers reached, the value only with OK, the stored
@@ -496,7 +599,7 @@ host protocol               16-byte responses with the command's session, sequen
                             duplicate, FORMAT for a malformed command, and every vector's status,
                             value and count
 datagrams                   none from the board left unclaimed at the end
-models                      every model's own error count
+models                      every model's own error count, and the RTL's own assertions
 ==========================  ========================================================================
 
 Times in the expected files count core cycles from the trigger of the scene's
@@ -517,31 +620,39 @@ internal clock delays on. It drives RXC at 125 MHz offset by ``rx_ppm``, with
 the data centred between the clock edges, and samples TXD and TX_CTL 2 ns after
 each edge of TXC. RXC runs only while the PHY is out of reset, and the link
 comes up 2 us after ``phy_reset_n`` rises. Between frames the receive pins carry
-the in-band status of a 1000 Mb/s full-duplex link. Frames get 7 preamble bytes,
-the SFD, padding to 60 bytes, the FCS and a 12-byte gap.
+the in-band status of a 1000 Mb/s full-duplex link. Frames to the board get 7
+preamble bytes, the SFD, padding to 60 bytes, the FCS and a 12-byte gap.
 
-Frames from the board must have 7 preamble bytes and the SFD, at least 64 bytes
-with the FCS, a good FCS, no TX_ER and a gap of 12 bytes. They must be addressed
-to the host or to broadcast and come from the board's MAC. An IPv4 datagram must
-have a 20-byte header with a good checksum, no fragments, UDP, the board's and
-the host's addresses and consistent lengths, and a UDP checksum when it is not
-0. The host answers ARP requests for its own address. MDC must not be faster
-than 2.5 MHz.
+Every frame from the board must have seven preamble bytes and the SFD, at least
+64 bytes with the FCS, a good FCS, no TX_ER, zero padding to 60 bytes and at
+least 28 idle cycles before the next frame. It must be addressed to the host's
+MAC and come from the board's, because the board only answers. ARP frames must
+be replies with the board's addresses as sender and the host's as target. An
+IPv4 datagram must have a 20-byte header with a good checksum, don't-fragment
+alone in its flags, a TTL of 64, an identification one more than the last, UDP,
+the board's and the host's addresses, consistent lengths, a UDP checksum of 0
+and the host's port. Datagrams from port 7000 are responses and datagrams from
+port 7001 stream datagrams, and any other source port is an error. MDC must not
+be faster than 2.5 MHz.
 
 Commands follow the host command protocol: words least significant byte first,
-port 7000. The host opens each session with a read of BOARD_ID (0x42535254) at
-sequence 0, sends one command at a time, sends the same bytes again after
-200 us without a response (three times at most), and accepts only the response
-that matches its command's session, sequence and opcode. Writes to consecutive
-registers go out as one BLOCK_WRITE of up to 256 words. A host restart draws a
-new session number and keeps the last command of the old session for the late
-duplicate. A protocol vector gets a fresh number for each of its session names,
-so the vectors can run one after another on a board that is already in use, and
-the tool's own session is opened again after them. The vectors' SCRATCH is used
-at the address they give (0x00010012). The one-second wait of the tool rules is
-not kept. Datagrams from the board's command port are responses, and datagrams
-from the stream's source port are unpacked into the result stream as 32-bit
-words, least significant byte first.
+REG_READ 0x01, REG_WRITE 0x02 and BLOCK_WRITE 0x03 to port 7000. The host opens
+each session with a read of BOARD_ID (0x42535254) at sequence 0, sends one
+command at a time, sends the same bytes again after 200 us without a response
+(three times at most), and accepts only the response that matches its command's
+session, sequence and opcode. Writes to consecutive registers go out as one
+BLOCK_WRITE of up to 256 words. A host restart draws a new session number and
+keeps the last command of the old session for the late duplicate. A protocol
+vector gets a fresh number for each of its session names, so the vectors can run
+one after another on a board that is already in use, and the tool's own session
+is opened again after them. The one-second wait of the tool rules is not kept.
+
+Each stream datagram is checked against the record it continues. Fragment 0
+starts a record and gives its length, every later fragment must carry the next
+index and the same length, and each carries 364 words or the rest of the record.
+The host keeps one record per stream, because the board sends the two streams'
+datagrams interleaved, and passes a record to the result scoreboard when its
+last word has arrived.
 
 Self-tests
 ~~~~~~~~~~
@@ -559,65 +670,128 @@ Test                    Good input                                 Planted fault
                                                                    command, a command after its deadline
 ``host_link_test``      ``rgmii_phy_host`` against a board of its  a bad FCS, a bad IPv4 checksum, a repeated
                         own that follows the protocol's rules:     command executed again, no closed list, a
-                        ARP, BOARD_ID, writes, a block write,      malformed command executed
-                        reads, a BUS_ERROR, the repeat, a restart
-                        with a late duplicate, a malformed
-                        command and all six host vectors
+                        ARP, BOARD_ID, writes, a block write,      malformed command executed, an
+                        reads, a BUS_ERROR, the repeat, a restart  identification that does not count, a gap
+                        with a late duplicate, a malformed         in a stream's record count, a skipped
+                        command, two result records and a patch    fragment
+                        record in five fragments between them,
+                        and all six host vectors
 ======================  =========================================  ===========================================
 
 ``top-icarus`` runs the power-up in Icarus for about 125 us and then once more
 with an unknown bit planted beside the outputs, which must be reported.
-
 Results
 ~~~~~~~
 
-The last run was made with the integrated core (``rtl/sorter.f``) before the
-host path's own section was written. ``top-selftest`` passed all 15 of its runs
-(two good inputs, 13 planted faults caught). ``top-sim`` ended with 0 passed
-and 14 failed. In ``smoke`` every check up to the host link passed: the SRAM
-clock, RGMII TXC and valve bit clock at their frequencies, no unknown control
-output (in Verilator, so two-state), 8 triggers at the line period with one
-LINE frame on each link for each, and no error from any board model. It then
-failed because the board's MAC and IPv4 address are not specified, so ARP and
-BOARD_ID could not run. The 13 scene cases failed for the same reason before
-simulating, and ``patch_export`` also lacks the export enable's address. Their
-expected files and scripts were written, so none of the scene checks above has
-yet run against the design.
+The last CI run was ``make -f mk/top.mk top-ci`` on the working tree that became
+0a32e0f, three cases at a time on a machine that other jobs kept at a load of
+about 5. ``top-lint`` passed, ``top-selftest`` passed all 18 of its runs (two
+good inputs, 16 planted faults caught) and all six cases passed:
 
-``top-icarus`` fails before simulating, because Icarus 13 does not parse parts
-of the core: an unpacked array parameter in ``classifier_pkg.sv`` (line 167) and
-syntax errors in ``flat_field.sv`` (58, 155), ``run_labeler_pass.sv`` (546,
-550, 720), ``sram_controller.sv`` (262), ``cutter.sv`` (669) and
-``line_trigger.sv`` (34). Against the earlier placeholder core it ran, found
-the camera CC and SerTC pins, both valve links, the RGMII transmit pins and the
-SRAM control pins unknown, and reported the planted bit. A generic gate netlist
-of the whole top level from Yosys (258,000 cells and 133 memories) was tried as
-a way round, and Icarus had not finished compiling it after 30 minutes.
+=======================  ======  ===========  ==============================================  ======
+Case                     Result  Checks       Notes                                           Wall
+=======================  ======  ===========  ==============================================  ======
+``tall_256``             pass    798          256-line box classified, 257-line box           455 s
+                                              TOO_LONG
+``patch_export``         pass    12,768       all 6,144 bytes of both patches                 212 s
+``edges``                pass    574                                                          246 s
+``parallel_diagonals``   pass    496                                                          234 s
+``straddle_1024``        pass    545          host steps, every vector, three resets          243 s
+``smoke``                pass    29                                                           9 s
+=======================  ======  ===========  ==============================================  ======
 
-Verilator runs the integrated top level at about 31 us of simulated time a
-second with both cameras aligning, and about 73 us a second without them. A
-scene line is 40 us, so a short case of 200 to 500 lines takes 4 to 11 minutes,
-the CI cases about 40 minutes three at a time, twice the twenty minutes that a
-landing's CI aims at, and each full-length run about nine hours. The Verilator
-build takes about four minutes.
+The cases took about 490 s in three lanes (``tall_256`` alone, then two lanes
+of two cases and the smoke case), at about 27 us of simulated time a second.
+The Verilator build took 296 s and the whole ``top-ci`` 13 min 39 s. The build
+runs again whenever a source changes, and it took between 296 and 540 s in
+these runs, depending on the load.
+
+The short cases outside CI were run on 0f40d07 with
+``scripts/run_top.py --parallel 3`` and all passed:
+
+======================  ======  ==========================================================  ======
+Case                    Result  Notes                                                       Wall
+======================  ======  ==========================================================  ======
+``short_mixed``         pass    41 jobs                                                     629 s
+``tall_objects``        pass    256, 257 and 300 lines and the long bar                     560 s
+``cable_pull``          pass    both jobs VIEW_LOST                                         326 s
+``domain_resets``       pass    every reset answered BUS_ERROR, every access after it OK    306 s
+``camera_absent``       pass    camera B locked 998 us after it was plugged in              283 s
+``bean_45``             pass                                                                238 s
+``skewed_pair``         pass                                                                151 s
+``round``               pass                                                                150 s
+``host_protocol``       pass                                                                143 s
+======================  ======  ==========================================================  ======
+
+``make -f mk/top.mk top-icarus`` passed on 0f40d07: the four-state power-up
+showed no unknown control output after the power-on reset, and the planted
+unknown bit was reported.
+
+Earlier runs failed for these reasons, each now fixed:
+
+=========================================  ==========================================================
+Failure                                    Cause
+=========================================  ==========================================================
+every classified job LATE, its result      The LINE_DONE marker of line ``n`` reaches pairing about
+counted in LATE_RESULTS (before 713fc8a)   12,470 core cycles (104 us) after ``T(n)``: 35 us of
+                                           camera readout, the receiver's line FIFO (2,053 clocks)
+                                           and the labeler's pass (2,062 clocks). Admission
+                                           projected the cut from ``T(n + 2)``, so every job came to
+                                           admission about 3,060 cycles after its projected start and
+                                           ended about 1,790 cycles after its projected finish. It
+                                           now projects from ``T(n + 3)``.
+COMMANDS_LINK0 and 1 short after a core    ``valve_link`` kept the counters on the core domain reset,
+reset (before 7e59e45)                     while the core control section puts its counters on the
+                                           power-on reset and COUNTER_CLEAR only.
+every patch byte 0, scores those of a      The testbench's NoBL model had no board delay, so every
+zero patch                                 read word missed the capture edge. It now has
+                                           ``BOARD_DELAY_PS``.
+trigger period errors after a core reset   The valve bit clock stops during a core reset, and the
+                                           valve scoreboard took that gap into its core period.
+result records of job 0 twice after a      The core control numbers jobs from 0 again after a core
+core reset                                 reset, and the scoreboards now follow it.
+camera_absent's configuration answered     The absent camera's domain is held in reset, so the case
+BUS_ERROR                                  now configures it after plugging it in.
+``top-icarus`` did not compile (above      Icarus 13 rejected two variable indices into
+48b9fb3)                                   ``status_differs`` in ``sram_controller.sv``.
+=========================================  ==========================================================
 
 Not covered
 ~~~~~~~~~~~
 
-* The board's MAC and IPv4 address, the stream's source port, the domain reset
-  register and the patch export enable wait for the host path's section, so
-  ``board.json`` does not hold them yet and every case that needs them fails.
-  The stream is read as 32-bit words of the records, least significant byte
-  first, which that section may change.
+* The PHY's power-on reset of 16.8 ms is cut short by loading the host path's
+  counter from the testbench, so the release of ``phy_reset_n`` after the full
+  count is not seen. The step names an internal register of the host path and
+  fails to compile when that register is renamed.
+* The board's power-on MAC and IPv4 address are taken from the parameters of
+  ``host_path``, because the host path section does not give them.
+* The SRAM runs with one board delay, the budget's typical figure. The corners
+  of the SRAM budget, the input delay taps and the phase steps are not
+  simulated, because the platform's pin model has no delay of its own, and the
+  board delay of ``nobl_sram`` has no self-test of its own.
 * A port that is in reset cannot be seen from the pins, so the access after a
   reset is the next host command, which reaches the register bridge some
   microseconds after the release and not in its first cycle.
 * Objects in flight during an sram, core or rx reset, and their ABORTED causes
   and lost-object counts, are not compared, because the model has no such resets.
+  The fault counters are not read in cases with a loss or a reset.
+* After a core reset the job numbers are matched by an offset that assumes every
+  earlier job has its record, so a core reset with a job in flight cannot be
+  compared.
+* The testbench's network neither loses, repeats nor reorders datagrams, so the
+  host protocol's replay rules are exercised only by the repeat, the restart and
+  the vectors. The host's other checks (don't-fragment, TTL, padding, the gap of
+  28 idle cycles, the UDP checksum of 0, the source ports) have no planted fault
+  of their own.
+* SCRATCH is SERIAL_A_DIVISOR, so camera A's serial bit time changes while the
+  vectors run. No case sends serial data.
+* Verilator is two-state, so the check for unknown control outputs is exact only
+  in Icarus, and Icarus runs only the power-up.
 * The line number does not wrap at 2^24 and the ring slot wraps only in the
   full-length runs.
-* A host link slower than the result stream, stalls inside the board other than
-  those that its own load makes, the camera serial ports, CC2 to CC4, the LEDs
+* A host link slower than the result stream, full result and patch stores,
+  both command buffers full, stalls inside the board other than those that its
+  own load makes, RXC stopping, the camera serial ports, CC2 to CC4, the LEDs
   and MDIO reads by the board are not checked.
 * The PLL lock time is 20 us, not the data sheet's maximum.
 
@@ -632,11 +806,13 @@ the committed seed's route with::
     make hold-check
 
 or on another routed design with ``make hold-check HOLD_ROUTED=<routed.json>``.
-The check writes each clock's worst path to ``build/hold/figures.json`` and the
-slack of every checked path end to ``build/hold/endpoints.tsv``. It exits
-non-zero on a negative slack, and also on a missing file, a net or clock pin
-that it cannot trace, a cell type without a hold model, a combinational loop or
-a design built for another device or speed grade.
+The check writes each clock's worst path to ``build/hold/figures.json``, the
+slack of every checked path end to ``build/hold/endpoints.tsv`` and the crossing
+figures of the next section to ``build/hold/crossings.json``. It exits non-zero
+on a negative slack, and also on a missing file, a clock net that it cannot
+trace, a data net that is not routed to one of its loads, a cell type without a
+hold model, a combinational loop or a design built for another device or speed
+grade.
 
 Method
 ~~~~~~
@@ -688,6 +864,39 @@ chosen from its register set as nextpnr does, and every one of its registers is
 timed on CLK0. The report counts the multipliers whose register set has no table
 of its own.
 
+Clock routes
+~~~~~~~~~~~~
+
+nextpnr routes a primary clock from its DCCA to the quadrant wire (for example
+``G_LLPCLK4``), then binds each spine (``G_VPTX``), tap (``L_HPBX``,
+``R_HPBX``) and branch (``G_HPBX``) wire that the clock uses without the fixed
+connection that drives it from the level above. The check joins each such wire
+to its driver from the Trellis description of the clock network, with no delay
+of its own, and follows the pips from the branch to the slice clock
+(``CLK0_SLICE`` to ``CLK3_SLICE``), the block RAM clock or the I/O cell clock
+(``JCLKA_IOLOGIC``). The report gives the number of clock pins and the latency
+range of every clock net that it traced.
+
+A clock net that has no route at all, or one whose route cannot be followed to
+a clock pin, fails the check with the net's name and the wire where the trace
+stopped. The registers on it are counted as not checked, and every other clock
+is still checked and reported, so that one missing clock does not hide the
+others' slack.
+
+The full image's core clock is such a net. nextpnr's global router gives a
+DCCA net that reaches any load other than a slice clock, a LUT RAM write clock
+or an I/O cell clock (a block RAM clock counts as such a load) one of the eight
+globals 0 to 7, and gives every other DCCA net the lowest free global, so nets
+that need none of the first eight can still take them. In the log it visits the
+DCCAs in the reverse order of their promotion, which is by number of loads, so
+the core clock comes last. The full image has nine global clock nets. Both ref60 nets,
+the SRAM clock output and RXC take globals 0 to 3, the sram, host and camera
+clocks take 4 to 7, and the core clock finds no free global among the first
+eight and is skipped without a warning. The general router never routes a
+global net, so the core clock stays unrouted while the timing report still
+gives it an Fmax. The nextpnr log shows it as a missing line under ``Routing
+globals`` for every seed of the full image.
+
 Single-valued figures
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -695,29 +904,37 @@ The hold time is always the greatest value of its range. The database gives the
 I/O cell figures as one value, and the report lists every single-valued cell arc
 in use. The pips of the primary clock network have no class in the database, so
 nextpnr gives each of them a default 50 ps as both its least and its greatest
-delay. The spine and branch wires of that network are reached over fixed
-connections that nextpnr does not bind, and the check joins them to their
-drivers (from the Trellis description of the clock network) with no delay. Clock
-skew on a primary clock is therefore only as good as that model, which puts
-every clock pin of the routes below between 0.25 and 0.34 ns from its DCCA.
-Where a pip class has a least delay above its greatest, the lesser is used for
-arrival and the greater for clock latency. The report gives the share of
+delay. Clock skew on a primary clock is therefore only as good as that model,
+which puts every clock pin of the routes below between 0.25 and 0.34 ns from its
+DCCA. Where a pip class has a least delay above its greatest, the lesser is used
+for arrival and the greater for clock latency. The report gives the share of
 single-valued pip delays.
+
+Run time
+~~~~~~~~
+
+Reading the full image into nextpnr takes about two minutes and the dump
+another one and a half, on a machine shared with other runs. The dump is kept in
+the work folder with the digest of the routed design and of the code that wrote
+it, and a later run on the same route reuses it, so the analysis alone takes
+about 40 s.
 
 What the check leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Paths between different clock nets are crossings and are skipped. The report
-  counts them for each pair of clocks. A clock that reaches registers through
-  two nets (before and after its DCCA, for example) counts as two clocks.
+* Paths between different clock nets are crossings and are skipped here. The
+  report counts them for each pair of clocks, and the crossing check below
+  bounds their latest delay. A clock that reaches registers through two nets
+  (before and after its DCCA, for example) counts as two clocks.
 * A path from a rising to a falling edge, or back, is checked as if both were
   the same edge, which is pessimistic by half a period. The report counts them.
 * Inputs that have no hold arc in nextpnr are listed as UNCHECKED with the
   number of launch clocks that reach them: the PLL's dynamic phase and reset
   inputs, the CLKDIVF and ECLKSYNCB controls, DCCA enables and output pads
-  driven from the fabric.
-* Paths from input pads, PLL outputs used as data and other unclocked sources
-  are counted and not checked.
+  driven from the fabric. Inputs of registers on an untraced clock are listed
+  the same way.
+* Paths from input pads, PLL outputs used as data, registers on an untraced
+  clock and other unclocked sources are counted and not checked.
 * The pad side of the I/O cells (pad to register and register to pad) and the
   edge clock side of the gearing registers belong to the I/O budget.
 * There is no derate for on-chip variation, no clock jitter or uncertainty and
@@ -732,45 +949,171 @@ Results
 
 ``make hold-check-test`` routes the test design in ``tests/cases/hold/`` (seed
 1), which has registers of every type in the table above, a LUT RAM, a
-falling-edge register, a crossing and a second clock routed in the fabric. It
-then requires the check to pass on that route and to fail, each with its own
-message, on four bad inputs:
+falling-edge register, a second clock routed in the fabric that two bare
+registers sample, and an asynchronous FIFO of the crossing library into a third
+clock, with a reset synchronizer on its read side. It requires the check to pass on that route and to fail, each with its
+own message, on bad inputs:
 
-===============  ===============================================  ==========================================
-Case             Input                                            Expected message
-===============  ===============================================  ==========================================
-good             the routed test design                           ``PASS`` and the DP16KD, MULT18X18D and
-                                                                  IOLOGIC capture types, one crossing
-raised_hold      the same, ``--extra-hold 0.5``                   ``path ends with negative hold slack``
-missing_route    a routed design that does not exist              ``is missing``
-unrouted         the route of net ``shift[3]`` removed            ``is not routed to``
-other_grade      the speed grade setting changed to 6             ``arch.speed``
-===============  ===============================================  ==========================================
+=================  ===============================================  ==========================================
+Case               Input                                            Expected message
+=================  ===============================================  ==========================================
+good               the routed test design                           ``PASS`` and the DP16KD, MULT18X18D and
+                                                                    IOLOGIC capture types, one crossing path
+                                                                    end into the fabric clock
+raised_hold        the same, ``--extra-hold 0.5``                   ``path ends with negative hold slack``
+missing_route      a routed design that does not exist              ``is missing``
+unrouted           the route of net ``shift[3]`` removed            ``is not routed to``
+clock_unrouted     the route of the first clock net removed         ``has no route at all``, and ``PASS`` for
+                                                                    the FIFO's read clock
+other_grade        the speed grade setting changed to 6             ``arch.speed``
+crossing_unlisted  the crossing figures of the good case            ``UNLISTED`` for the bare registers only,
+                                                                    and the FIFO's Gray code, data and reset
+                                                                    rows met
+crossing_bound     the same, with the FIFO's read clock at 2 GHz    ``MISSED`` for the FIFO
+=================  ===============================================  ==========================================
 
-On the last run all five cases behaved as expected. The worst hold slack of each
-clock was:
+On the last run (``make hold-check-test`` on the working tree after aedf844) all
+eight cases behaved as expected. The test design gave these worst hold slacks:
 
-================================  ===================================  =========  ================
-Routed design                     Clock net                            Path ends  Worst hold slack
-================================  ===================================  =========  ================
-test design                       ``$glbnet$clk_a$TRELLIS_IO_IN``      129        +0.351 ns
-test design                       ``clk_b$TRELLIS_IO_IN``              1          +0.361 ns
-pin plan packing netlist, seed 1  ``$glbnet$sram_clock``               270        +0.399 ns
-pin plan packing netlist, seed 1  ``$glbnet$core_clock``               19         +0.469 ns
-pin plan packing netlist, seed 1  ``$glbnet$host_clock``               30         +0.469 ns
-pin plan packing netlist, seed 1  ``$glbnet$rgmii_rxc$TRELLIS_IO_IN``  1          +0.885 ns
-pin plan packing netlist, seed 1  ``$glbnet$cam_a_clock``              38         +0.540 ns
-pin plan packing netlist, seed 1  ``$glbnet$cam_b_clock``              38         +0.593 ns
-pin plan packing netlist, seed 1  ``$glbnet$cam_a_ref60``              11         +0.469 ns
-pin plan packing netlist, seed 1  ``$glbnet$cam_b_ref60``              11         +0.469 ns
-================================  ===================================  =========  ================
+=================================  =========  ================
+Clock net                          Path ends  Worst hold slack
+=================================  =========  ================
+``$glbnet$clk_a$TRELLIS_IO_IN``    181        +0.349 ns
+``$glbnet$clk_c$TRELLIS_IO_IN``    27         +0.351 ns
+``clk_b$TRELLIS_IO_IN``            1          +0.351 ns
+=================================  =========  ================
 
-In the test design the second clock stays in the fabric, with about 5 ns from
-its pad to the two registers. Without the shared clock path credit its one path
-would show -0.052 ns, because the least and greatest delays of that long shared
-route differ by 0.413 ns. The pin plan route (the I/O budget's own route of the
-packing netlist) skips 36 crossing path ends, uses placeholder figures at 134
-path ends (the delay line controls of the SRAM data pins, the ODDRX1F registers
-and the controls of the 7:1 receivers) and lists 30 inputs with no hold arc. The
-check takes about 3 s on the test design and 10 s on the pin plan route. No
-routed full image was available, so the check has not run on it yet.
+The FIFO is the crossing library's, so these figures move when it changes. Its
+worst crossing delays were 0.91 ns (Gray code), 1.89 ns (data) and 1.17 ns
+(reset assertion) into the third clock.
+
+The full image was checked on the seed 1 route of ``make -f mk/flow.mk
+pnr-seeds``, which was made from an older working tree (between 6f0e862 and
+2f28600), with ``make hold-check`` on the working tree after aedf844. Every
+clock net but one was traced. The check fails on that one:
+
+.. code-block:: text
+
+   hold_check: FAIL clock net $glbnet$core_clock has no route at all, so none of its
+   29898 loads is connected. Its 31900 launch and 58455 capture pins on 29898 clock
+   pins are not checked.
+
+==================================  ===========  =====================  =========  ================
+Clock net                           Clock pins   Latency (ns)           Path ends  Worst hold slack
+==================================  ===========  =====================  =========  ================
+``$glbnet$cam_a_clock``             6,534        0.250 to 0.334         16,715     +0.349 ns
+``$glbnet$cam_b_clock``             6,535        0.250 to 0.334         16,718     +0.349 ns
+``$glbnet$cam_a_ref60``             7            0.324 to 0.334         11         +0.402 ns
+``$glbnet$cam_b_ref60``             7            0.324 to 0.334         11         +0.359 ns
+``$glbnet$sram_clock``              3,153        0.250 to 0.334         8,481      +0.349 ns
+``$glbnet$host_clock``              4,140        0.250 to 0.334         12,206     +0.349 ns
+``$glbnet$rgmii_rxc$TRELLIS_IO_IN`` 126          0.274 to 0.334         392        +0.349 ns
+``$glbnet$board.sram_clock_out``    1            0.300                  0          none
+``$glbnet$core_clock``              29,898       no route               0          **not checked**
+==================================  ===========  =====================  =========  ================
+
+The 54,534 path ends of the seven clocks with register paths have no negative
+slack, and 126 of them use placeholder figures. Hold time of the core clock, and
+of any path into or out of its registers within the core clock, is unknown until
+the core clock is routed.
+
+Crossing check
+--------------
+
+Every path that starts on one clock net and ends on another is a crossing, and
+its latest routed delay must stay within the bound of its synchronizer. You run
+the check on the committed seed's route with::
+
+    make crossing-check
+
+It runs the hold check for its crossing figures, whatever its hold verdict, and
+then ``scripts/pnr_report.py`` with ``--crossings``, which writes
+``build/hold/crossings.md``. It fails on a crossing over its bound, on a path
+between two clocks that no listed synchronizer takes, and on a pair of clocks
+for which nextpnr reports a path that the crossing figures do not cover.
+
+Method
+~~~~~~
+
+The latest delay of a path is the launch register's greatest clock to output,
+plus the greatest delay of every cell and route on the path, plus the setup
+time of the capture register. The clock latency of both ends is left out,
+because the two clocks have no phase relation. The latest arrival of every
+launch clock is propagated through the netlist as the earliest is for hold, and
+each path end that a foreign clock reaches is given to one crossing signal. The
+signal is taken from the register that captures it and, for data, from the
+register or RAM that launches it.
+
+=========================  ============================================================  ================================
+Signal                     Capture (and launch)                                          Bound
+=========================  ============================================================  ================================
+Gray code                  first synchronizer register of a FIFO pointer or a clock      the smaller of the two periods
+                           monitor count (``*gray_meta``), fed by one register with no
+                           logic between
+toggle                     first register of a toggle chain (``target_chain``,           one target period
+                           the camera receiver's ``position_chain``), no logic before it
+request or acknowledge     first register of the register bridge's ``request_chain``     one target period
+                           and ``ack_chain`` and the clock monitor's ``locked_sync``,
+                           no logic before it
+reset assertion            the asynchronous reset of a reset synchronizer register       one target period
+data                       any register fed from a FIFO's LUT RAM storage, a held        two target periods
+                           register's or a register bridge's data registers, or the
+                           camera receiver's ``position_current``
+not synchronized           any other path end between two clocks                        none, always a failure
+=========================  ============================================================  ================================
+
+A Gray-coded pointer changes one bit per source clock, so a receiver sees the
+old or the new value only if every bit arrives within one source period, and
+the bound also keeps the skew below one target period. A toggle, level or reset
+affects only when the target sees it, and one target period keeps that within
+the clock counts of the crossing rules (a held register written at most once
+every five target clocks, the register bridge's four host clocks of grace).
+Data is sampled no earlier than two target clocks after its control bit reaches
+the first synchronizer register (the FIFO's read pointer compare, the held
+register's update, the bridge's access), and it was written no later than that
+bit, so two target periods bound it.
+
+Results
+~~~~~~~
+
+On the seed 1 route of the full image (the same run as above, ``make
+crossing-check``) the check finds 71 crossing signals between 24 pairs of
+clocks. The 65 listed ones meet their bounds. The one closest to its bound is
+the reset assertion from the core clock into the sram clock (5.07 ns of
+6.67 ns), and the longest is the FIFO data from camera B into the core clock
+(7.51 ns of 16.67 ns). Six are not synchronized, so the check fails:
+
+===========  ===========  ===========================  =========  ==========================================================
+From         To           Finding                      Path ends  Worst path
+===========  ===========  ===========================  =========  ==========================================================
+cam_a_ref60  cam_a_clock  no synchronizer              5          PLL lock register to the asynchronous resets of the lane
+                                                                  gearboxes and of the receiver's ``lock_lost``
+cam_b_ref60  cam_b_clock  no synchronizer              5          the same for camera B
+cam_a_ref60  core_clock   logic before a synchronizer  1          PLL lock register through a LUT to ``locked_sync`` of
+                                                                  the clock monitor
+cam_b_ref60  core_clock   logic before a synchronizer  1          the same for camera B
+core_clock   host_clock   no synchronizer              27         the result FIFO's write pointer straight into the read
+                                                                  enable of the next FIFO
+host_clock   core_clock   no synchronizer              317        the read pointer of one result FIFO into the write side
+                                                                  of the next
+===========  ===========  ===========================  =========  ==========================================================
+
+The two result FIFO rows are the second result stream crossing of that older
+working tree, which d316aac has since removed. The ref60 rows are paths between
+two outputs of one camera PLL at the same frequency, which the specification's
+crossing table does not list. The core clock's crossings are measured even though
+the core clock has no route, because the check leaves the clock latency out. The
+full table is in ``build/hold/crossings.md``.
+
+What the crossing check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The signal of a path end is found from register and file names of the
+  crossing library. A synchronizer written outside the library is reported as
+  not synchronized unless its register names are added to the check.
+* The bound of a reset assertion is a rule of this check and not yet of the
+  specification.
+* Skew between the bits of one Gray code is bounded only through the latest
+  delay, not measured.
+* The crossings inside a block RAM with its two ports on different clocks are
+  not paths and are not checked.

@@ -14,7 +14,7 @@ TOP_RTL = $(if $(wildcard $(TOP_ROOT)/rtl/sorter.f),-f rtl/sorter.f,rtl/top/core
 # warnings here
 TOP_WARNINGS := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL
 
-.PHONY: top-lint top-selftest top-sim top-sim-full top-icarus
+.PHONY: top-lint top-selftest top-ci top-sim top-sim-full top-icarus
 
 # Lint the testbench with the top level in Verilator
 # The design's own warnings belong to its units' lint targets, so only the testbench's fail here.
@@ -36,9 +36,13 @@ top-lint:
 top-selftest:
 	cd $(TOP_ROOT) && PYTHONPATH=model $(PYTHON) scripts/run_top.py --selftest --jobs $(TOP_JOBS)
 
-# Short cases of CI
-top-sim: top-selftest
+# Lint, self-tests and the cases of CI
+top-ci: top-lint top-selftest
 	cd $(TOP_ROOT) && PYTHONPATH=model $(PYTHON) scripts/run_top.py --jobs $(TOP_JOBS) --parallel $(TOP_PARALLEL)
+
+# Every short case, those of CI among them
+top-sim: top-selftest
+	cd $(TOP_ROOT) && PYTHONPATH=model $(PYTHON) scripts/run_top.py --short --jobs $(TOP_JOBS) --parallel $(TOP_PARALLEL)
 
 # Full-length load runs and the longer scenes, outside CI
 top-sim-full:

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -34,21 +35,22 @@ TESTBENCH_SOURCES = [
     "tb/top/tb_balasore.sv",
 ]
 PLL_LOCK_TIME_NS = 20000
+PHY_RESET_CYCLES = 2000
+NETWORK_LINES = 16
 CORE_FILE_LIST = REPOSITORY / "rtl" / "sorter.f"
 PLACEHOLDER_SOURCES = ["rtl/top/core_placeholder.sv", "rtl/top/balasore_top.sv"]
+VERILATOR_OPTIMIZE = ["-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_SLOW=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O2"]
 VERILATOR_WARNINGS = ["-Wall", "-Wno-BLKSEQ", "-Wno-PROCASSINIT", "-Wno-ZERODLY", "-Wno-SYNCASYNCNET",
                       "-Wno-UNUSEDSIGNAL"]
 
-CASE_KEYS = {"name", "ci", "kind", "scene", "lines", "losses", "absent", "resets", "host", "config",
+CASE_KEYS = {"name", "group", "kind", "scene", "lines", "losses", "absent", "resets", "host", "config",
              "patches", "cameras", "oscillators", "phy_ppm", "start_line", "reconnect_lines", "title",
-             "timeout_ms", "crop", "bad_lines", "missing_lines", "relock_lines"}
+             "timeout_ms", "crop", "bad_lines", "missing_lines", "relock_lines", "objects"}
 CAMERA_KEYS = {"ppm", "drift_ppm", "drift_period_us", "skew_ps"}
 DOMAINS = ("cam_a", "cam_b", "sram", "core", "rx")
 HOST_STEPS = ("repeat", "restart", "vectors")
+GROUPS = ("ci", "short", "full")
 PROTOCOL_VECTORS = REPOSITORY / "tests" / "cases" / "protocol"
-BOARD_ID = 0x00000000
-BOARD_ID_VALUE = "42535254"
-SCRATCH = 0x00010012
 
 
 class CaseError(Exception):
@@ -57,22 +59,6 @@ class CaseError(Exception):
 
 # Board address map and unit registers
 
-UNIT_REGISTERS = {
-    "receiver": {"STATUS": 0x0000, "BAD_LINES": 0x0001, "GOOD_LINES": 0x0002, "LINE_OFFSET": 0x0004},
-    "flat_field": {"BANK": 0x0000, "BACKGROUND": 0x0001, "THRESHOLD": 0x0002, "WINDOW": 0x0003,
-                   "COEFFICIENT_HIGH": 0x0004, "COEFFICIENT": 0x1000},
-    "labeler": {"MIN_AREA": 0x0000, "NOISE": 0x0001, "RECORDS": 0x0002},
-    "core_control": {"SKEW_WINDOW": 0x0000, "CUT_BOUND": 0x0001, "ARRAY_BOUND": 0x0002,
-                     "COMMAND_MARGIN": 0x0003, "DEFAULT_ACTION": 0x0004, "COUNTER_CLEAR": 0x0005,
-                     "VALVE_TABLE": 0x0010, "CAUSE_COUNTS": 0x0020, "LATE_RESULTS": 0x002A,
-                     "COMMANDS_LINK0": 0x002B, "COMMANDS_LINK1": 0x002C},
-    "classifier": {"CONTROL": 0x0000, "STATUS": 0x0001, "JOB_COUNT": 0x0003, "SHIFT": 0x0010,
-                   "BIAS": 0x0100, "WEIGHT": 0x1000},
-    "sram_controller": {"STATUS": 0x0000, "DROPPED_A": 0x0007, "DROPPED_B": 0x0008, "STRAY": 0x0009,
-                        "REFUSED": 0x000A},
-    "cutter": {"JOBS": 0x0000, "LINE_STORE": 0x0001, "ABORTED": 0x0002},
-    "core_timing": {"TRIGGER_PERIOD": 0x0000, "LINE": 0x0003, "CAMERAS": 0x0005, "SLOT": 0x0007},
-}
 CAUSE_NAMES = ("CLASSIFIED", "UNPAIRED", "VIEW_LOST", "TRUNCATED", "TOO_LONG", "OVERFLOW", "LATE",
                "LINE_STORE", "ABORTED", "QUEUE_FULL")
 
@@ -90,7 +76,10 @@ class BoardMap:
         key = unit if view is None else f"{unit}_{'ab'[view]}"
         if key not in regions:
             raise CaseError(f"the board address map has no region for {key}")
-        return int(regions[key], 0) + UNIT_REGISTERS[unit][register] + offset
+        registers = self.description.get("registers", {}).get(unit, {})
+        if register not in registers:
+            raise CaseError(f"the board address map has no register {register} of the {unit}")
+        return int(regions[key], 0) + int(registers[register], 0) + offset
 
     def host_register(self, name):
         registers = self.description.get("host_registers", {})
@@ -98,11 +87,26 @@ class BoardMap:
             raise CaseError(f"the board address map has no host register {name}")
         return int(registers[name], 0)
 
-    def link(self, name):
-        value = self.description.get("link", {}).get(name)
+    def host_value(self, name):
+        values = self.description.get("host_values", {})
+        if name not in values:
+            raise CaseError(f"the board description has no value of the host register {name}")
+        return int(values[name], 0)
+
+    def field(self, group, name):
+        value = self.description.get(group, {}).get(name)
         if value is None:
-            raise CaseError(f"the host link's {name} is not specified")
+            raise CaseError(f"the board description has no {name} in {group}")
         return value
+
+    def scratch(self):
+        name = self.description.get("scratch")
+        if name is None:
+            raise CaseError("the board description names no read-back register for the protocol vectors")
+        return self.host_register(name), self.host_value(name)
+
+    def link(self, name):
+        return self.field("link", name)
 
 
 def board_map():
@@ -111,8 +115,8 @@ def board_map():
 
 # Scene and model
 
-def load_cases():
-    description = json.loads(CASES.read_text())
+def load_cases(path=CASES):
+    description = json.loads(Path(path).read_text())
     defaults = description["defaults"]
     cases = []
     for entry in description["cases"]:
@@ -130,6 +134,8 @@ def load_cases():
         for step in case.get("host", []):
             if step.get("step") not in HOST_STEPS:
                 raise CaseError(f"case {case['name']}: unknown host step {step.get('step')}")
+        if case["group"] not in GROUPS:
+            raise CaseError(f"case {case['name']}: unknown group {case['group']}")
         cases.append(case)
     return cases
 
@@ -144,7 +150,7 @@ def camera_reset_lines(case):
     return losses
 
 
-def prepare_scene(case):
+def prepare_scene(case, trimmed=True):
     path = SCENES / f"{case['scene']}.json"
     if not path.exists():
         raise CaseError(f"case {case['name']}: no scene {path}")
@@ -153,8 +159,8 @@ def prepare_scene(case):
 
     # Start generated scenes at the start line
     if "generate" in description:
-        if case.get("crop") or "lines" in case:
-            raise CaseError(f"case {case['name']}: a generated scene cannot be cropped or lengthened")
+        if case.get("crop") or "lines" in case or "objects" in case:
+            raise CaseError(f"case {case['name']}: a generated scene cannot be cropped, shortened or thinned")
         settings = dict(description["generate"])
         settings["clumps"] = [tuple(clump) for clump in settings.get("clumps", ())]
         settings["first_line"] = case["start_line"]
@@ -167,6 +173,13 @@ def prepare_scene(case):
         scene.losses = list(scene.losses) + [tuple(loss) for loss in losses]
         return scene
 
+    # Keep the chosen objects
+    if "objects" in case:
+        try:
+            description["objects"] = [description["objects"][index] for index in case["objects"]]
+        except IndexError:
+            raise CaseError(f"case {case['name']}: the scene has no object {max(case['objects'])}")
+
     # Crop empty leading lines
     # Hand-built scenes lose the lines before their first object to save simulated time.
     crop = case.get("crop", 0)
@@ -178,9 +191,7 @@ def prepare_scene(case):
         description[key] = [current[view] + case.get(key, [[], []])[view] for view in (0, 1)]
     description["losses"] = [[view, start - crop, stop - crop]
                              for view, start, stop in description.get("losses", [])] + losses
-    if "lines" in case:
-        if case["lines"] < description["lines"]:
-            raise CaseError(f"case {case['name']}: {case['lines']} lines cut the scene short")
+    if "lines" in case and (trimmed or case["lines"] > description["lines"]):
         description["lines"] = case["lines"]
     description["first_line"] = case["start_line"]
     description["first_slot"] = case["start_line"] % RING_SLOTS
@@ -301,11 +312,12 @@ def configuration_writes(board, directory, case):
              "array_bound", "command_margin", "line_period", "default_action"]
     values = dict(zip(names, settings))
     valve_table = settings[len(names):]
-    writes = []
+    camera_writes = [[], []]
 
     # Load both camera domains
     # The coefficients go into bank 1, which is not in use after power-on, and are switched in.
     for view, name in enumerate("ab"):
+        writes = camera_writes[view]
         coefficients = read_words(directory / f"coefficients_{name}.hex", 9)
         high = None
         for x, word in enumerate(coefficients):
@@ -320,18 +332,19 @@ def configuration_writes(board, directory, case):
                        values[f"x_low_{name}"] | (values[f"x_high_{name}"] << 16)))
         writes.append((board.address("labeler", "MIN_AREA", view), values["min_area"]))
 
-    # Load core control and network
+    # Load core control
+    writes = []
     for register, key in (("SKEW_WINDOW", "window"), ("CUT_BOUND", "cut_bound"),
                           ("ARRAY_BOUND", "array_bound"), ("COMMAND_MARGIN", "command_margin"),
                           ("DEFAULT_ACTION", "default_action")):
         writes.append((board.address("core_control", register), values[key]))
     for index, action in enumerate(valve_table):
         writes.append((board.address("core_control", "VALVE_TABLE", offset=index), action))
-    writes += network_writes(board)
     writes.append((board.address("core_timing", "TRIGGER_PERIOD"), values["line_period"]))
     if case.get("patches"):
-        writes.append((board.host_register("PATCH_EXPORT"), 1))
-    return writes, values
+        control = board.field("stream_control", "results") | board.field("stream_control", "patches")
+        writes.append((board.host_register("STREAM_CONTROL"), control))
+    return camera_writes, writes, values
 
 
 def counter_reads(board, directory, case):
@@ -367,6 +380,22 @@ def counter_reads(board, directory, case):
             reads.append((board.address("cutter", "ABORTED", view), 0, 0xFFFFFFFF, f"CUTTER_{name.upper()}_ABORTED"))
         for register in ("DROPPED_A", "DROPPED_B", "STRAY", "REFUSED"):
             reads.append((board.address("sram_controller", register), 0, 0xFFFFFFFF, f"SRAM_{register}"))
+        for register in ("RESULT_DROPPED", "PATCH_DROPPED", "FRAMES_BAD", "COMMANDS_DROPPED"):
+            reads.append((board.host_register(register), 0, 0xFFFFFFFF, register))
+    reads.append((board.host_register("LOST_OBJECTS"), 0, 0xFFFFFFFF, "LOST_OBJECTS"))
+
+    # Show the unit's own figures
+    # These have no expected value and are read for the log only.
+    shown = [("classifier", "STATUS", None), ("classifier", "JOB_CYCLES", None), ("core_control", "STATUS", None),
+             ("core_control", "PEAKS", None), ("core_control", "RECORD_PEAK", None),
+             ("sram_controller", "PEAK", None), ("sram_controller", "LINES_A", None),
+             ("sram_controller", "LINES_B", None)]
+    for view in (0, 1):
+        shown += [("cutter", "LONGEST_CYCLES", view), ("receiver", "LOCKS", view), ("receiver", "GOOD_LINES", view),
+                  ("labeler", "PEAK", view)]
+    for unit, register, view in shown:
+        suffix = "" if view is None else f"_{'AB'[view]}"
+        reads.append((board.address(unit, register, view), 0, 0, f"{unit.upper()}_{register}{suffix}"))
     return reads
 
 
@@ -390,21 +419,31 @@ def camera_lines(case):
 
 
 def link_lines(board):
+    scratch, _ = board.scratch()
     return [
         f"address {board.link('host_mac')} {board.link('host_ip')} {board.link('board_mac')} "
         f"{board.link('board_ip')}",
         f"ports {board.link('command_port')} {board.link('host_port')} {board.link('stream_source_port')}",
+        f"scratch {scratch:08x}",
     ]
+
+
+def open_line(board):
+    return f"open {board.host_value('BOARD_ID'):08x}"
 
 
 def smoke_script(case, board):
     core_ppm, host_ppm = case["oscillators"]
     lines = [f"case {case['name']}", f"oscillators {core_ppm} {host_ppm}", f"phy {case['phy_ppm']}"]
     lines += camera_lines(case)
-    lines += ["power_up 300", f"line_period {LINE_PERIOD}", "triggers 8"]
     try:
         lines += link_lines(board)
-        lines += ["arp 500", f"open {BOARD_ID_VALUE}"]
+        lines += [f"phy_reset {PHY_RESET_CYCLES}", "power_up 300", f"line_period {LINE_PERIOD}", "triggers 8",
+                  "arp 500", open_line(board)]
+        lines += [f"read {board.host_register(name):08x} {board.host_value(name):08x} ffffffff {name}"
+                  for name in ("VERSION", "SERIAL_A_DIVISOR")]
+        lines.append(f"read {board.host_register('COMMAND_PORT'):08x} {board.link('command_port'):08x} "
+                     f"ffffffff COMMAND_PORT")
     except CaseError as error:
         lines.append(f"missing {error}")
     lines.append("end")
@@ -413,7 +452,7 @@ def smoke_script(case, board):
 
 def scene_script(case, board, directory, scene):
     core_ppm, host_ppm = case["oscillators"]
-    writes, values = configuration_writes(board, directory, case)
+    camera_writes, core_writes, values = configuration_writes(board, directory, case)
     lines = [f"case {case['name']}", "stop_on_error", f"oscillators {core_ppm} {host_ppm}",
              f"phy {case['phy_ppm']}"]
     lines += camera_lines(case)
@@ -421,9 +460,23 @@ def scene_script(case, board, directory, scene):
         lines.append(f"camera {case['absent']} disconnect")
     lines += [f"files {directory}", f"results {'patches' if case.get('patches') else 'none'}"]
     lines += link_lines(board)
-    lines += ["power_up 300", "triggers 4", "arp 500", f"open {BOARD_ID_VALUE}"]
-    lines += [f"write {address:08x} {value:08x}" for address, value in writes]
+    lines += [f"phy_reset {PHY_RESET_CYCLES}", "power_up 300", "arp 500", open_line(board)]
+    for view in (0, 1):
+        if case.get("absent") != view:
+            lines += [f"write {address:08x} {value:08x}" for address, value in camera_writes[view]]
+    lines += [f"write {address:08x} {value:08x}" for address, value in core_writes]
     lines.append(f"line_period {values['line_period']}")
+
+    # Plug in an absent camera, then load its domain
+    # The domain is held in reset while its clock is lost, so its registers answer BUS_ERROR until
+    # then. It must lock within the requirement's 1,000 lines.
+    if "absent" in case:
+        view = case["absent"]
+        lines.append(f"read_error {board.address('flat_field', 'BANK', view):08x} camera_{'ab'[view]}_absent")
+        lines.append(f"camera {view} connect")
+        lines.append(f"poll {board.address('receiver', 'STATUS', view):08x} 00000001 00000001 40000 "
+                     f"camera_{'ab'[view]}_locked")
+        lines += [f"write {address:08x} {value:08x}" for address, value in camera_writes[view]]
 
     # Check the ring slot
     lines.append(f"check_slot {board.address('core_timing', 'LINE'):08x} {board.address('core_timing', 'SLOT'):08x}")
@@ -435,13 +488,12 @@ def scene_script(case, board, directory, scene):
                          f"camera_{'ab'[view]}_locked")
     lines.append(f"arm {case['start_line']} {scene.lines}")
 
-    # Plug in an absent camera
-    # It must lock within the requirement's 1,000 lines.
-    if "absent" in case:
-        view = case["absent"]
-        lines.append(f"camera {view} connect")
-        lines.append(f"poll {board.address('receiver', 'STATUS', view):08x} 00000001 00000001 40000 "
-                     f"camera_{'ab'[view]}_locked")
+    # Load the network while the first lines pass
+    # The classifier takes the new bank at its first start, which comes many lines later, and the
+    # reads after the load show that no job has started yet.
+    lines += [f"write {address:08x} {value:08x}" for address, value in network_writes(board)]
+    lines.append(f"read {board.address('classifier', 'STATUS'):08x} 00000002 00000002 CLASSIFIER_SWITCH_PENDING")
+    lines.append(f"read {board.address('classifier', 'JOB_COUNT'):08x} 00000000 ffffffff CLASSIFIER_JOBS_BEFORE")
 
     # Add events in line order
     events = []
@@ -450,11 +502,14 @@ def scene_script(case, board, directory, scene):
     for step in case.get("host", []):
         events.append((step["at"], host_step_lines(board, step["step"])))
     for at, steps in sorted(events, key=lambda event: event[0]):
+        if at < NETWORK_LINES:
+            raise CaseError(f"case {case['name']}: an event at line {at} falls inside the network load, which "
+                            f"takes the scene's first {NETWORK_LINES} lines")
         lines.append(f"line {at} {40 * (at + 100)}")
         lines += steps
 
     lines.append(f"line {scene.lines - 1} {40 * (scene.lines + 100)}")
-    lines.append("drain 5000")
+    lines += ["drain 5000", "counters"]
     lines += [f"read {address:08x} {value:08x} {mask:08x} {name}"
               for address, value, mask, name in counter_reads(board, directory, case)]
     lines.append("end")
@@ -463,31 +518,34 @@ def scene_script(case, board, directory, scene):
 
 def host_step_lines(board, step):
     """A repeated command, a host restart with a late duplicate, or the protocol's vectors."""
-    board_id = BOARD_ID_VALUE
+    scratch, restore = board.scratch()
+    board_id = f"{board.host_value('BOARD_ID'):08x}"
     if step == "repeat":
-        return [f"write {SCRATCH:08x} 0000a5a5", "flush", "repeat",
-                f"read {SCRATCH:08x} 0000a5a5 ffffffff scratch_after_repeat", "repeat"]
+        return [f"write {scratch:08x} 0000a5a5", "flush", "repeat",
+                f"read {scratch:08x} 0000a5a5 ffffffff scratch_after_repeat", "repeat",
+                f"write {scratch:08x} {restore:08x}", "flush"]
     if step == "restart":
-        return [f"write {SCRATCH:08x} 0000a1a1", "flush", f"restart {board_id}",
-                f"write {SCRATCH:08x} 0000b1b1", "flush", "stale",
-                f"read {SCRATCH:08x} 0000b1b1 ffffffff scratch_after_stale"]
+        return [f"write {scratch:08x} 0000a1a1", "flush", f"restart {board_id}",
+                f"write {scratch:08x} 0000b1b1", "flush", "stale",
+                f"read {scratch:08x} 0000b1b1 ffffffff scratch_after_stale",
+                f"write {scratch:08x} {restore:08x}", "flush"]
     vectors = sorted(PROTOCOL_VECTORS.glob("host_*.vec"))
     if not vectors:
         raise CaseError(f"no host protocol vectors in {PROTOCOL_VECTORS}")
     return (["malformed"] + [f"vector {path.relative_to(REPOSITORY)}" for path in vectors]
-            + [f"restart {board_id}"])
+            + [f"restart {board_id}", f"write {scratch:08x} {restore:08x}", "flush"])
 
 
 def reset_lines(board, reset, case):
     """Hold one domain in reset for some lines, then access it at once after the release."""
-    bit = DOMAINS.index(reset["domain"])
+    bit = board.field("domain_reset_bits", reset["domain"])
     register = board.host_register("DOMAIN_RESET")
     probe = {
         "cam_a": board.address("receiver", "STATUS", 0),
         "cam_b": board.address("receiver", "STATUS", 1),
         "sram": board.address("sram_controller", "STATUS"),
         "core": board.address("core_control", "SKEW_WINDOW"),
-        "rx": BOARD_ID,
+        "rx": board.host_register("BOARD_ID"),
     }[reset["domain"]]
     lines = [f"write {register:08x} {1 << bit:08x}", "flush"]
     if reset["domain"] != "rx":
@@ -519,8 +577,26 @@ def platform_files():
     return [REPOSITORY / path for path in (REPOSITORY / "rtl" / "platform" / "sim.f").read_text().split()]
 
 
-def up_to_date(target, sources):
-    return target.exists() and target.stat().st_mtime > max(path.stat().st_mtime for path in sources)
+def content_key(command, sources):
+    """Digest of the tool's version, the command and every source, so a fresh checkout keeps the build."""
+    digest = hashlib.sha256()
+    option = "-V" if command[0] == "iverilog" else "--version"
+    version = subprocess.run([command[0], option], capture_output=True, text=True).stdout
+    digest.update(version.encode())
+    digest.update("\0".join(command).encode())
+    for path in sources:
+        digest.update(str(path.relative_to(REPOSITORY)).encode())
+        digest.update(path.read_bytes())
+    return digest.hexdigest()
+
+
+def cached(binary, key):
+    stamp = binary.parent / f"{binary.name}.key"
+    return binary.exists() and stamp.exists() and stamp.read_text() == key
+
+
+def store_key(binary, key):
+    (binary.parent / f"{binary.name}.key").write_text(key)
 
 
 def compile_step(command, log, what):
@@ -536,14 +612,15 @@ def compile_step(command, log, what):
 
 def build(jobs):
     sources = [REPOSITORY / path for path in TESTBENCH_SOURCES] + platform_files() + rtl_files()
-    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps"] + VERILATOR_WARNINGS
+    command = (["verilator", "--binary", "--timing", "--assert", "--timescale", "1ps/1ps"] + VERILATOR_OPTIMIZE
+               + VERILATOR_WARNINGS
                + ["-Wno-fatal", "--top-module", "tb_balasore", f"-GPLL_LOCK_TIME_NS={PLL_LOCK_TIME_NS}",
                   "-Mdir", str(VERILATOR_DIRECTORY / "obj"), "-o", str(BINARY), "-f", "rtl/platform/sim.f"]
                + rtl_arguments() + TESTBENCH_SOURCES)
 
     # Rebuild on a new source or command
-    stamp = VERILATOR_DIRECTORY / "command.txt"
-    if up_to_date(BINARY, sources) and stamp.exists() and stamp.read_text() == " ".join(command):
+    key = content_key(command, sources + [REPOSITORY / "rtl" / "platform" / "sim.f", CORE_FILE_LIST])
+    if cached(BINARY, key):
         print(f"run_top: Verilator binary {BINARY} is up to date", flush=True)
         return
     VERILATOR_DIRECTORY.mkdir(parents=True, exist_ok=True)
@@ -551,7 +628,7 @@ def build(jobs):
                  f"Verilator build of {BINARY.name}")
     if not BINARY.exists():
         raise CaseError(f"Verilator wrote no {BINARY}")
-    stamp.write_text(" ".join(command))
+    store_key(BINARY, key)
 
 
 # Self-tests
@@ -575,18 +652,24 @@ HOST_LINK_FAULTS = {
     "replay": "not executed",
     "closed": "expected STALE",
     "format": "malformed command answered",
+    "identification": "IPv4 identification",
+    "stream_gap": "records sent before",
+    "fragment": "where fragment",
 }
 
 
 def self_test_binary(name, sources, jobs):
     directory = BUILD / "selftest"
     binary = directory / name
-    if not up_to_date(binary, [REPOSITORY / path for path in sources] + [Path(__file__)]):
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps"]
+               + VERILATOR_WARNINGS + ["--top-module", name, "-Mdir", str(directory / f"{name}_obj"),
+                                       "-o", str(binary)] + sources)
+    key = content_key(command, [REPOSITORY / path for path in sources])
+    if not cached(binary, key):
         directory.mkdir(parents=True, exist_ok=True)
-        command = (["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ps/1ps"]
-                   + VERILATOR_WARNINGS + ["--top-module", name, "-Mdir", str(directory / f"{name}_obj"),
-                                           "-o", str(binary)] + sources)
-        compile_step(command, directory / f"{name}.build.log", f"Verilator build of {name}")
+        compile_step(command[:3] + ["-j", str(jobs)] + command[3:], directory / f"{name}.build.log",
+                     f"Verilator build of {name}")
+        store_key(binary, key)
     return binary
 
 
@@ -641,12 +724,13 @@ def icarus():
     directory.mkdir(parents=True, exist_ok=True)
     vvp = directory / "tb_balasore.vvp"
     sources = [REPOSITORY / path for path in TESTBENCH_SOURCES] + platform_files() + rtl_files()
-    if not up_to_date(vvp, sources):
-        rtl = rtl_arguments("-c")
-        command = (["iverilog", "-g2012", "-Wall", "-Wno-timescale", "-o", str(vvp),
-                    "-s", "tb_balasore", f"-Ptb_balasore.PLL_LOCK_TIME_NS={PLL_LOCK_TIME_NS}",
-                    "-c", "rtl/platform/sim.f"] + rtl + TESTBENCH_SOURCES)
+    command = (["iverilog", "-g2012", "-Wall", "-Wno-timescale", "-o", str(vvp),
+                "-s", "tb_balasore", f"-Ptb_balasore.PLL_LOCK_TIME_NS={PLL_LOCK_TIME_NS}",
+                "-c", "rtl/platform/sim.f"] + rtl_arguments("-c") + TESTBENCH_SOURCES)
+    key = content_key(command, sources)
+    if not cached(vvp, key):
         compile_step(command, directory / "build.log", "Icarus compile of tb_balasore")
+        store_key(vvp, key)
     script = directory / "script.txt"
     script.write_text("".join(f"{text}\n" for text in ICARUS_SCRIPT))
     verdicts = []
@@ -709,6 +793,21 @@ def run_case(case, script_path, log_path, timeout_s):
     return verdict, elapsed
 
 
+# A case may end its scene early to save simulated time, but only where the model gives the whole
+# scene the same jobs, commands, records and patches.
+COMPARED_FILES = ("jobs.hex", "commands.hex", "results.hex", "patches.hex")
+
+
+def same_outcome(case, directory, full):
+    reference = directory / "full_scene"
+    print(f"{case['name']}: model of the whole scene of {full.lines} lines into {reference}", flush=True)
+    run_scene(full, model_config(case)).write_expected(reference)
+    for name in COMPARED_FILES:
+        if (directory / name).read_text() != (reference / name).read_text():
+            raise CaseError(f"case {case['name']}: {name} of {case['lines']} lines differs from the whole "
+                            f"scene's, so the scene cannot end early")
+
+
 def prepare(case, board):
     """Expected files and script of one case, or the reason it cannot run."""
     directory = BUILD / case["name"]
@@ -720,6 +819,9 @@ def prepare(case, board):
         print(f"{case['name']}: {scene.lines} lines from line {scene.first_line}, running the model", flush=True)
         result = run_scene(scene, model_config(case))
         result.write_expected(directory)
+        full = prepare_scene(case, trimmed=False)
+        if full.lines > scene.lines:
+            same_outcome(case, directory, full)
         summary = result.summary()
         causes = ", ".join(f"{name} {count}" for name, count in summary["causes"].items() if count)
         print(f"{case['name']}: {summary['jobs']} jobs ({causes or 'none'})", flush=True)
@@ -737,6 +839,8 @@ def prepare(case, board):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names, every CI case when none is given")
+    parser.add_argument("--short", action="store_true", help="every short case, those of CI among them")
+    parser.add_argument("--case-list", default=str(CASES), help="the case list, tb/top/cases/cases.json by default")
     parser.add_argument("--full", action="store_true", help="the full-length cases instead of the CI cases")
     parser.add_argument("--prepare-only", action="store_true", help="write the expected files and scripts only")
     parser.add_argument("--selftest", action="store_true", help="the scoreboards against planted faults only")
@@ -749,7 +853,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        cases = load_cases()
+        cases = load_cases(arguments.case_list)
         board = board_map()
     except (CaseError, KeyError, ValueError) as error:
         print(f"run_top: {error}", flush=True)
@@ -766,12 +870,13 @@ def main():
     names = {case["name"] for case in cases}
     for name in arguments.cases:
         if name not in names:
-            print(f"run_top: no case {name} in {CASES}", flush=True)
+            print(f"run_top: no case {name} in {arguments.case_list}", flush=True)
             return 1
     if arguments.cases:
         selected = [case for case in cases if case["name"] in arguments.cases]
     else:
-        selected = [case for case in cases if case["ci"] != arguments.full]
+        groups = ("full",) if arguments.full else ("ci", "short") if arguments.short else ("ci",)
+        selected = [case for case in cases if case["group"] in groups]
 
     verdicts = []
     scripts = {}

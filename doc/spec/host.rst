@@ -194,9 +194,12 @@ Address  Name                 Access  Contents
 0x000A   COMMANDS_DROPPED     R       commands that found both buffers full
 0x000B   FRAMES_SENT          R       frames sent
 0x000C   RXC_COUNT            R       RXC cycles in the last window of 4,096 host clocks
-0x0010   MAC_HIGH             RW      bits 15:0 are bits 47:32 of the MAC address
-0x0011   MAC_LOW              RW      bits 31:0 of the MAC address
-0x0012   IPV4_ADDRESS         RW      the board's IPv4 address
+0x0010   MAC_HIGH             RW      bits 15:0 are bits 47:32 of the MAC address,
+                                      0x0200 at power on
+0x0011   MAC_LOW              RW      bits 31:0 of the MAC address, 0x00000001 at
+                                      power on
+0x0012   IPV4_ADDRESS         RW      the board's IPv4 address, 192.168.10.2
+                                      (0xC0A80A02) at power on
 0x0013   COMMAND_PORT         R       7000
 0x0018   PHY_CONTROL          RW      bit 0 holds the PHY in reset
 0x0019   MDIO_COMMAND         W       starts a frame: bits 15:0 data, 20:16 register,

@@ -13,6 +13,7 @@ module nobl_sram #(
   parameter longint OUTPUT_HOLD_PS = 1500,
   parameter longint CLOCK_TO_LOW_Z_PS = 1500,
   parameter longint CLOCK_TO_HIGH_Z_PS = 3000,
+  parameter longint BOARD_DELAY_PS = 0,
   parameter bit CHECK_TIMING = 1'b1
 ) (
   input wire clk,
@@ -63,6 +64,47 @@ module nobl_sram #(
   logic owned = 1'b0;
 
   assign dq = drive_enable ? drive_value : 36'bz;
+
+  // Schedule output changes
+  // BOARD_DELAY_PS stands for the controller's clock to output and both trace flights. The inputs are
+  // sampled at the pins as they are, because every controller output has that delay alike, and only
+  // the read data reaches the controller that much later. Each output change waits in a queue of its
+  // own, because a delay can span more than a clock period and in Verilator 5.046 a delayed assignment
+  // that is issued again drops all but one of its pending events.
+  longint drive_at [$];
+  logic [35:0] drive_to [$];
+  bit drive_on [$];
+  longint owned_at [$];
+  bit owned_to [$];
+
+  function automatic void schedule_drive(input longint delay, input bit enable, input logic [35:0] value);
+    drive_at.push_back(longint'($time) + delay + BOARD_DELAY_PS);
+    drive_on.push_back(enable);
+    drive_to.push_back(value);
+  endfunction
+
+  function automatic void schedule_owned(input longint delay, input bit level);
+    owned_at.push_back(longint'($time) + delay + BOARD_DELAY_PS);
+    owned_to.push_back(level);
+  endfunction
+
+  always begin
+    wait (drive_at.size() > 0);
+    if (drive_at[0] > longint'($time)) #(drive_at[0] - longint'($time));
+    if (drive_on[0]) drive_value = drive_to[0];
+    drive_enable = drive_on[0];
+    void'(drive_at.pop_front());
+    void'(drive_on.pop_front());
+    void'(drive_to.pop_front());
+  end
+
+  always begin
+    wait (owned_at.size() > 0);
+    if (owned_at[0] > longint'($time)) #(owned_at[0] - longint'($time));
+    owned = owned_to[0];
+    void'(owned_at.pop_front());
+    void'(owned_to.pop_front());
+  end
 
   // Record input changes
   longint address_changed = NEVER;
@@ -156,18 +198,14 @@ module nobl_sram #(
     end
 
     // Launch read data
-    //
-    // Each delayed assignment below lands before the next edge issues it again, because in Verilator
-    // 5.046 a statement that is issued again drops all but one of its pending events.
-    drive_enable <= #(OUTPUT_HOLD_PS) 1'b0;
+    schedule_drive(OUTPUT_HOLD_PS, 1'b0, 36'h0);
     if (stage1_valid && !stage1_write) begin
       data = memory[stage1_address];
       reads++;
-      owned <= #(CLOCK_TO_LOW_Z_PS) 1'b1;
-      drive_value <= #(CLOCK_TO_OUTPUT_PS) data;
-      drive_enable <= #(CLOCK_TO_OUTPUT_PS) 1'b1;
+      schedule_owned(CLOCK_TO_LOW_Z_PS, 1'b1);
+      schedule_drive(CLOCK_TO_OUTPUT_PS, 1'b1, data);
     end else begin
-      owned <= #(CLOCK_TO_HIGH_Z_PS) 1'b0;
+      schedule_owned(CLOCK_TO_HIGH_Z_PS, 1'b0);
     end
 
     // Shift the pipeline

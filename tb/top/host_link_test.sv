@@ -110,7 +110,7 @@ module host_link_test
     for (int i = 0; i < reply.size(); i++) transmit.push_back(reply[i]);
     for (int i = 0; i < 4; i++) transmit.push_back(crc[8 * i +: 8]);
     while (transmit_valid.size() < transmit.size()) transmit_valid.push_back(1'b1);
-    for (int i = 0; i < GAP_BYTES; i++) begin
+    for (int i = 0; i < BOARD_GAP_CYCLES; i++) begin
       transmit.push_back(8'h00);
       transmit_valid.push_back(1'b0);
     end
@@ -197,6 +197,7 @@ module host_link_test
     logic [7:0] response [$];
     base = 42;
     port = int'({frame[34], frame[35]});
+    host_port = port;
     length = int'({frame[38], frame[39]}) - 8;
     command_session = little_word(base);
     command_sequence = little_word(base + 4);
@@ -267,12 +268,16 @@ module host_link_test
     udp_reply(port, response);
   endfunction
 
-  function automatic void udp_reply(input int port, input logic [7:0] response [$]);
+  logic [15:0] identification = 16'h7F00;
+  int host_port = 0;
+
+  function automatic void udp_reply(input int port, input logic [7:0] response [$], input int source_port = COMMAND_PORT);
     logic [31:0] sum;
     int start;
     start = reply.size();
     put(32'h4500_0000 | 32'(IPV4_HEADER + UDP_HEADER + response.size()), 4);
-    put(32'h0000_4000, 4);
+    put({identification, 16'h4000}, 4);
+    if (bad != "identification") identification++;
     put(32'h4011_0000, 4);
     put(BOARD_IP, 4);
     put(HOST_IP, 4);
@@ -281,12 +286,90 @@ module host_link_test
     reply[start + 10] = ~sum[15:8];
     reply[start + 11] = ~sum[7:0];
     if (bad == "checksum") reply[start + 11] ^= 8'h01;
-    put(32'(COMMAND_PORT), 2);
+    put(32'(source_port), 2);
     put(32'(port), 2);
     put(32'(UDP_HEADER + response.size()), 2);
     put(32'h0, 2);
     for (int i = 0; i < response.size(); i++) reply.push_back(response[i]);
     send_reply();
+  endfunction
+
+  // Send stream records
+  // Records go out in fragments of 364 words behind the three-word stream header, with the result
+  // stream's datagrams between a patch record's fragments.
+  int sent_records [2] = '{0, 0};
+
+  function automatic void stream_fragment(input int stream, input logic [31:0] record [$], input int fragment);
+    logic [7:0] datagram [$];
+    logic [31:0] word;
+    int first;
+    int count;
+    first = FRAGMENT_WORDS * fragment;
+    count = record.size() - first;
+    if (count > FRAGMENT_WORDS) count = FRAGMENT_WORDS;
+    for (int w = 0; w < STREAM_HEADER_WORDS + count; w++) begin
+      if (w == 0) word = {16'(record.size()), 8'(fragment + ((bad == "fragment" && fragment == 2) ? 1 : 0)), 8'(stream)};
+      else if (w == 1) word = 32'(sent_records[stream - 1] + ((bad == "stream_gap" && stream == 1) ? 1 : 0));
+      else if (w == 2) word = 32'h0;
+      else word = record[first + w - STREAM_HEADER_WORDS];
+      for (int i = 0; i < 4; i++) datagram.push_back(word[8 * i +: 8]);
+    end
+    ethernet(ETHERTYPE_IPV4);
+    udp_reply(host_port, datagram, STREAM_PORT);
+  endfunction
+
+  function automatic void result_record(input int job, output logic [31:0] record [$]);
+    record.delete();
+    record.push_back({8'h0, RECORD_RESULT, 16'(RESULT_WORDS)});
+    record.push_back(32'(job));
+    for (int i = 2; i < RESULT_WORDS; i++) record.push_back(32'(1000 * job + i));
+  endfunction
+
+  task automatic send_records();
+    logic [31:0] result [$];
+    logic [31:0] patch [$];
+    patch.push_back({8'h0, RECORD_PATCH, 16'(PATCH_WORDS)});
+    patch.push_back(32'd7);
+    for (int i = 2; i < PATCH_WORDS; i++) patch.push_back(32'hA500_0000 + 32'(i));
+    for (int fragment = 0; fragment < 5; fragment++) begin
+      stream_fragment(2, patch, fragment);
+      if (fragment == 1 || fragment == 3) begin
+        result_record(sent_records[0], result);
+        stream_fragment(1, result, 0);
+        sent_records[0]++;
+      end
+    end
+    sent_records[1]++;
+    wait (transmit.size() == 0);
+    #(2000000);
+  endtask
+
+  // Check the records that reached the host
+  function automatic bit records_match();
+    logic [31:0] expected [$];
+    logic [31:0] result [$];
+    for (int job = 0; job < 2; job++) begin
+      expected.push_back(32'd1);
+      expected.push_back(32'(RESULT_WORDS));
+      result_record(job, result);
+      for (int i = 0; i < result.size(); i++) expected.push_back(result[i]);
+    end
+    expected.push_back(32'd2);
+    expected.push_back(32'(PATCH_WORDS));
+    expected.push_back({8'h0, RECORD_PATCH, 16'(PATCH_WORDS)});
+    expected.push_back(32'd7);
+    for (int i = 2; i < PATCH_WORDS; i++) expected.push_back(32'hA500_0000 + 32'(i));
+    if (phy.stream_words.size() != expected.size()) begin
+      $display("host_link_test: %0d stream words, expected %0d", phy.stream_words.size(), expected.size());
+      return 1'b0;
+    end
+    foreach (expected[i]) begin
+      if (phy.stream_words[i] != expected[i]) begin
+        $display("host_link_test: stream word %0d %h, expected %h", i, phy.stream_words[i], expected[i]);
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // Run the host model
@@ -360,6 +443,10 @@ module host_link_test
     expect_true(ok, "malformed command answered FORMAT");
     phy.register_read(SCRATCH, value, status, ok);
     expect_true(ok && value == 32'hB1B1, "session unchanged after the malformed command");
+
+    // Take records of both streams
+    send_records();
+    expect_true(records_match(), "two result records and a patch record in five fragments reassembled");
 
     // Play every vector
     foreach (vectors[i]) phy.play_vector(vectors[i]);

@@ -43,12 +43,15 @@ module result_scoreboard
     $fclose(fd);
   endtask
 
+  int received_fd = 0;
+
   task automatic load(input string directory, input bit with_patches);
     logic [31:0] word;
     int fd;
     int count;
     string text;
     logic [7:0] value;
+    received_fd = $fopen({directory, "/received.hex"}, "w");
     read_words({directory, "/results.hex"}, count);
     if (count % RESULT_WORDS != 0) $fatal(1, "%s: results.hex holds %0d words", instance_name, count);
     jobs = count / RESULT_WORDS;
@@ -111,15 +114,30 @@ module result_scoreboard
   endfunction
 
   // Assemble records by length
+  // Each stream has its own assembly, because the board interleaves the two streams' datagrams.
   logic [31:0] record [$];
+  logic [31:0] result_assembly [$];
+  logic [31:0] patch_assembly [$];
   int records = 0;
   int result_records = 0;
   int patch_records = 0;
 
+  // Keep what arrived beside the expected files
+  function automatic void keep_record();
+    if (received_fd == 0) return;
+    $fwrite(received_fd, "// stream record of %0d words\n", record.size());
+    for (int i = 0; i < record.size(); i++) $fwrite(received_fd, "%h\n", record[i]);
+  endfunction
+
+  // Number jobs again after a core reset
+  // The core control counts jobs from 0 again after a core reset, so the testbench adds the jobs
+  // finished before it to every later job number.
+  int job_offset = 0;
+
   function automatic void check_result();
     int job;
     logic [31:0] expected [RESULT_WORDS];
-    job = int'(record[1]);
+    job = int'(record[1]) + job_offset;
     result_records++;
     if (job >= jobs) begin
       report_error($sformatf("result record of job %0d, only %0d jobs expected", job, jobs));
@@ -128,6 +146,7 @@ module result_scoreboard
     if (result_seen[job] != 0) report_error($sformatf("second result record of job %0d", job));
     result_seen[job]++;
     for (int i = 0; i < RESULT_WORDS; i++) expected[i] = expected_words[RESULT_WORDS * job + i];
+    expected[1] -= 32'(job_offset);
 
     // Compare all but the times
     for (int i = 0; i < RESULT_WORDS; i++) begin
@@ -165,7 +184,7 @@ module result_scoreboard
     logic [31:0] word;
     logic [7:0] value;
     int wrong;
-    job = int'(record[1]);
+    job = int'(record[1]) + job_offset;
     patch_records++;
     if (!patches_expected) begin
       report_error($sformatf("patch record of job %0d while export is off", job));
@@ -194,23 +213,41 @@ module result_scoreboard
     if (wrong > 4) report_error($sformatf("job %0d patch has %0d wrong bytes", job, wrong));
   endfunction
 
-  function automatic void push_word(input logic [31:0] word);
+  function automatic void push_word(input int stream, input logic [31:0] word);
     int length;
+    int assembled;
     logic [31:0] header;
-    record.push_back(word);
-    header = record[0];
+    logic [7:0] kind;
+    if (stream != 1 && stream != 2) begin
+      report_error($sformatf("word %h of stream %0d", word, stream));
+      return;
+    end
+    if (stream == 1) result_assembly.push_back(word);
+    else patch_assembly.push_back(word);
+    header = (stream == 1) ? result_assembly[0] : patch_assembly[0];
+    assembled = (stream == 1) ? result_assembly.size() : patch_assembly.size();
+    kind = header[23:16];
     length = int'(header[15:0]);
-    if (record.size() == 1) begin
-      if (!((header[23:16] == RECORD_RESULT && length == RESULT_WORDS)
-            || (header[23:16] == RECORD_PATCH && length == PATCH_WORDS)) || header[31:24] != 8'h0) begin
-        report_error($sformatf("stream word %h where a record header was due", word));
-        record.delete();
+    if (assembled == 1) begin
+      if (!((kind == RECORD_RESULT && length == RESULT_WORDS) || (kind == RECORD_PATCH && length == PATCH_WORDS))
+          || header[31:24] != 8'h0 || kind != 8'(stream)) begin
+        report_error($sformatf("stream %0d word %h where a record header was due", stream, word));
+        if (stream == 1) result_assembly.delete();
+        else patch_assembly.delete();
       end
       return;
     end
-    if (record.size() < length) return;
+    if (assembled < length) return;
     records++;
-    if (header[23:16] == RECORD_RESULT) check_result();
+    if (stream == 1) begin
+      record = result_assembly;
+      result_assembly.delete();
+    end else begin
+      record = patch_assembly;
+      patch_assembly.delete();
+    end
+    keep_record();
+    if (kind == RECORD_RESULT) check_result();
     else check_patch();
     record.delete();
   endfunction
@@ -220,7 +257,10 @@ module result_scoreboard
   int missing_patches = 0;
 
   function automatic void finish();
-    if (record.size() != 0) report_error($sformatf("stream ended inside a record after %0d words", record.size()));
+    if (result_assembly.size() != 0)
+      report_error($sformatf("result stream ended inside a record after %0d words", result_assembly.size()));
+    if (patch_assembly.size() != 0)
+      report_error($sformatf("patch stream ended inside a record after %0d words", patch_assembly.size()));
     for (int j = 0; j < jobs; j++) begin
       checks++;
       if (result_seen[j] == 0) begin

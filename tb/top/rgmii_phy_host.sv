@@ -32,25 +32,26 @@ module rgmii_phy_host
   int arp_replies = 0;
   int arp_requests_answered = 0;
   int datagrams_received = 0;
-  bit verbose = 1'b0;
+  int ignored_responses = 0;
 
   function automatic void report_error(input string text);
     errors++;
     if (errors <= 40) $display("%0t ps %s: ERROR %s", $time, instance_name, text);
   endfunction
 
-  // Addresses, set by the testbench
-  logic [47:0] host_mac = 48'h02_00_00_00_00_01;
-  logic [31:0] host_ip = 32'h0;
+  // Addresses and ports, set by the testbench
+  int command_port = COMMAND_PORT;
+  int stream_port = STREAM_PORT;
+  int host_port = 50001;
+  logic [47:0] host_mac = 48'h02_00_00_00_00_10;
+  logic [31:0] host_ip = 32'hC0A8_0A01;
   logic [47:0] board_mac = 48'h0;
   logic [31:0] board_ip = 32'h0;
-  logic [47:0] learned_mac = 48'h0;
   bit board_mac_known = 1'b0;
 
   // Run-time settings
   real rx_ppm = RX_PPM;
   bit rxc_enabled = 1'b1;
-  bit rxc_in_reset = 1'b0;
   real link_delay_us = 2.0;
 
   // Receive pins, PHY to board
@@ -63,7 +64,6 @@ module rgmii_phy_host
   logic [7:0] wire_bytes [$];
   int gap_left = 0;
   bit link_up = 1'b0;
-  longint link_up_ps = 0;
 
   // Bring the link up after reset
   initial begin
@@ -72,7 +72,6 @@ module rgmii_phy_host
       #(longint'(link_delay_us * 1.0e6));
       if (phy_reset_n === 1'b1) begin
         link_up = 1'b1;
-        link_up_ps = $time;
         wait (phy_reset_n !== 1'b1);
       end
       link_up = 1'b0;
@@ -112,37 +111,36 @@ module rgmii_phy_host
   endtask
 
   // Centre the data between clock edges
+  // RXC runs only while the PHY is out of reset.
   initial begin
     real edge_ps;
+    real half_ps;
     logic [7:0] value;
     logic valid;
     rxc = 1'b0;
     rxd = 4'h0;
     rx_ctl = 1'b0;
     forever begin
-      if (!rxc_enabled || (phy_reset_n !== 1'b1 && !rxc_in_reset)) begin
-        rxc = 1'b0;
-        rxd = 4'h0;
-        rx_ctl = 1'b0;
-        wait (rxc_enabled && (phy_reset_n === 1'b1 || rxc_in_reset));
-        edge_ps = real'($time) + RX_SETUP_PS;
-      end else begin
-        edge_ps = real'($time) + RX_SETUP_PS;
-      end
-      while (rxc_enabled && (phy_reset_n === 1'b1 || rxc_in_reset)) begin
+      wait (rxc_enabled && phy_reset_n === 1'b1);
+      edge_ps = real'($time) + RX_SETUP_PS;
+      while (rxc_enabled && phy_reset_n === 1'b1) begin
+        half_ps = CYCLE_PS / (2.0 * (1.0 + rx_ppm * 1.0e-6));
         next_cycle(value, valid);
         rxd = value[3:0];
         rx_ctl = valid;
         #(longint'(edge_ps) - longint'($time));
         rxc = 1'b1;
-        #(longint'(edge_ps + CYCLE_PS / (2.0 * (1.0 + rx_ppm * 1.0e-6)) - RX_SETUP_PS) - longint'($time));
+        #(longint'(edge_ps + half_ps - RX_SETUP_PS) - longint'($time));
         rxd = value[7:4];
         rx_ctl = valid;
-        #(longint'(edge_ps + CYCLE_PS / (2.0 * (1.0 + rx_ppm * 1.0e-6))) - longint'($time));
+        #(longint'(edge_ps + half_ps) - longint'($time));
         rxc = 1'b0;
-        edge_ps += CYCLE_PS / (1.0 + rx_ppm * 1.0e-6);
+        edge_ps += 2.0 * half_ps;
         #(longint'(edge_ps - RX_SETUP_PS) - longint'($time));
       end
+      rxc = 1'b0;
+      rxd = 4'h0;
+      rx_ctl = 1'b0;
     end
   end
 
@@ -154,20 +152,10 @@ module rgmii_phy_host
   int idle_cycles = 1000;
   logic [3:0] low_nibble;
   logic low_enable;
-  longint txc_rise_ps = 0;
-  int txc_rises = 0;
-  real txc_period_sum_ps = 0.0;
-  int txc_periods = 0;
 
   // Sample 2 ns after each edge
   // The PHY's own transmit delay moves its sampling point into the middle of the data.
   always @(posedge txc) begin
-    if (txc_rise_ps != 0 && $time - txc_rise_ps < 20000) begin
-      txc_period_sum_ps += real'($time - txc_rise_ps);
-      txc_periods++;
-    end
-    txc_rise_ps = $time;
-    txc_rises++;
     #(longint'(TX_DELAY_PS));
     low_nibble = txd;
     low_enable = tx_ctl;
@@ -182,10 +170,12 @@ module rgmii_phy_host
     enable = low_enable;
     error = low_enable ^ tx_ctl;
     if ((^{txd, tx_ctl, low_nibble, low_enable} === 1'bx)) begin
-      report_error($sformatf("unknown TXD %h or TX_CTL %b", {txd, low_nibble}, {tx_ctl, low_enable}));
+      if (phy_reset_n === 1'b1) report_error($sformatf("unknown TXD %h or TX_CTL %b", {txd, low_nibble},
+                                                       {tx_ctl, low_enable}));
     end else if (enable) begin
       if (!in_frame) begin
-        if (idle_cycles < GAP_BYTES) report_error($sformatf("inter-frame gap of %0d bytes", idle_cycles));
+        if (idle_cycles < BOARD_GAP_CYCLES)
+          report_error($sformatf("%0d idle cycles after a frame, not %0d", idle_cycles, BOARD_GAP_CYCLES));
         in_frame = 1'b1;
         frame_error = 1'b0;
         frame.delete();
@@ -219,7 +209,7 @@ module rgmii_phy_host
       void'(frame.pop_front());
     end
     if (frame.size() == 0 || frame[0] != 8'hD5) begin
-      report_error("SFD missing");
+      report_error("SFD missing after seven preamble bytes");
       return;
     end
     void'(frame.pop_front());
@@ -242,11 +232,9 @@ module rgmii_phy_host
   // Host stack
 
   // Datagrams from the board
-  logic [7:0] datagram_bytes [$];
-  int datagram_lengths [$];
-  int datagram_source_ports [$];
-  int datagram_destination_ports [$];
-  longint datagram_times [$];
+  logic [7:0] payload_in [$];
+  logic [7:0] response_bytes [$];
+  int response_lengths [$];
 
   function automatic logic [15:0] field16(input int offset);
     return {frame_bytes[offset], frame_bytes[offset + 1]};
@@ -260,25 +248,40 @@ module rgmii_phy_host
     return {field16(offset), field32(offset + 2)};
   endfunction
 
+  // Check the padding
+  // A frame is padded with zeros to 60 bytes, so every byte after the payload is 0.
+  function automatic void check_padding(input int payload_end);
+    for (int i = payload_end; i < frame_bytes.size(); i++) begin
+      if (frame_bytes[i] != 8'h00) begin
+        report_error($sformatf("padding byte %0d of a frame of %0d bytes is %h", i, frame_bytes.size(),
+                               frame_bytes[i]));
+        return;
+      end
+    end
+    if (payload_end < MINIMUM_FRAME && frame_bytes.size() != MINIMUM_FRAME)
+      report_error($sformatf("frame of %0d bytes padded to %0d, not 60", payload_end, frame_bytes.size()));
+    if (payload_end >= MINIMUM_FRAME && frame_bytes.size() != payload_end)
+      report_error($sformatf("frame of %0d bytes carries %0d bytes after its payload", frame_bytes.size(),
+                             frame_bytes.size() - payload_end));
+  endfunction
+
+  // The board only answers, so every frame goes to the host's own address.
   function automatic void handle_frame();
-    logic [47:0] destination;
     logic [15:0] ethertype;
-    destination = field48(0);
     ethertype = field16(12);
-    if (destination != host_mac && destination != 48'hFFFF_FFFF_FFFF) begin
-      report_error($sformatf("frame for %h, not the host", destination));
+    if (field48(0) != host_mac) begin
+      report_error($sformatf("frame for %h, not the host %h", field48(0), host_mac));
       return;
     end
-    if (field48(6) != board_mac) report_error($sformatf("frame from %h, not the board", field48(6)));
+    if (field48(6) != board_mac) report_error($sformatf("frame from %h, not the board %h", field48(6), board_mac));
     if (ethertype == ETHERTYPE_ARP) handle_arp();
     else if (ethertype == ETHERTYPE_IPV4) handle_ipv4();
     else report_error($sformatf("frame of ethertype %h", ethertype));
   endfunction
 
-  // Take ARP replies and requests
+  // Take ARP replies
   function automatic void handle_arp();
-    logic [15:0] operation;
-    if (frame_bytes.size() < ETHERNET_HEADER + 28) begin
+    if (frame_bytes.size() < ETHERNET_HEADER + ARP_BYTES) begin
       report_error("short ARP frame");
       return;
     end
@@ -286,32 +289,32 @@ module rgmii_phy_host
       report_error("ARP frame not Ethernet and IPv4");
       return;
     end
-    operation = field16(20);
-    if (operation == 16'h0002) begin
-      if (field48(22) != board_mac || field32(28) != board_ip || field48(32) != host_mac
-          || field32(38) != host_ip || field48(0) != host_mac) begin
-        report_error($sformatf("ARP reply %h %h for %h %h", field48(22), field32(28), field48(32),
-                               field32(38)));
-        return;
-      end
-      learned_mac = field48(22);
-      board_mac_known = 1'b1;
-      arp_replies++;
-    end else if (operation == 16'h0001) begin
-      if (field32(38) == host_ip) begin
-        send_arp(16'h0002, field48(22), field32(28));
-        arp_requests_answered++;
-      end
-    end else begin
-      report_error($sformatf("ARP operation %0d", operation));
+    check_padding(ETHERNET_HEADER + ARP_BYTES);
+    if (field16(20) != 16'h0002) begin
+      report_error($sformatf("ARP operation %0d from the board, which sends replies only", field16(20)));
+      return;
     end
+    if (field48(22) != board_mac || field32(28) != board_ip || field48(32) != host_mac || field32(38) != host_ip) begin
+      report_error($sformatf("ARP reply %h %h for %h %h", field48(22), field32(28), field48(32), field32(38)));
+      return;
+    end
+    board_mac_known = 1'b1;
+    arp_replies++;
   endfunction
+
+  // Check IPv4 and UDP
+  // Sent datagrams carry don't-fragment, a TTL of 64, an identification that counts every one of
+  // them and a UDP checksum of 0.
+  logic [15:0] last_identification;
+  bit identification_seen = 1'b0;
 
   function automatic void handle_ipv4();
     logic [31:0] sum;
     int total;
     int udp_length;
     int header;
+    int source_port;
+    int destination_port;
     header = ETHERNET_HEADER;
     if (frame_bytes.size() < header + IPV4_HEADER + UDP_HEADER) begin
       report_error("short IPv4 frame");
@@ -328,12 +331,18 @@ module rgmii_phy_host
       return;
     end
     total = int'(field16(header + 2));
-    if (total < IPV4_HEADER + UDP_HEADER || header + total > frame_bytes.size()
-        || (header + total < frame_bytes.size() && header + total > MINIMUM_FRAME)) begin
+    if (total < IPV4_HEADER + UDP_HEADER || header + total > frame_bytes.size()) begin
       report_error($sformatf("IPv4 total length %0d in a frame of %0d bytes", total, frame_bytes.size()));
       return;
     end
-    if ((field16(header + 6) & 16'h3FFF) != 16'h0) report_error("fragmented IPv4 datagram");
+    check_padding(header + total);
+    if (field16(header + 6) != 16'h4000)
+      report_error($sformatf("IPv4 flags and fragment offset %h, not don't-fragment alone", field16(header + 6)));
+    if (frame_bytes[header + 8] != 8'd64) report_error($sformatf("IPv4 TTL %0d, not 64", frame_bytes[header + 8]));
+    if (identification_seen && field16(header + 4) != last_identification + 16'd1)
+      report_error($sformatf("IPv4 identification %h follows %h", field16(header + 4), last_identification));
+    last_identification = field16(header + 4);
+    identification_seen = 1'b1;
     if (frame_bytes[header + 9] != PROTOCOL_UDP) begin
       report_error($sformatf("IPv4 protocol %0d", frame_bytes[header + 9]));
       return;
@@ -343,34 +352,33 @@ module rgmii_phy_host
       return;
     end
 
-    // Check UDP length and checksum
+    // Check UDP length, checksum and ports
     header += IPV4_HEADER;
     udp_length = int'(field16(header + 4));
     if (udp_length != total - IPV4_HEADER) begin
       report_error($sformatf("UDP length %0d in an IPv4 datagram of %0d", udp_length, total));
       return;
     end
-    if (field16(header + 6) != 16'h0) begin
-      sum = checksum_add(32'h0, board_ip[31:16]);
-      sum = checksum_add(sum, board_ip[15:0]);
-      sum = checksum_add(sum, host_ip[31:16]);
-      sum = checksum_add(sum, host_ip[15:0]);
-      sum = checksum_add(sum, 16'(PROTOCOL_UDP));
-      sum = checksum_add(sum, 16'(udp_length));
-      for (int i = 0; i < udp_length; i += 2)
-        sum = checksum_add(sum, {frame_bytes[header + i], (i + 1 < udp_length) ? frame_bytes[header + i + 1] : 8'h00});
-      if (sum[15:0] != 16'hFFFF) begin
-        report_error("UDP checksum");
-        return;
-      end
+    if (field16(header + 6) != 16'h0) report_error($sformatf("UDP checksum %h, not 0", field16(header + 6)));
+    source_port = int'(field16(header));
+    destination_port = int'(field16(header + 2));
+    if (destination_port != host_port) begin
+      report_error($sformatf("datagram from port %0d to port %0d, not the host's %0d", source_port,
+                             destination_port, host_port));
+      return;
     end
-
-    for (int i = UDP_HEADER; i < udp_length; i++) datagram_bytes.push_back(frame_bytes[header + i]);
-    datagram_lengths.push_back(udp_length - UDP_HEADER);
-    datagram_source_ports.push_back(int'(field16(header)));
-    datagram_destination_ports.push_back(int'(field16(header + 2)));
-    datagram_times.push_back($time);
     datagrams_received++;
+    payload_in.delete();
+    for (int i = UDP_HEADER; i < udp_length; i++) payload_in.push_back(frame_bytes[header + i]);
+    if (source_port == command_port) begin
+      for (int i = 0; i < payload_in.size(); i++) response_bytes.push_back(payload_in[i]);
+      response_lengths.push_back(payload_in.size());
+    end else if (source_port == stream_port) begin
+      stream_datagram();
+    end else begin
+      report_error($sformatf("datagram from port %0d, neither the command port %0d nor the stream port %0d",
+                             source_port, command_port, stream_port));
+    end
   endfunction
 
   // Build frames
@@ -398,27 +406,28 @@ module rgmii_phy_host
     build.delete();
   endfunction
 
-  function automatic void send_arp(input logic [15:0] operation, input logic [47:0] target_mac,
-                                   input logic [31:0] target_ip);
+  // Ask for the board's MAC address
+  function automatic void send_arp_request();
     build.delete();
-    put48(operation == 16'h0001 ? 48'hFFFF_FFFF_FFFF : target_mac);
+    put48(48'hFFFF_FFFF_FFFF);
     put48(host_mac);
     put16(ETHERTYPE_ARP);
     put16(16'h0001);
     put16(16'h0800);
     build.push_back(8'd6);
     build.push_back(8'd4);
-    put16(operation);
+    put16(16'h0001);
     put48(host_mac);
     put32(host_ip);
-    put48(operation == 16'h0001 ? 48'h0 : target_mac);
-    put32(target_ip);
+    put48(48'h0);
+    put32(board_ip);
     queue_build();
   endfunction
 
   // Payload of the next datagram
   logic [7:0] payload [$];
   logic [15:0] ip_identification = 16'h1000;
+  bit udp_checksum_on = 1'b1;
 
   function automatic void send_udp(input int source_port, input int destination_port);
     logic [31:0] sum;
@@ -453,71 +462,61 @@ module rgmii_phy_host
     put16(16'(udp_length));
     put16(16'h0000);
     for (int i = 0; i < payload.size(); i++) build.push_back(payload[i]);
-    sum = checksum_add(32'h0, host_ip[31:16]);
-    sum = checksum_add(sum, host_ip[15:0]);
-    sum = checksum_add(sum, board_ip[31:16]);
-    sum = checksum_add(sum, board_ip[15:0]);
-    sum = checksum_add(sum, 16'(PROTOCOL_UDP));
-    sum = checksum_add(sum, 16'(udp_length));
-    for (int i = 0; i < udp_length; i += 2)
-      sum = checksum_add(sum, {build[ETHERNET_HEADER + IPV4_HEADER + i],
-                               (i + 1 < udp_length) ? build[ETHERNET_HEADER + IPV4_HEADER + i + 1] : 8'h00});
-    if (sum[15:0] == 16'hFFFF) sum = 32'h0;
-    build[ETHERNET_HEADER + IPV4_HEADER + 6] = ~sum[15:8];
-    build[ETHERNET_HEADER + IPV4_HEADER + 7] = ~sum[7:0];
+    if (udp_checksum_on) begin
+      sum = checksum_add(32'h0, host_ip[31:16]);
+      sum = checksum_add(sum, host_ip[15:0]);
+      sum = checksum_add(sum, board_ip[31:16]);
+      sum = checksum_add(sum, board_ip[15:0]);
+      sum = checksum_add(sum, 16'(PROTOCOL_UDP));
+      sum = checksum_add(sum, 16'(udp_length));
+      for (int i = 0; i < udp_length; i += 2)
+        sum = checksum_add(sum, {build[ETHERNET_HEADER + IPV4_HEADER + i],
+                                 (i + 1 < udp_length) ? build[ETHERNET_HEADER + IPV4_HEADER + i + 1] : 8'h00});
+      if (sum[15:0] == 16'hFFFF) sum = 32'h0;
+      build[ETHERNET_HEADER + IPV4_HEADER + 6] = ~sum[15:8];
+      build[ETHERNET_HEADER + IPV4_HEADER + 7] = ~sum[7:0];
+    end
     payload.delete();
     queue_build();
   endfunction
 
   // Resolve the board's address
+  // The request goes out again every 50 us, because the board ignores frames until its receive
+  // clock monitor has seen RXC for two windows.
   task automatic resolve_board(input real timeout_us, output bit ok);
     longint limit;
+    longint next_request;
     int replies;
     replies = arp_replies;
-    send_arp(16'h0001, 48'h0, board_ip);
     limit = $time + longint'(timeout_us * 1.0e6);
-    while (arp_replies == replies && $time < limit) #(100000);
+    next_request = $time;
+    while (arp_replies == replies && $time < limit) begin
+      if ($time >= next_request) begin
+        send_arp_request();
+        next_request = $time + 64'd50000000;
+      end
+      #(100000);
+    end
     ok = (arp_replies > replies);
+    #(1000000);
   endtask
 
-  // Take the next datagram
-  logic [7:0] stream_payload [$];
+  // Responses from the board
 
-  int popped_source_port = 0;
-
-  function automatic bit pop_datagram(input int destination_port, input int source_port, input bit to_stream);
-    int skipped;
+  function automatic bit pop_response();
     int length;
-    skipped = 0;
-    for (int d = 0; d < datagram_lengths.size(); d++) begin
-      if (datagram_destination_ports[d] == destination_port && datagram_source_ports[d] == source_port) begin
-        length = datagram_lengths[d];
-        if (to_stream) stream_payload.delete();
-        else payload.delete();
-        for (int i = 0; i < length; i++) begin
-          if (to_stream) stream_payload.push_back(datagram_bytes[skipped]);
-          else payload.push_back(datagram_bytes[skipped]);
-          datagram_bytes.delete(skipped);
-        end
-        popped_source_port = datagram_source_ports[d];
-        datagram_lengths.delete(d);
-        datagram_source_ports.delete(d);
-        datagram_destination_ports.delete(d);
-        datagram_times.delete(d);
-        return 1'b1;
-      end
-      skipped += datagram_lengths[d];
-    end
-    return 1'b0;
+    if (response_lengths.size() == 0) return 1'b0;
+    length = response_lengths.pop_front();
+    payload.delete();
+    for (int i = 0; i < length; i++) payload.push_back(response_bytes.pop_front());
+    return 1'b1;
   endfunction
 
-  task automatic take_datagram(input int destination_port, input int from_port, input real timeout_us,
-                               output bit ok, output int source_port);
+  task automatic take_response(input real timeout_us, output bit ok);
     longint limit;
     limit = $time + longint'(timeout_us * 1.0e6);
     forever begin
-      ok = pop_datagram(destination_port, from_port, 1'b0);
-      source_port = popped_source_port;
+      ok = pop_response();
       if (ok || $time >= limit) return;
       #(50000);
     end
@@ -527,10 +526,7 @@ module rgmii_phy_host
 
   localparam int MAX_BLOCK_WORDS = 256;
 
-  // Ports and session
-  int command_port = COMMAND_PORT;
-  int host_port = 50001;
-  int stream_source_port = 0;
+  // Session
   logic [31:0] session = 32'h5EED_0001;
   logic [31:0] sequence_number = 32'h0;
   real response_timeout_us = 200.0;
@@ -583,17 +579,16 @@ module rgmii_phy_host
   endfunction
 
   // Match a response to its command
+  // Any other response is a late copy and is ignored, as the tool rules say.
   function automatic bit decode_response();
     logic [31:0] word;
-    if (payload.size() < 12) begin
-      report_error($sformatf("response of %0d bytes", payload.size()));
+    if (payload.size() != HEADER_BYTES) begin
+      report_error($sformatf("response of %0d bytes, not 16", payload.size()));
       return 1'b0;
     end
     word = payload32(8);
-    if (payload32(0) != flight_session || payload32(4) != flight_sequence || word[7:0] != flight_opcode)
-      return 1'b0;
-    if (payload.size() != HEADER_BYTES) begin
-      report_error($sformatf("response to sequence %0d of %0d bytes, not 16", flight_sequence, payload.size()));
+    if (payload32(0) != flight_session || payload32(4) != flight_sequence || word[7:0] != flight_opcode) begin
+      ignored_responses++;
       return 1'b0;
     end
     response_status = word[15:8];
@@ -610,7 +605,6 @@ module rgmii_phy_host
   // Send and retransmit on a time-out
   task automatic exchange(output bit ok);
     bit received;
-    int source;
     ok = 1'b0;
     last_command.delete();
     for (int i = 0; i < payload.size(); i++) last_command.push_back(payload[i]);
@@ -619,9 +613,13 @@ module rgmii_phy_host
       for (int i = 0; i < last_command.size(); i++) payload.push_back(last_command[i]);
       send_udp(host_port, command_port);
       commands_sent++;
-      if (attempt > 0) retransmissions++;
+      if (attempt > 0) begin
+        retransmissions++;
+        $display("%0t ps %s: sequence %0d of session %h sent again", $time, instance_name, flight_sequence,
+                 flight_session);
+      end
       forever begin
-        take_datagram(host_port, command_port, response_timeout_us, received, source);
+        take_response(response_timeout_us, received);
         if (!received) break;
         if (decode_response()) begin
           last_response.delete();
@@ -652,6 +650,8 @@ module rgmii_phy_host
       if (response_status != STATUS_OK && response_value != 32'h0)
         report_error($sformatf("command %h at %h answered status %0d with value %h", opcode, address,
                                response_status, response_value));
+      if (opcode != OPCODE_READ && response_value != 32'h0)
+        report_error($sformatf("write at %h answered with value %h", address, response_value));
     end else begin
       report_error($sformatf("command %h at %h of sequence %0d refused with status %0d", opcode, address,
                              flight_sequence, response_status));
@@ -706,7 +706,7 @@ module rgmii_phy_host
   // Read one register
   task automatic register_read(input logic [31:0] address, output logic [31:0] data, output logic [7:0] status,
                                output bit answered);
-    command(OPCODE_READ, address, 1, answered);
+    command(OPCODE_READ, address, 0, answered);
     status = response_status;
     data = response_value;
   endtask
@@ -737,10 +737,17 @@ module rgmii_phy_host
     open_session(board_id, ok);
   endtask
 
+  // Send a datagram once and take one response
+  task automatic send_once(input string what, output bit received);
+    send_udp(host_port, command_port);
+    commands_sent++;
+    take_response(response_timeout_us, received);
+    if (!received) report_error($sformatf("no response to the %s", what));
+  endtask
+
   // Repeat the last command
   task automatic repeat_last(output bit ok);
     bit received;
-    int source;
     ok = 1'b0;
     if (last_command.size() == 0 || last_response.size() == 0) begin
       report_error("repeat before any command");
@@ -748,13 +755,8 @@ module rgmii_phy_host
     end
     payload.delete();
     for (int i = 0; i < last_command.size(); i++) payload.push_back(last_command[i]);
-    send_udp(host_port, command_port);
-    commands_sent++;
-    take_datagram(host_port, command_port, response_timeout_us, received, source);
-    if (!received) begin
-      report_error("no response to the repeated command");
-      return;
-    end
+    send_once("repeated command", received);
+    if (!received) return;
     if (payload.size() != last_response.size()) begin
       report_error($sformatf("repeated command answered with %0d bytes, first with %0d", payload.size(),
                              last_response.size()));
@@ -769,11 +771,24 @@ module rgmii_phy_host
     ok = 1'b1;
   endtask
 
+  // Check a refusal
+  // A refused or malformed command gets a 16-byte response with its own header, the status, count 0
+  // and value 0.
+  function automatic bit refusal(input logic [7:0] expected_status, input string what);
+    logic [31:0] word;
+    word = (payload.size() >= 12) ? payload32(8) : 32'hFFFF_FFFF;
+    if (payload.size() == HEADER_BYTES && word[15:8] == expected_status && word[31:16] == 16'h0
+        && payload32(12) == 32'h0 && payload32(0) == flight_session && payload32(4) == flight_sequence
+        && word[7:0] == flight_opcode)
+      return 1'b1;
+    report_error($sformatf("%s answered with %0d bytes, opcode %h, status %0d and count %0d", what, payload.size(),
+                           word[7:0], word[15:8], word[31:16]));
+    return 1'b0;
+  endfunction
+
   // Send the late duplicate
   task automatic send_stale(output bit ok);
     bit received;
-    int source;
-    logic [31:0] word;
     ok = 1'b0;
     if (closed_command.size() < HEADER_BYTES) begin
       report_error("late duplicate before any restart");
@@ -781,39 +796,22 @@ module rgmii_phy_host
     end
     payload.delete();
     for (int i = 0; i < closed_command.size(); i++) payload.push_back(closed_command[i]);
-    send_udp(host_port, command_port);
-    commands_sent++;
-    take_datagram(host_port, command_port, response_timeout_us, received, source);
-    if (!received) begin
-      report_error("no response to the late duplicate");
-      return;
-    end
-    word = (payload.size() >= 12) ? payload32(8) : 32'hFFFF_FFFF;
-    ok = payload.size() == HEADER_BYTES && word[15:8] == STATUS_STALE && word[31:16] == 16'h0;
-    if (!ok) report_error($sformatf("late duplicate answered with %0d bytes, status %0d and count %0d",
-                                    payload.size(), word[15:8], word[31:16]));
+    flight_session = payload32(0);
+    flight_sequence = payload32(4);
+    flight_opcode = payload[8];
+    send_once("late duplicate", received);
+    if (received) ok = refusal(STATUS_STALE, "late duplicate");
   endtask
 
   // Send a malformed command
   // A REG_WRITE without its data word must get FORMAT and leave the session as it was.
   task automatic send_malformed(output bit ok);
     bit received;
-    int source;
-    logic [31:0] word;
     ok = 1'b0;
     pending_words.delete();
     encode_command(session, sequence_number, OPCODE_WRITE, BOARD_ID_ADDRESS, 0);
-    send_udp(host_port, command_port);
-    commands_sent++;
-    take_datagram(host_port, command_port, response_timeout_us, received, source);
-    if (!received) begin
-      report_error("no response to the malformed command");
-      return;
-    end
-    word = (payload.size() >= 12) ? payload32(8) : 32'hFFFF_FFFF;
-    ok = payload.size() == HEADER_BYTES && word[15:8] == STATUS_FORMAT && word[31:16] == 16'h0;
-    if (!ok) report_error($sformatf("malformed command answered with %0d bytes, status %0d and count %0d",
-                                    payload.size(), word[15:8], word[31:16]));
+    send_once("malformed command", received);
+    if (received) ok = refusal(STATUS_FORMAT, "malformed command");
   endtask
 
   // Send one vector command
@@ -823,7 +821,7 @@ module rgmii_phy_host
                                 output bit ok);
     pending_words.delete();
     pending_words.push_back(data);
-    encode_command(command_session, command_sequence, opcode, address, 1);
+    encode_command(command_session, command_sequence, opcode, address, (opcode == OPCODE_READ) ? 0 : 1);
     pending_words.delete();
     exchange(ok);
     status = response_status;
@@ -896,7 +894,7 @@ module rgmii_phy_host
         continue;
       end
 
-      // The vectors' read-back register is mapped to the testbench's own
+      // Map the vectors' read-back register to the testbench's own
       if (word == "register") begin
         register_names.push_back(token(text, 1));
         register_addresses.push_back(scratch_address);
@@ -939,23 +937,104 @@ module rgmii_phy_host
     $display("%0t ps %s: protocol vector %s, %0d commands", $time, instance_name, path, commands);
   endtask
 
-  // Unpack stream datagrams
-  logic [31:0] stream_words [$];
+  // Reassemble stream records
+  // Each stream sends its records whole and in order, split into fragments of 364 words. Word 1 of
+  // every datagram counts the stream's records sent before, so a gap is a lost datagram, and word 2
+  // counts the records that the board dropped.
+  localparam int STREAMS = 2;
+
+  logic [31:0] result_assembly [$];
+  logic [31:0] patch_assembly [$];
+  int record_length [STREAMS] = '{0, 0};
+  int next_fragment [STREAMS] = '{0, 0};
+  int records_done [STREAMS] = '{0, 0};
+  int records_dropped [STREAMS] = '{0, 0};
   int stream_datagrams = 0;
 
-  initial begin
-    forever begin
-      #(1000000);
-      while (stream_source_port != 0 && pop_datagram(host_port, stream_source_port, 1'b1)) begin
-        stream_datagrams++;
-        if (stream_payload.size() % 4 != 0)
-          report_error($sformatf("stream datagram of %0d bytes", stream_payload.size()));
-        for (int i = 0; i + 3 < stream_payload.size(); i += 4)
-          stream_words.push_back({stream_payload[i + 3], stream_payload[i + 2], stream_payload[i + 1],
-                                  stream_payload[i]});
-      end
+  // Finished records, each led by its stream number and length
+  logic [31:0] stream_words [$];
+
+  function automatic logic [31:0] payload_in32(input int offset);
+    return {payload_in[offset + 3], payload_in[offset + 2], payload_in[offset + 1], payload_in[offset]};
+  endfunction
+
+  function automatic void stream_datagram();
+    logic [31:0] header;
+    logic [31:0] sent_before;
+    logic [31:0] dropped;
+    int stream;
+    int fragment;
+    int length;
+    int words;
+    int expected_words;
+    int assembled;
+    stream_datagrams++;
+    if (payload_in.size() % 4 != 0 || payload_in.size() < 16) begin
+      report_error($sformatf("stream datagram of %0d bytes", payload_in.size()));
+      return;
     end
-  end
+    header = payload_in32(0);
+    sent_before = payload_in32(4);
+    dropped = payload_in32(8);
+    words = payload_in.size() / 4 - STREAM_HEADER_WORDS;
+    if (header[7:0] != STREAM_RESULTS && header[7:0] != STREAM_PATCHES) begin
+      report_error($sformatf("stream datagram of stream %0d", header[7:0]));
+      return;
+    end
+    stream = int'(header[7:0]) - 1;
+    fragment = int'(header[15:8]);
+    length = int'(header[31:16]);
+
+    // Check the fragment against the record in progress
+    if (fragment != next_fragment[stream]) begin
+      report_error($sformatf("stream %0d fragment %0d where fragment %0d was due", stream + 1, fragment,
+                             next_fragment[stream]));
+      clear_assembly(stream);
+      next_fragment[stream] = 0;
+      return;
+    end
+    if (fragment == 0) begin
+      record_length[stream] = length;
+      clear_assembly(stream);
+    end else if (length != record_length[stream]) begin
+      report_error($sformatf("stream %0d fragment %0d gives length %0d, fragment 0 gave %0d", stream + 1,
+                             fragment, length, record_length[stream]));
+    end
+    expected_words = length - FRAGMENT_WORDS * fragment;
+    if (expected_words > FRAGMENT_WORDS) expected_words = FRAGMENT_WORDS;
+    if (words != expected_words)
+      report_error($sformatf("stream %0d fragment %0d of a record of %0d words carries %0d words, not %0d",
+                             stream + 1, fragment, length, words, expected_words));
+    if (int'(sent_before) != records_done[stream])
+      report_error($sformatf("stream %0d datagram says %0d records sent before, %0d arrived", stream + 1,
+                             sent_before, records_done[stream]));
+    if (int'(dropped) != records_dropped[stream]) begin
+      $display("%0t ps %s: stream %0d dropped records %0d", $time, instance_name, stream + 1, dropped);
+      records_dropped[stream] = int'(dropped);
+    end
+
+    // Pass the whole record on
+    for (int i = 0; i < words; i++) begin
+      if (stream == 0) result_assembly.push_back(payload_in32(4 * (STREAM_HEADER_WORDS + i)));
+      else patch_assembly.push_back(payload_in32(4 * (STREAM_HEADER_WORDS + i)));
+    end
+    next_fragment[stream]++;
+    assembled = (stream == 0) ? result_assembly.size() : patch_assembly.size();
+    if (assembled >= length) begin
+      stream_words.push_back(32'(stream + 1));
+      stream_words.push_back(32'(assembled));
+      for (int i = 0; i < assembled; i++)
+        stream_words.push_back((stream == 0) ? result_assembly[i] : patch_assembly[i]);
+      clear_assembly(stream);
+      next_fragment[stream] = 0;
+      records_done[stream]++;
+    end
+  endfunction
+
+  function automatic void clear_assembly(input int stream);
+    if (stream == 0) result_assembly.delete();
+    else patch_assembly.delete();
+  endfunction
 
   // Management interface, clause 22
 

@@ -80,17 +80,17 @@ module scoreboard_test
     if (bad == "result" && job == 1) record[2] ^= 32'h0000_0100;
     if (bad == "time" && job == 1) record[9] += 32'd1;
     if (bad == "decision" && job == 0) record[11] = record[7] + 32'd1;
-    for (int i = 0; i < RESULT_WORDS; i++) results.push_word(record[i]);
+    for (int i = 0; i < RESULT_WORDS; i++) results.push_word(1, record[i]);
   endfunction
 
   function automatic void send_patch(input int job, input int index);
     logic [31:0] word;
-    results.push_word({8'h0, RECORD_PATCH, 16'(PATCH_WORDS)});
-    results.push_word(32'(job));
+    results.push_word(2, {8'h0, RECORD_PATCH, 16'(PATCH_WORDS)});
+    results.push_word(2, 32'(job));
     for (int w = 0; w < PATCH_BYTES / 4; w++) begin
       for (int b = 0; b < 4; b++) word[8 * b +: 8] = patch_bytes[PATCH_BYTES * index + 4 * w + b];
       if (bad == "patch" && index == 0 && w == 100) word[15:8] ^= 8'h01;
-      results.push_word(word);
+      results.push_word(2, word);
     end
   endfunction
 

@@ -154,7 +154,11 @@ module tb_balasore
     .sertfg_n (cam_b_sertfg_n)
   );
 
-  nobl_sram sram (
+  // Delay the read data by the budget's typical FPGA clock to output (3.75 ns) and two 0.5 ns
+  // flights, as the board does, because the platform's pin models have no delay.
+  nobl_sram #(
+    .BOARD_DELAY_PS (4750)
+  ) sram (
     .clk  (sram_clk),
     .a    (sram_a),
     .we_n (sram_we_n),
@@ -390,6 +394,13 @@ module tb_balasore
 
   bit script_ended = 1'b0;
   bit stop_on_error = 1'b0;
+  bit skipping = 1'b0;
+
+  // Flush the log now and then, so that a runner sees the steps as they happen
+  initial forever begin
+    #(50000000);
+    $fflush;
+  end
 
   task automatic run_script(input string path);
     int fd;
@@ -420,13 +431,15 @@ module tb_balasore
       sixth = token(text, 6);
       if (command.len() == 0 || command.substr(0, 0) == "#") continue;
 
-      // Stop after a failed step
-      if (stop_on_error && errors + phy.errors > 0) begin
-        $display("%0t ps tb_balasore: stopped before line %0d of %s after a failed step", $time, line_number,
-                 path);
-        script_ended = 1'b1;
-        break;
+      // Skip to the counters after a failed step
+      // Every later step of the scene depends on the failed one, but the counters still show where the
+      // board stands.
+      if (stop_on_error && !skipping && errors + phy.errors > 0) begin
+        $display("%0t ps tb_balasore: skipping from line %0d of %s to the counters after a failed step", $time,
+                 line_number, path);
+        skipping = 1'b1;
       end
+      if (skipping && command != "counters" && command != "end") continue;
 
       // Set case and board
       if (command == "case") begin
@@ -434,6 +447,12 @@ module tb_balasore
         $display("%0t ps tb_balasore: case %s", $time, case_name);
       end else if (command == "stop_on_error") begin
         stop_on_error = 1'b1;
+      end else if (command == "counters") begin
+        phy.flush_writes();
+        collect_stream();
+        stop_on_error = 1'b0;
+        skipping = 1'b0;
+        $display("%0t ps tb_balasore: counters", $time);
       end else if (command == "files") begin
         load_case(first);
       end else if (command == "results") begin
@@ -458,7 +477,11 @@ module tb_balasore
       end else if (command == "ports") begin
         phy.command_port = first.atoi();
         phy.host_port = second.atoi();
-        phy.stream_source_port = third.atoi();
+        phy.stream_port = third.atoi();
+      end else if (command == "scratch") begin
+        phy.scratch_address = hex_value(first);
+      end else if (command == "phy_reset") begin
+        shorten_phy_reset(first.atoi());
       end else if (command == "session") begin
         phy.session = first.atohex();
       end else if (command == "missing") begin
@@ -523,7 +546,7 @@ module tb_balasore
         phy.flush_writes();
         #(longint'(first.atoreal() * 1.0e6));
       end else if (command == "core_reset") begin
-        allow_cut_frames();
+        follow_core_reset();
       end else if (command == "drain") begin
         phy.flush_writes();
         drain(first.atoreal());
@@ -561,6 +584,17 @@ module tb_balasore
     end else begin
       $fatal(1, "tb_balasore: unparsed camera command on line %0d of %s", line_number, path);
     end
+  endtask
+
+  // Shorten the PHY reset
+  // The host path holds the PHY in reset for 2^21 host clocks after power on, and balasore_top
+  // has no parameter for it, so the testbench loads the host path's counter with a shorter count
+  // once the power-on reset has ended.
+  task automatic shorten_phy_reset(input int cycles);
+    wait (dut.core.host.registers.phy_timer != 22'd0 && dut.core.host.registers.phy_timer < 22'd2097152);
+    @(negedge dut.core.host.registers.clock);
+    if (int'(dut.core.host.registers.phy_timer) > cycles) dut.core.host.registers.phy_timer = 22'(cycles);
+    $display("%0t ps tb_balasore: PHY reset shortened to %0d host clocks", $time, cycles);
   endtask
 
   // Check the power-up
@@ -673,17 +707,30 @@ module tb_balasore
     expect_true(ok && board_id == expected, $sformatf("session %h opened with BOARD_ID %h", phy.session, board_id));
   endtask
 
-  // Allow a cut frame
-  // A core reset can cut the frame in progress on each link.
-  task automatic allow_cut_frames();
+  // Follow a core reset
+  // A core reset can cut the frame in progress on each link, and the core control numbers the jobs
+  // after it from 0 again. The reset falls where every earlier job has its record, so the records
+  // that arrived give the offset of the later job numbers.
+  task automatic follow_core_reset();
     valve_errors_allowed[0]++;
     valve_errors_allowed[1]++;
     valves.line_seen[0] = 1'b0;
     valves.line_seen[1] = 1'b0;
+    collect_stream();
+    results.job_offset = results.result_records;
+    valves.job_offset = results.result_records;
+    $display("%0t ps tb_balasore: jobs after the core reset are numbered from job %0d", $time, results.job_offset);
   endtask
 
+  // Pass finished records on
   function automatic void collect_stream();
-    while (phy.stream_words.size() > 0) results.push_word(phy.stream_words.pop_front());
+    int stream;
+    int length;
+    while (phy.stream_words.size() > 0) begin
+      stream = int'(phy.stream_words.pop_front());
+      length = int'(phy.stream_words.pop_front());
+      for (int i = 0; i < length; i++) results.push_word(stream, phy.stream_words.pop_front());
+    end
   endfunction
 
   // Drain commands and records
@@ -720,10 +767,17 @@ module tb_balasore
     collect_stream();
     valves.finish();
     results.finish();
-    if (phy.datagram_lengths.size() != 0) begin
+    if (phy.response_lengths.size() != 0) begin
       errors++;
-      $display("%0t ps tb_balasore: ERROR %0d datagrams from the board were never claimed, the first from port %0d to %0d",
-               $time, phy.datagram_lengths.size(), phy.datagram_source_ports[0], phy.datagram_destination_ports[0]);
+      $display("%0t ps tb_balasore: ERROR %0d responses from the board were never claimed", $time,
+               phy.response_lengths.size());
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      if (phy.records_dropped[stream] != 0) begin
+        errors++;
+        $display("%0t ps tb_balasore: ERROR stream %0d reports %0d records dropped on the board", $time, stream + 1,
+                 phy.records_dropped[stream]);
+      end
     end
     total = checks + valves.checks + results.checks + phy.vector_checks;
     failed = errors + valves.errors + results.errors + phy.errors + sram.errors + camera_a.errors

@@ -16,6 +16,8 @@ package top_tb_pkg;
   localparam int MINIMUM_FRAME = 60;
   localparam int PREAMBLE_BYTES = 7;
   localparam int GAP_BYTES = 12;
+  localparam int BOARD_GAP_CYCLES = 28;
+  localparam int ARP_BYTES = 28;
 
   // Host commands, words least significant byte first
   localparam logic [7:0] OPCODE_READ = 8'h01;
@@ -27,11 +29,16 @@ package top_tb_pkg;
   localparam logic [7:0] STATUS_BUS_ERROR = 8'h03;
   localparam logic [7:0] STATUS_FORMAT = 8'h04;
   localparam int COMMAND_PORT = 7000;
+  localparam int STREAM_PORT = 7001;
   localparam int HEADER_BYTES = 16;
   localparam logic [31:0] BOARD_ID_ADDRESS = 32'h0000_0000;
   localparam logic [31:0] BOARD_ID = 32'h4253_5254;
 
-  // Result stream records
+  // Stream datagrams and records
+  localparam logic [7:0] STREAM_RESULTS = 8'h01;
+  localparam logic [7:0] STREAM_PATCHES = 8'h02;
+  localparam int STREAM_HEADER_WORDS = 3;
+  localparam int FRAGMENT_WORDS = 364;
   localparam int RESULT_WORDS = 52;
   localparam int PATCH_WORDS = 1538;
   localparam logic [7:0] RECORD_RESULT = 8'h01;

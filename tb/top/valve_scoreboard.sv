@@ -76,19 +76,25 @@ module valve_scoreboard
 
   // Measure the core period
   // The forwarded valve clock is four core cycles a bit.
-  longint first_bit_ps = 0;
   longint last_bit_ps = 0;
   longint bit_edges = 0;
+  real bit_time_sum_ps = 0.0;
+  longint bit_periods = 0;
 
+  // Count only periods near the nominal 33.3 ns, because the bit clock stops while the core
+  // domain is in reset.
   always @(posedge bit_clock) begin
-    if (bit_edges == 0) first_bit_ps = $time;
+    if (bit_edges > 0 && $time - last_bit_ps < 50000) begin
+      bit_time_sum_ps += real'($time - last_bit_ps);
+      bit_periods++;
+    end
     last_bit_ps = $time;
     bit_edges++;
   end
 
   function automatic real core_period_ps();
-    if (bit_edges < 1000) return 1.0e6 / 120.0;
-    return real'(last_bit_ps - first_bit_ps) / real'(bit_edges - 1) / 4.0;
+    if (bit_periods < 1000) return 1.0e6 / 120.0;
+    return bit_time_sum_ps / real'(bit_periods) / 4.0;
   endfunction
 
   function automatic real bit_period_ps();
@@ -161,8 +167,11 @@ module valve_scoreboard
   int commands [2] = '{0, 0};
   int late_commands = 0;
 
+  int job_offset = 0;
+
   function automatic void check_command(input int link, input valve_frame_t frame);
     logic [111:0] payload;
+    logic [111:0] expected;
     logic [15:0] object_id;
     int job;
     real deadline_ps;
@@ -177,8 +186,9 @@ module valve_scoreboard
 
     // Match the job by object id
     // Object ids repeat every 65,536 jobs, so the first job without a command on this link is taken.
+    // After a core reset the ids count from 0 again, from the job offset on.
     job = -1;
-    for (int j = int'(object_id); j < jobs; j += 65536) begin
+    for (int j = int'(16'(object_id + 16'(job_offset))); j < jobs; j += 65536) begin
       if (command_count[2 * j + link] == 0) begin
         job = j;
         break;
@@ -191,9 +201,10 @@ module valve_scoreboard
     end
     command_count[2 * job + link]++;
     command_arrival[2 * job + link] = longint'(frame.arrival_ps);
-    if (payload != expected_payload[job])
-      report_error($sformatf("link %0d job %0d command %h, expected %h", link, job, payload,
-                             expected_payload[job]));
+    expected = expected_payload[job];
+    expected[15:0] = 16'(job - job_offset);
+    if (payload != expected)
+      report_error($sformatf("link %0d job %0d command %h, expected %h", link, job, payload, expected));
     if (!mask_covers(job, link))
       report_error($sformatf("link %0d job %0d command on a link outside its mask %b", link, job,
                              expected_mask[job]));
