@@ -4,7 +4,7 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 PYTHON ?= /usr/bin/python3
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_JOBS ?= 2
-TOP_PARALLEL ?= 3
+TOP_PARALLEL ?= 4
 TOP_TESTBENCH := tb/models/board_model_pkg.sv tb/models/board_clock_reset.sv tb/models/camera_link_source.sv \
   tb/models/nobl_sram.sv tb/models/valve_board_receiver.sv tb/top/top_tb_pkg.sv tb/top/rgmii_phy_host.sv \
   tb/top/valve_scoreboard.sv tb/top/result_scoreboard.sv tb/top/tb_balasore.sv
