@@ -385,6 +385,9 @@ module sorter_core
   logic lost_valid, lost_ready;
   logic [15:0] lost_count;
   logic [31:0] result_data;
+  logic control_result_valid, control_result_ready, control_result_last;
+  logic [31:0] control_result_data;
+  logic result_plenty;
 
   assign view_lost = ~camera_good | camera_reset_at_core;
 
@@ -398,11 +401,23 @@ module sorter_core
     .classify_start, .classify_buffer, .classify_busy, .classify_done,
     .classify_scores, .classify_class,
     .valve_clock_rise, .valve_clock_fall, .valve_data_rise, .valve_data_fall,
-    .result_valid, .result_ready, .result_data, .result_last,
+    .result_valid(control_result_valid), .result_ready(control_result_ready),
+    .result_data(control_result_data), .result_last(control_result_last),
     .lost_valid, .lost_ready, .lost_count,
     .cfg_write(unit_write[UNIT_CONTROL]), .cfg_read(unit_read[UNIT_CONTROL]),
     .cfg_address(unit_address), .cfg_write_data(unit_write_data),
     .cfg_read_data(unit_read_data[UNIT_CONTROL]), .cfg_ack(unit_ack[UNIT_CONTROL])
+  );
+
+  // Register the result stream between core control and the host path's FIFO
+  // The FIFO sits beside the host path, so its ready would otherwise cross the
+  // die into the result writer's word shift in the same cycle.
+  line_store_skid #(.WIDTH(33), .DEPTH(2)) result_slice (
+    .clock(core_clock), .reset(core_unit_reset[COPY_CONTROL]),
+    .in_valid(control_result_valid), .in_ready(control_result_ready),
+    .in_data({control_result_last, control_result_data}),
+    .out_valid(result_valid), .out_plenty(result_plenty), .out_ready(result_ready),
+    .out_data({result_last, result_data})
   );
 
   // Objects lost to a core reset, into the host domain
@@ -447,10 +462,10 @@ module sorter_core
   );
 
   // Mark outputs that nothing reads yet: the camera line status is not reported
-  // to the host
+  // to the host, and the result slice's fill flag has no user
   logic unused_status;
   assign unused_status = ^{camera_locked, camera_line_start, camera_bad_line,
-                           record_write_peer_reset};
+                           record_write_peer_reset, result_plenty};
 
   // Status lights
   always_ff @(posedge core_clock) begin
