@@ -63,7 +63,7 @@ All nine global clocks have a route. Seed 2 uses 55,782 TRELLIS_COMB (67%),
 - core, 9.43 ns (5 logic cells, 7.85 ns routing): from the write side of the
   host path's result FIFO across the die (4.24 ns) into the result writer's word
   shift in core control. The FIFO sits beside the host path in the lower left.
-  The commit after this record puts a two-entry register slice with registered
+  Commit ce13f39 puts a two-entry register slice with registered
   ready between the writer and the FIFO. It has not been routed.
 - sram, 7.77 ns (9 logic cells, 5.75 ns routing): through the SRAM
   controller's register read multiplexer. Commit 0a32e0f registers the request
