@@ -247,5 +247,6 @@ The target then builds two planted copies of the unit, one with the bytes of
 every word reversed and one that sends a record without waiting for its result
 record, and requires each to fail on its own check. ``make patch-lint`` runs
 Verilator's lint on the unit and the classifier and Yosys's read_slang on the
-unit. The unit has not run four-state in Icarus, and the top-level testbench has
-not yet run a case with export on.
+unit. The unit has not run four-state in Icarus. The top-level case
+patch_export (``make -f mk/top.mk top-ci``) runs with export on and compares
+every byte of both patches of each job with the model's ``patches.hex``.
