@@ -55,11 +55,11 @@ routed at full size, and it does not yet meet the core and sram clocks.
 
 | What | Figure | Run |
 |---|---|---|
-| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 6 CI cases pass: tall_256, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make -f mk/top.mk top-ci`, tree of 0a32e0f |
+| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make -f mk/top.mk top-ci`, 473df34 |
 | The other short top-level cases (mixed scene, tall objects, cable pull, domain resets, absent camera, host protocol, skewed pair, round, bean) | 9 of 9 pass | `make -f mk/top.mk top-sim`, 0f40d07 |
 | No unknown control output after reset in a four-state run | pass, a planted unknown is caught | `make -f mk/top.mk top-icarus`, 0f40d07 |
 | Pin plan frozen and checked against the device database and the pin table | 15 checks pass, 23 planted bad cases fail | `make pins-check pins-test`, 2f28600 |
-| Whole image synthesizes and packs with the frozen constraints | 15 pin and packing checks pass | `make pack-check`, 4681311 |
+| Whole image synthesizes and packs with the frozen constraints | 15 pin and packing checks pass | `make pack-check`, 473df34 |
 | Network within 1.2 million MACs | 1,052,672 MACs | `make model-test`, bc6d4d0 |
 | Reference model against tests written from the specification | 207 passed | `make model-test`, 713fc8a |
 | Host protocol and line store model-checked | 499,652 and 4,998,241 states, 11 planted rules fail | `make model`, ae0d7f6 |
@@ -75,21 +75,22 @@ routed at full size, and it does not yet meet the core and sram clocks.
 | Patch export against its format and rules | 109 passed, 2 planted copies fail | `make patch-sim`, 0c376b2 |
 | Core control against the model (pairing, admission, valve frames, results, causes, lost objects) | 215 and 73 checks, 0 failed, 2 must-fail runs fail | `make corectl-sim`, 7e59e45 |
 | Host path smoke test | 168 passed | `make host-sim`, 637cbf6 |
-| Host and cameras in the whole image | host 157.4 MHz against 125, cameras 73.2 and 78.5 against 60, rx 197.2 against 125 (third route, seed 2); host 134.4 to 155.7, cameras 69.3 to 76.6 on 3 seeds of the second | `runs/pnr-image-3.md`, f92692b; `runs/pnr-image-2.md`, 04df522 |
+| Host and cameras in the whole image | host 153.9 and 157.4 MHz against 125, cameras 73.2 to 78.5 against 60, rx 189.5 and 197.2 against 125 (third route, seeds 2 and 3); host 134.4 to 155.7, cameras 69.3 to 76.6 on 3 seeds of the second | `runs/pnr-image-3.md`, f92692b; `runs/pnr-image-2.md`, 04df522 |
 | Every global clock routed | 9 of 9 | `runs/pnr-image-3.md`, f92692b |
 | Hold of the whole image | no negative slack on 116,705 path ends of all 8 register clocks, worst +0.349 ns | `make -f mk/hold.mk hold-check`, route of f92692b seed 2 |
 | I/O budget of the RGMII and valve links | receive delay and skew, transmit skew, both valve skews pass | `make -f mk/iobudget.mk io-budget`, route of f92692b seed 2 |
-| Planted faults caught | 4 of 4 active rows | `make faults`, dacc648 |
-| CI on a clean clone | passes in 11 min 48 s | `.ci/run`, dacc648 |
+| Planted faults caught | 4 of 4 active rows | `make faults`, 473df34 |
+| CI on a clean clone | passes in 25 min 59 s with place and route running beside it | `.ci/run`, 473df34 |
 
 ### Open
 
 - The whole image misses two clocks. On the third route (`runs/pnr-image-3.md`,
-  f92692b, seed 2) core reaches 106.0 MHz against 120 and sram 128.8 against
-  150, while both cameras (73.2, 78.5 against 60), host (157.4 against 125) and
-  rx (197.2) meet theirs. Seeds 1 and 3 of that image had not finished routing
-  at landing. The fixes for its two worst paths (the result stream's register
-  slice and the SRAM register request) are in later commits and not routed.
+  f92692b, seeds 2 and 3) core reaches 106.0 and 89.2 MHz against 120 and sram
+  128.8 and 127.3 against 150, while both cameras (73.2 to 78.5 against 60),
+  host (153.9 and 157.4 against 125) and rx (189.5 and 197.2) meet theirs. Seed
+  1 did not finish routing. The fixes for its two worst paths (the result
+  stream's register slice, ce13f39, and the SRAM register request, 0a32e0f) are
+  not routed.
 - The hue histogram is not yet added to the object records.
 - Release items not yet run: line coverage of the testbench, the smoke test on
   the synthesized netlist, full-length Verilator runs at the rated and burst
@@ -160,8 +161,9 @@ routed at full size, and it does not yet meet the core and sram clocks.
   because the top level has no parameter for it, so the 16.8 ms PHY reset is not
   simulated. Its network never loses, repeats or reorders datagrams, and the
   fault counters of loss and reset cases are not compared.
-- The top-level CI cases take about 8 minutes after a Verilator build of about 5,
-  so CI takes longer than its 20-minute aim when the machine is loaded.
+- The top-level CI cases take about 9 minutes after a Verilator build of 5 to 7,
+  so CI takes longer than its 20-minute aim (26 minutes at 473df34 on a loaded
+  machine, 12 minutes at dacc648 before the top-level cases joined).
 - A register write caught by a domain reset is answered with an error and may
   still have taken effect, so the host must read it back.
 - The host protocol model proves the replay rule for one host restart per

@@ -24,18 +24,17 @@ global promotion (48b9fb3).
 
 ## Result
 
-Only seed 2 finished, after 57 minutes of router1. Seeds 1 and 3 were still
-routing when this record was written: seed 1 had 162,000 arcs left after an
-hour, and seed 3 was stuck near 9,000 arcs with batches of several minutes.
+Seeds 2 and 3 finished, after 57 and 78 minutes of router1. Seed 1 still had
+162,000 arcs to route after an hour and was stopped.
 
-| Clock | Required (MHz) | Second route, seeds 1 to 3 | Third route, seed 2 |
-|---|---|---|---|
-| cam_a | 60 | 69.26 to 74.37 | 73.15 |
-| cam_b | 60 | 70.66 to 76.63 | 78.46 |
-| sram | 150 | 122.00 to 122.35 | 128.75 |
-| core | 120 | 95.79 to 99.37 | 106.02 |
-| host | 125 | 134.43 to 155.71 | 157.43 |
-| rx | 125 | 175.96 to 197.01 | 197.20 |
+| Clock | Required (MHz) | Second route, seeds 1 to 3 | Third route, seed 2 | Third route, seed 3 |
+|---|---|---|---|---|
+| cam_a | 60 | 69.26 to 74.37 | 73.15 | 73.58 |
+| cam_b | 60 | 70.66 to 76.63 | 78.46 | 75.65 |
+| sram | 150 | 122.00 to 122.35 | 128.75 | 127.29 |
+| core | 120 | 95.79 to 99.37 | 106.02 | 89.19 |
+| host | 125 | 134.43 to 155.71 | 157.43 | 153.87 |
+| rx | 125 | 175.96 to 197.01 | 197.20 | 189.50 |
 
 ```
 Info:     routing clock net $glbnet$core_clock using global 6
@@ -60,12 +59,13 @@ All nine global clocks have a route. Seed 2 uses 55,782 TRELLIS_COMB (67%),
 
 ## Critical paths and causes
 
-- core, 9.43 ns (5 logic cells, 7.85 ns routing): from the write side of the
-  host path's result FIFO across the die (4.24 ns) into the result writer's word
-  shift in core control. The FIFO sits beside the host path in the lower left.
+- core, 9.43 ns on seed 2 and 11.21 ns on seed 3 (5 logic cells, 7.85 and
+  9.63 ns routing): from the write side of the host path's result FIFO across
+  the die (4.24 and 4.54 ns) into the result writer's word shift in core
+  control. The FIFO sits beside the host path in the lower left.
   Commit ce13f39 puts a two-entry register slice with registered
   ready between the writer and the FIFO. It has not been routed.
-- sram, 7.77 ns (9 logic cells, 5.75 ns routing): through the SRAM
+- sram, 7.77 and 7.86 ns (9 and 8 logic cells): through the SRAM
   controller's register read multiplexer. Commit 0a32e0f registers the request
   beside the multiplexer. It has not been routed, and the multiplexer itself is
   still nine levels deep on this route.
