@@ -47,7 +47,7 @@ $(PORTS_BUILD)/faults/held_source_ready/cdc_held_register.sv: rtl/lib/cdc_held_r
 
 $(PORTS_BUILD)/faults/bridge_domain_access/cdc_register_bridge.sv: rtl/lib/cdc_register_bridge.sv
 	@mkdir -p $(@D)
-	sed 's/always_ff @(posedge domain_clock or posedge domain_reset) begin/always_ff @(posedge domain_clock) begin/; s/    if (domain_reset) begin/    if (1'"'"'b0) begin/' $< > $@
+	sed 's/ \&\& !domain_reset;/;/' $< > $@
 	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(PORTS_BUILD)/faults/writer_ready/line_store_input.sv: rtl/units/line_store_input.sv

@@ -7,6 +7,7 @@ HOST_TB_DIR := tb/units/host
 HOST_RTL := \
 	rtl/host/host_pkg.sv \
 	rtl/lib/cdc_reset_sync.sv \
+	rtl/lib/reset_fanout.sv \
 	rtl/lib/cdc_async_fifo.sv \
 	rtl/lib/cdc_register_bridge.sv \
 	rtl/host/rx_clock_monitor.sv \

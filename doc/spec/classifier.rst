@@ -5,7 +5,7 @@ The classifier runs the network of the data path specification (section Network)
 on one six-channel patch at a time and returns eight int32 scores and the class.
 It is an 8x8 weight-stationary systolic array in the core clock (120 MHz) with
 its own patch, weight, bias, accumulator and feature memories. Every object
-takes exactly 17,307 cycles from ``start`` to ``done`` (144.2 us), which is 693
+takes exactly 17,308 cycles from ``start`` to ``done`` (144.2 us), which is 692
 cycles inside the service bound of 18,000.
 
 Array
@@ -174,12 +174,12 @@ last pass of each convolution layer is stretched by a gap of 30 cycles. The
 weights of each pass are fetched in the last eight cycles of the period before
 it, and a lead period of eight cycles fetches the first pass. The passes take
 17,152 cycles, 512 fewer than with a 16-cycle dense pass, and the lead, the gaps
-and the pipeline add 155.
+and the pipeline add 156.
 
 ==========================================  ======
 Interval                                    Cycles
 ==========================================  ======
-``start`` to the first sequencer output     2
+``start`` to the first sequencer output     3
 lead period                                 8
 conv1, 14 periods of 512                    7,168
 conv2, 18 periods of 256                    4,608
@@ -188,7 +188,7 @@ conv4, 16 periods of 16                     256
 four layer gaps of 30                       120
 dense, 63 periods of 8 before the last      504
 last dense pixel to ``done``                33
-Total                                       17,307
+Total                                       17,308
 ==========================================  ======
 
 A pixel issued by the sequencer in cycle ``n`` passes these stages:
@@ -310,7 +310,7 @@ to 2^30, and the model's ``Network`` class computes its scores as well. The
 patches are random, all 0, all 128, all 255 and a ramp. The second set is loaded
 during a running job, with the core domain's unit select in the address, and
 the next patch is written into the other buffer while each job runs. The testbench also checks the cycle count
-and JOB_CYCLES against 17,307, a start while busy, and a core reset in mid-job
+and JOB_CYCLES against 17,308, a start while busy, and a core reset in mid-job
 followed by a start in the first cycle after release. It then repeats the run
 with one expected score altered and requires that run to fail.
 

@@ -140,7 +140,14 @@ register bridge    An access that the host side starts while it sees the
                    answered with an error and never executed. An access
                    already sent to the domain when the reset arrives is
                    answered with an error, and whether it took effect is
-                   unknown, so the host reads the register back.
+                   unknown, so the host reads the register back. The
+                   domain side's strobes, address and data change only at a
+                   domain clock edge, cleared by a copy of the domain's reset
+                   taken at that clock, and no strobe starts while the domain
+                   is in reset. An access issued at the last edge before a
+                   reset can still reach its register at the first edge in
+                   it, so nothing but the addressed register can change,
+                   whatever the phase of the reset.
 =================  =========================================================
 
 A held register is written at most once every five destination clocks. Its value

@@ -105,7 +105,7 @@ to it, so the exported bytes are exactly the bytes the array used. A copy after
 ``done`` would have to hold the buffer, because the sequencer can hand it to the
 next cut at once, and would delay that cut. The export only reads the patch RAM,
 and because it takes nothing that the array, the cutters or the job sequencer
-wait for, the cut bound ``K``, the array bound ``A`` and the 17,307 cycles of a
+wait for, the cut bound ``K``, the array bound ``A`` and the 17,308 cycles of a
 job are unchanged.
 
 The copy takes one byte a cycle in record order, from channel 0 to channel 5,
@@ -117,9 +117,9 @@ start, measured by ``make patch-sim`` on the working tree above 8af17b4.
 ==================================  ======
 Event                               Cycle
 ==================================  ======
-patch released (first conv2 pixel)  7,209
-last word copied                    13,357
-``done``                            17,307
+patch released (first conv2 pixel)  7,210
+last word copied                    13,358
+``done``                            17,308
 ==================================  ======
 
 A copy can therefore wait up to 3,950 cycles for the store and still end before
@@ -227,7 +227,7 @@ case generator and a result stream driven by the testbench, with the host's
 job number and all 6,144 bytes against the patch written, by the offset rule
 above, that it starts after its result record and that a word held while
 ``ready`` is low does not change. Every job's scores must equal the model's and
-take 17,307 cycles, and no conv1 pixel may be in the fetch pipeline while the
+take 17,308 cycles, and no conv1 pixel may be in the fetch pipeline while the
 patch is released. The cases are:
 
 - four jobs in a row, with the next patch written during each job, other

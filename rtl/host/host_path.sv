@@ -72,6 +72,15 @@ module host_path #(
   assign domain_reset_request = reset_request[3:0];
 
   // Receive clock monitor and rx domain reset
+  // Give each part its own copy of the power-on reset, so that no single
+  // reset register is placed between parts at opposite edges of the die
+  localparam int RESET_COPIES = 8;
+  logic [RESET_COPIES-1:0] part_reset;
+
+  reset_fanout #(.COPIES(RESET_COPIES)) host_reset_fanout (
+    .clock(host_clock), .reset(host_reset), .copies(part_reset)
+  );
+
   logic        rx_counter_reset;
   logic        rx_clock_good;
   logic [15:0] rx_clock_count;
@@ -90,7 +99,7 @@ module host_path #(
     .rx_clock         (rx_clock),
     .rx_counter_reset (rx_counter_reset),
     .clock            (host_clock),
-    .reset            (host_reset),
+    .reset            (part_reset[0]),
     .clock_good       (rx_clock_good),
     .last_count       (rx_clock_count)
   );
@@ -149,7 +158,7 @@ module host_path #(
     .write_data       (rx_entry),
     .write_peer_reset (unused_rx_peer_reset),
     .read_clock       (host_clock),
-    .read_reset       (host_reset),
+    .read_reset       (part_reset[1]),
     .read_valid       (host_entry_valid),
     .read_ready       (host_entry_ready),
     .read_data        (host_entry),
@@ -172,7 +181,7 @@ module host_path #(
 
   frame_receive parser (
     .clock                (host_clock),
-    .reset                (host_reset),
+    .reset                (part_reset[2]),
     .entry_valid          (host_entry_valid),
     .entry_ready          (host_entry_ready),
     .entry                (host_entry),
@@ -213,7 +222,7 @@ module host_path #(
 
   command_engine engine (
     .clock                (host_clock),
-    .reset                (host_reset),
+    .reset                (part_reset[3]),
     .command_valid        (command_valid),
     .command_mac          (command_mac),
     .command_ip           (command_ip),
@@ -249,7 +258,7 @@ module host_path #(
 
   register_master bus (
     .clock           (host_clock),
-    .reset           (host_reset),
+    .reset           (part_reset[4]),
     .request         (bus_request),
     .write           (bus_write),
     .address         (bus_address),
@@ -286,7 +295,7 @@ module host_path #(
     .stream_data    (result_data),
     .stream_last    (result_last),
     .clock          (host_clock),
-    .reset          (host_reset),
+    .reset          (part_reset[5]),
     .enable         (result_enable),
     .record_valid   (record_valid[0]),
     .record_words   (record_words[0]),
@@ -304,7 +313,7 @@ module host_path #(
     .stream_data    (patch_data),
     .stream_last    (patch_last),
     .clock          (host_clock),
-    .reset          (host_reset),
+    .reset          (part_reset[6]),
     .enable         (patch_enable),
     .record_valid   (record_valid[1]),
     .record_words   (record_words[1]),
@@ -317,7 +326,7 @@ module host_path #(
   // Transmit frame builder
   frame_transmit transmit (
     .clock               (host_clock),
-    .reset               (host_reset),
+    .reset               (part_reset[7]),
     .own_mac             (own_mac),
     .own_ip              (own_ip),
     .command_port        (command_port),

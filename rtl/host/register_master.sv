@@ -62,6 +62,12 @@ module register_master (
   // bridge takes a new request only after the acknowledge has returned to zero
   logic [3:0] bridge_level;
 
+  // Reset each bridge from its own copy, because the bridges sit beside
+  // domains spread over the whole die
+  logic [3:0] bridge_reset;
+
+  reset_fanout #(.COPIES(4)) bridge_reset_fanout (.clock(clock), .reset(reset), .copies(bridge_reset));
+
   for (genvar d = 0; d < 4; d++) begin : gen_bridge
     assign bridge_request[d] = bridge_level[d] && !bridge_done[d];
 
@@ -76,7 +82,7 @@ module register_master (
 
     cdc_register_bridge bridge (
       .host_clock      (clock),
-      .host_reset      (reset),
+      .host_reset      (bridge_reset[d]),
       .host_request    (bridge_request[d]),
       .host_write      (write),
       .host_address    (address[15:0]),

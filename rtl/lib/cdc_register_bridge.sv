@@ -57,6 +57,11 @@ module cdc_register_bridge #(
       host_done <= 1'b0;
       host_error <= 1'b0;
 
+      // Keep the request level high in WAIT_ACK only. The domain's reset
+      // asserts at any phase of this clock, so a decision on it can leave the
+      // state and the level out of step for one cycle; the next cycle, with
+      // the reset settled, puts them back, and the domain drops a request
+      // that it sees in reset.
       case (host_state)
         IDLE:
           if (host_request && !ack_chain[1]) begin
@@ -65,11 +70,14 @@ module cdc_register_bridge #(
             held_data <= host_write_data;
             grace <= 3'd4;
             if (domain_reset_at_host) begin
+              request_level <= 1'b0;
               host_state <= WAIT_RESET;
             end else begin
               request_level <= 1'b1;
               host_state <= WAIT_ACK;
             end
+          end else begin
+            request_level <= 1'b0;
           end
 
         // The domain's reset reaches this side two clocks late, so an access
@@ -79,69 +87,92 @@ module cdc_register_bridge #(
             request_level <= 1'b1;
             host_state <= WAIT_ACK;
           end else if (grace == '0) begin
+            request_level <= 1'b0;
             host_done <= 1'b1;
             host_error <= 1'b1;
             host_read_data <= '0;
             host_state <= IDLE;
           end else begin
+            request_level <= 1'b0;
             grace <= grace - 1'b1;
           end
 
+        // Return the domain's data with either answer, so that an error and
+        // an acknowledge decided in one cycle give no mixed word
         WAIT_ACK:
           if (domain_reset_at_host) begin
             // An access caught by a reset fails, and its effect is unknown
             request_level <= 1'b0;
             host_done <= 1'b1;
             host_error <= 1'b1;
-            host_read_data <= '0;
+            host_read_data <= returned_data;
             host_state <= IDLE;
           end else if (ack_chain[1]) begin
             request_level <= 1'b0;
             host_done <= 1'b1;
             host_read_data <= returned_data;
             host_state <= WAIT_RELEASE;
+          end else begin
+            request_level <= 1'b1;
           end
 
-        default:
+        default: begin
+          request_level <= 1'b0;
           if (!ack_chain[1] || domain_reset_at_host)
             host_state <= IDLE;
+        end
       endcase
     end
   end
 
   // Domain side access
+  // Clear the access state with a copy of the domain's reset taken at the
+  // domain clock, because the configuration registers keep their state across
+  // that reset and must never see the address or strobes change between edges
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] access_reset_chain = '1;
+  /* verilator lint_on PROCASSINIT */
+  wire access_reset = access_reset_chain[1];
+
+  always_ff @(posedge domain_clock)
+    access_reset_chain <= {access_reset_chain[0], domain_reset};
+
   (* async_reg = "true" *) logic [1:0] request_chain;
   logic pending;
 
-  always_ff @(posedge domain_clock or posedge domain_reset) begin
-    if (domain_reset) begin
-      request_chain <= '0;
-      ack_level <= 1'b0;
+  always_ff @(posedge domain_clock) begin
+    request_chain <= {request_chain[0], request_level};
+    cfg_write <= 1'b0;
+    cfg_read <= 1'b0;
+
+    if (access_reset) begin
       pending <= 1'b0;
-      cfg_write <= 1'b0;
-      cfg_read <= 1'b0;
       cfg_address <= '0;
       cfg_write_data <= '0;
-      returned_data <= '0;
-    end else begin
-      request_chain <= {request_chain[0], request_level};
-      cfg_write <= 1'b0;
-      cfg_read <= 1'b0;
-
-      if (!request_chain[1]) begin
-        ack_level <= 1'b0;
-      end else if (!ack_level && !pending) begin
-        pending <= 1'b1;
-        cfg_write <= held_write;
-        cfg_read <= !held_write;
-        cfg_address <= held_address;
-        cfg_write_data <= held_data;
-      end else if (pending && cfg_ack) begin
-        pending <= 1'b0;
-        returned_data <= cfg_read_data;
-        ack_level <= 1'b1;
-      end
+    end else if (request_chain[1] && !ack_level && !pending) begin
+      // Issue nothing while the domain is in reset, so that a request left in
+      // the chain by a stopped clock, whose address may be changing, is dropped
+      pending <= 1'b1;
+      cfg_write <= held_write && !domain_reset;
+      cfg_read <= !held_write && !domain_reset;
+      cfg_address <= held_address;
+      cfg_write_data <= held_data;
+    end else if (request_chain[1] && pending && cfg_ack) begin
+      pending <= 1'b0;
+      returned_data <= cfg_read_data;
     end
+  end
+
+  // Return the acknowledge, which the host side reads only through its own
+  // synchronizer, so the domain's reset clears it at once. The read data has
+  // no reset, because the host takes it while the acknowledge is high.
+  always_ff @(posedge domain_clock or posedge domain_reset) begin
+    if (domain_reset)
+      ack_level <= 1'b0;
+    else if (!request_chain[1])
+      ack_level <= 1'b0;
+    else if (pending && cfg_ack)
+      ack_level <= 1'b1;
   end
 
 endmodule

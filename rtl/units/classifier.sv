@@ -35,26 +35,38 @@ module classifier
 
   // Job control
   logic job_start;
+  logic start_taken;
+  logic start_taken_buffer;
   logic start_ignored;
+  logic running;
   logic read_buffer;
   logic [31:0] cycle_count;
   logic [31:0] job_cycles;
   logic [31:0] job_count;
   logic active_bank;
 
-  assign job_start = start && !busy && !reset;
+  // Register the start, because it comes from the job sequencer's take logic
+  // across the die; busy covers the registered start, so the handshake seen
+  // by the sequencer is unchanged and the job ends one cycle later
+  always_ff @(posedge clock) begin
+    start_taken <= start && !busy && !reset;
+    if (start && !busy) start_taken_buffer <= start_buffer;
+  end
+
+  assign job_start = start_taken && !reset;
   assign start_ignored = start && busy && !reset;
+  assign busy = running || start_taken;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      busy <= 1'b0;
+      running <= 1'b0;
     end else if (job_start) begin
-      busy <= 1'b1;
-      read_buffer <= start_buffer;
+      running <= 1'b1;
+      read_buffer <= start_taken_buffer;
     end else if (done) begin
-      busy <= 1'b0;
+      running <= 1'b0;
     end
-    if (job_start) cycle_count <= 32'd1;
+    if (start && !busy) cycle_count <= 32'd1;
     else cycle_count <= cycle_count + 32'd1;
   end
 
@@ -131,7 +143,7 @@ module classifier
   // of the fetch pipeline by then, so port B is free until done.
   always_ff @(posedge clock) begin
     if (reset || job_start || done) patch_released <= 1'b0;
-    else if (busy && issue.valid && issue.layer != '0) patch_released <= 1'b1;
+    else if (running && issue.valid && issue.layer != '0) patch_released <= 1'b1;
   end
 
   // Fetch the weights, five cycles to the array's weight input. The RAM is
@@ -185,7 +197,7 @@ module classifier
     .write_row(patch_write_row),
     .write_column(patch_write_column),
     .write_pixel(patch_write_pixel),
-    .read_owned(busy),
+    .read_owned(running),
     .read_buffer(read_buffer),
     .read_address_first(patch_address_first),
     .read_address_second(patch_address_second),

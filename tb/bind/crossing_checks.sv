@@ -66,7 +66,9 @@ module cdc_register_bridge_port_checks (
   always @(posedge domain_clock) if (!domain_reset && (cfg_write || cfg_read)) executed++;
   always @(posedge host_clock) if (!host_reset && host_done && !host_error) answered++;
 
-  domain_port_in_reset: assert property (@(posedge domain_clock) domain_reset |-> !(cfg_write || cfg_read))
+  // An access issued at the last edge before the reset can still be seen at the first edge in it
+  domain_port_in_reset: assert property (@(posedge domain_clock) domain_reset && $past(domain_reset)
+                                         |-> !(cfg_write || cfg_read))
     else $error("%m: register access issued while the domain is in reset");
 
   answer_without_access: assert property (@(posedge host_clock) disable iff (host_reset)

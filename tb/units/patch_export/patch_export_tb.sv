@@ -11,7 +11,7 @@ module patch_export_tb;
   localparam int PATCH_BYTES = 6144;
   localparam int PATCH_WORDS = 1538;
   localparam int RESULT_WORDS = 52;
-  localparam int SERVICE_CYCLES = 17307;
+  localparam int SERVICE_CYCLES = 17308;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
