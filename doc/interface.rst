@@ -107,7 +107,9 @@ Address  Name            Access  Reset   Meaning
 0x0000   TRIGGER_PERIOD  RW      4,800   line trigger period in core cycles, at
                                          least 4,608 (38.4 us)
 0x0001   EXSYNC_WIDTH    RW      120     ExSync high time in core cycles
-0x0002   TRIGGER_ENABLE  RW      1       bit 0 runs the line trigger
+0x0002   TRIGGER_ENABLE  RW      1       bit 0 runs the line trigger;
+                                         clearing it ends an ExSync pulse
+                                         at once
 0x0003   LINE            R               line number of the last trigger
 0x0004   TIME            R               core time in cycles
 0x0005   CAMERAS         R               bits 1:0 camera clocks good, bits 3:2

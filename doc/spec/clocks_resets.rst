@@ -132,7 +132,9 @@ register           dropped while it is low. The target gives no pulse or
                    update, and a held register's value reads 0 until its next
                    update. A reset never produces a pulse or update that no
                    write caused. The first pulse or write with ``source_ready``
-                   high after the reset is delivered.
+                   high after the reset is delivered. Pulses must be at least
+                   two target clocks apart, and each reaches ``target_pulse``
+                   two to three target clocks after its source edge.
 register bridge    An access that the host side starts while it sees the
                    domain in reset waits up to four host clocks, counted from
                    the first host clock that sees the request. If the reset

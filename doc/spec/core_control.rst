@@ -167,12 +167,10 @@ or default queue by its source.
 The framer sends continuous flags, and at the end of each flag starts a LINE
 frame if one is due, else the next classified command, else the next default.
 Every action of a bit step is judged in the cycle before it, and the queues'
-fill levels are registered once more, so a command whose last word is written
-in the two cycles before the flag ends waits one flag more (32 cycles). A
-classified command therefore reaches the pin within 981 cycles, inside the
-command margin. The CRC is updated byte by byte as each byte is loaded, from a
-next value formed while the byte before it is sent, and a zero is inserted
-after five ones inside a frame. A bit lasts four core cycles. The forwarded
+fill levels are registered once more. A classified command reaches the pin
+within 981 cycles, inside the command margin. The CRC is updated byte by byte
+as each byte is loaded, from a next value formed while the byte before it is
+sent, and a zero is inserted after five ones inside a frame. A bit lasts four core cycles. The forwarded
 clock is high in the first two and low in the last two, and the data bit
 changes with the clock's falling edge. Each core cycle gives the same value to
 the rise and fall inputs of ``pf_lvds_fwd``, for both the clock and the data
@@ -214,7 +212,7 @@ trigger times     512      lines back to the oldest deadline line that a job
                            can still meet, with a wide margin
 result queue      512      21 records
 classified queue  4 cmds   one command per classification, each sent within
-                           948 cycles
+                           981 cycles
 default queue     128      the clump of 24 with room to spare. The link sends
                   cmds     at least 6 commands a line.
 ================  =======  =====================================================

@@ -53,8 +53,9 @@ A received frame is accepted by the MAC when all of these hold:
   FCS,
 - the CRC-32 over the frame, FCS included, leaves the residue 0xDEBB20E3.
 
-A frame that fails is handed on with a bad verdict, counted in FRAMES_BAD and
-otherwise ignored. If the crossing FIFO is ever full, the rest of the frame is
+A frame that fails one of the last three rules is handed on with a bad verdict,
+counted in FRAMES_BAD and otherwise ignored. A burst without a preamble byte
+before the SFD is not a frame and is counted nowhere. If the crossing FIFO is ever full, the rest of the frame is
 dropped and the frame ends with a bad verdict, so a partial frame is never
 parsed. The host side reads the FIFO every cycle except for the five cycles in
 which it judges a finished frame, and the interframe gap and preamble of the

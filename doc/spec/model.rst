@@ -284,7 +284,7 @@ cut ends                                            start + 6,554         ``max(
 classification ends                                 cut end + 17,000      ``F(j)``
 default decided                                     step formed           ``max(formed,
                                                                           T(n' + 3)) + 300``
-command of a classified job on the pin              decided               decided + 948
+command of a classified job on the pin              decided               decided + 981
 default command on the pin                          decided               decided + 32 + 684
                                                                           (q + 1) + 264 lines
 result record taken by the host path                decided               decided + 2,400

@@ -49,7 +49,7 @@ Times are core cycles of the free-running time base. The decision time is the
 cycle in which the action was chosen and the command queued for the links. For
 a classified job it follows the actual end of classification. A default given
 at admission follows the trigger of the job's deadline line, or of line
-``step + 2`` when admission found the job late. The projected
+``step + 3`` when admission found the job late. The projected
 times are those of admission. A LATE job that was refused at admission carries
 the projection that made it late, and a job that got its cause from pairing or
 from its flags carries none.

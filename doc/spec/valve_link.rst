@@ -41,8 +41,10 @@ then commands of classified jobs, then default commands. A frame that has
 started is always finished. Classified commands are sent in the order the
 classifier finishes, and default commands in the order they were decided. A
 COMMAND frame with stuffing is at most 171 bit times (684 core cycles) and a LINE
-frame at most 66 (264 core cycles). A classified command therefore reaches the
-pin at most 948 core cycles after it is queued, within the command margin of
-1,200 cycles.
+frame at most 66 (264 core cycles). The framer judges each bit step a cycle
+ahead from fill levels registered once more, so a command whose last word is
+written in the two cycles before a flag ends waits one flag more (32 cycles). A
+classified command therefore reaches the pin at most 981 core cycles after it is
+queued, within the command margin of 1,200 cycles.
 
 After a core reset the links send flags from the first cycle after release.
