@@ -56,7 +56,7 @@ geometry    ``centroid_angle``, ``cordic_half_angle``
 linestore   ``pack_line``, ``unpack_line``, ``word_address``, ``sample_words``
 cutter      ``sine_table``, ``cut_patch``
 network     ``Network`` (``load``, ``run``, ``layer_outputs``), ``generate``, ``mac_count``
-pairing     ``Pairing`` (``add``, ``advance``, ``set_lost``, ``settle``), ``Job``
+pairing     ``Pairing`` (``add``, ``advance``, ``set_lost``, ``trigger``, ``settle``), ``Job``
 scheduler   ``Scheduler`` (``admit``, ``clump_limit``)
 scene       ``Scene`` (``generate``, ``load``, ``raw_line``, ``truth``)
 resets      ``Reset``, ``parse_resets``, ``ResetError``, the timing bounds
@@ -382,9 +382,10 @@ overwritten, was bad or was lost to a reset, or when a reset restarted the
 view's run before the job's first line.
 
 A view counts as lost exactly from the first lost line of the scene to its first
-LINE_DONE marker after release. The clock-loss detection window and the rule
-for a view more than 32 lines behind are not modeled, so loss cases are
-compared with the loss applied at those line boundaries. ``Labeler.lose()``
+LINE_DONE marker after release. The clock-loss detection window is not
+modeled, so loss cases are compared with the loss applied at those line
+boundaries. For the lag rule of Pairing, the model takes the trigger count to
+be line ``n + 1`` while it handles the markers of line ``n``. ``Labeler.lose()``
 returns the objects open at the loss as TRUNCATED records so that a test can
 see them, and ``run_scene`` discards them as the reset rules require.
 

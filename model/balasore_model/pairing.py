@@ -7,6 +7,7 @@ from .common import (CAUSE_QUEUE_FULL, CAUSE_UNPAIRED, CAUSE_VIEW_LOST, LINE_MOD
 from .records import ObjectRecord
 
 MIRROR_Q4 = 16 * (LINE_PIXELS - 1)
+LAG_LINES = 32
 
 
 @dataclass
@@ -72,6 +73,9 @@ class Pairing:
         self._pending = {0: [], 1: []}
         self._progress = {0: None, 1: None}
         self._lost = {0: False, 1: False}
+        self._passed = {0: None, 1: None}
+        self._trigger = None
+        self._triggers = 0
         self._processed = None
 
     def _unwrap(self, line):
@@ -84,12 +88,16 @@ class Pairing:
         return value
 
     def add(self, record, late=False):
-        """Take a record. A late one, from a view that lags, settles at the next step."""
+        """Take a record. One that arrives after its step settles at the next one. Only a
+        view that counted as lost at that step can send it, unless late is given."""
         view = int(record.view)
         last = self._unwrap(record.last)
         first = last - line_difference(record.last, record.first)
         item = _Pending(record, first, last)
-        if self._processed is not None and self._settle_step(view, last) <= self._processed and not late:
+        step = self._settle_step(view, last)
+        passed = self._passed[view]
+        if (self._processed is not None and step <= self._processed and not late
+                and (passed is None or step > passed)):
             raise ValueError(f"record of view {view} ending on line {record.last} "
                              "arrived after the step that settles it")
         self._pending[view].append(item)
@@ -113,6 +121,23 @@ class Pairing:
     def set_lost(self, view, lost):
         self._lost[view] = bool(lost)
 
+    def trigger(self, line):
+        """Take the line number of the latest trigger."""
+        self._trigger = self._unwrap(line)
+        self._triggers += 1
+
+    def lagging(self, view):
+        """More than 32 lines behind the trigger, or without a marker after 32 triggers."""
+        if self._trigger is None:
+            return False
+        progress = self._progress[view]
+        if progress is None:
+            return self._triggers > LAG_LINES
+        return self._trigger - progress > LAG_LINES
+
+    def lost(self, view):
+        return self._lost[view] or self.lagging(view)
+
     def pending(self):
         """Records in the tables that no job has taken yet."""
         return sum(1 for view in (0, 1) for item in self._pending[view] if not item.used)
@@ -121,7 +146,7 @@ class Pairing:
         return last + self.window + 1 if view == 0 else last + 2 * self.window + 1
 
     def _completed(self):
-        present = [self._progress[view] for view in (0, 1) if not self._lost[view]]
+        present = [self._progress[view] for view in (0, 1) if not self.lost(view)]
         if not present:
             present = [value for value in self._progress.values() if value is not None]
             return max(present) if present else None
@@ -137,10 +162,13 @@ class Pairing:
             steps = [self._settle_step(view, item.last)
                      for view in (0, 1) for item in self._pending[view]]
             self._processed = min(steps + [completed]) - 1
+        lost = [view for view in (0, 1) if self.lost(view)]
         jobs = []
         while self._processed < completed:
             self._processed += 1
             jobs += self._step(self._processed)
+            for view in lost:
+                self._passed[view] = self._processed
         return jobs
 
     def _step(self, step):
@@ -184,7 +212,7 @@ class Pairing:
         return jobs
 
     def _lone_cause(self, other_view):
-        return CAUSE_VIEW_LOST if self._lost[other_view] else CAUSE_UNPAIRED
+        return CAUSE_VIEW_LOST if self.lost(other_view) else CAUSE_UNPAIRED
 
     def _job(self, step, a_item, b_item, cause):
         a = a_item.record if a_item is not None else None

@@ -543,6 +543,9 @@ def run_scene(scene, config=None, resets=None):
             epoch.records_at_release = epoch.records
 
         # Settle, admit and run the jobs of this step
+        # Judge each view's lag against the next line's trigger, which normally comes
+        # before this line's markers reach the core.
+        epoch.pairing.trigger(line + 1)
         jobs = epoch.pairing.settle()
         for job in jobs:
             step = plan.index(job.step)
