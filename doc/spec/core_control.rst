@@ -47,9 +47,9 @@ View B's columns and centroid column are mirrored as they are written, so that
 the step engine compares mirrored values only. A LINE_DONE marker advances the
 view's completed line, and an ABORT message, the FIFO's peer-reset level or the
 view's loss level marks the view lost. The view stays lost until a LINE_DONE
-marker arrives while neither level is high. A view that has not sent a marker
-since the core reset, or whose completed line is more than 32 lines behind the
-trigger count, also counts as lost.
+marker arrives while neither level is high. A view whose completed line is more
+than 32 lines behind the trigger count also counts as lost, and so does a view
+that has sent no marker since the core reset once 33 triggers have passed.
 
 The completed line of the step engine is the earlier of the two views' lines
 when neither is lost, the other view's line when one is lost, and the later one
@@ -409,10 +409,10 @@ Full and overflow cases
 
 Six cases are built from records. ``make_cases.py`` delivers them line by line
 as the testbench does and forms the jobs with the model's pairing and
-scheduler, adding the rules that the model leaves out: a record that finds its
-view's table of 64 full becomes a QUEUE_FULL job at once, a view whose
-completed line is more than 32 lines behind the trigger counts as lost, and a
-record that arrives after its step settles at the next one. Each case also
+scheduler, adding the rule that the model leaves out: a record that finds its
+view's table of 64 full becomes a QUEUE_FULL job at once. It also applies its
+own copy of the 32-line lag rule and settles a record that arrives after its
+step at the next one, which give the same jobs as the model's rule. Each case also
 gives the stub delays and the fill levels that the testbench must see.
 
 ===================  ==========================================================
