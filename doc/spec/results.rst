@@ -118,11 +118,11 @@ start, measured by ``make patch-sim`` on the working tree above 8af17b4.
 Event                               Cycle
 ==================================  ======
 patch released (first conv2 pixel)  7,210
-last word copied                    13,358
+last word copied                    13,359
 ``done``                            17,308
 ==================================  ======
 
-A copy can therefore wait up to 3,950 cycles for the store and still end before
+A copy can therefore wait up to 3,949 cycles for the store and still end before
 ``done``.
 
 Records and rules

@@ -105,6 +105,20 @@ module patch_export
   logic armed_lost;
   logic send_done;
 
+  // Register the classifier's start, its job number and its patch release,
+  // because they come from the job sequencer and the classifier across the
+  // die. The classifier registers its start too, so the arm still falls in
+  // the job's first cycle, and the copy starts and stops a cycle later.
+  logic arm;
+  logic [31:0] arm_number;
+  logic released;
+
+  always_ff @(posedge clock) begin
+    arm <= !reset && classify_start && !classify_busy;
+    arm_number <= cut_number;
+    released <= patch_released;
+  end
+
   // Compare the record's job with the numbers that hold in the next cycle, so
   // that the event meets a registered match. The number stays until the next
   // record's word 1, at least two cycles after the event.
@@ -112,16 +126,15 @@ module patch_export
 
   always_ff @(posedge clock) begin
     store_hit <= copy_start ? result_number == armed_number : result_number == store_number;
-    armed_hit <= classify_start && !classify_busy ? result_number == cut_number
-                                                  : result_number == armed_number;
+    armed_hit <= arm ? result_number == arm_number : result_number == armed_number;
   end
 
   assign store_match = result_event && store_hit && (store_state == STORE_COPY || store_state == STORE_WAIT);
   assign armed_match = result_event && armed_hit;
-  assign copy_start = armed && patch_released && !armed_late && !armed_match
+  assign copy_start = armed && released && !armed_late && !armed_match
                       && (store_state == STORE_IDLE || (store_state == STORE_WAIT && !store_match));
-  assign copy_abort = store_state == STORE_COPY && !patch_released;
-  assign armed_lost = armed && armed_released && !patch_released;
+  assign copy_abort = store_state == STORE_COPY && !released;
+  assign armed_lost = armed && armed_released && !released;
 
   // Copy one byte a cycle in record order
   // Byte i is channel i[12:10] at pixel i[9:0], and the pixel address of both
@@ -153,6 +166,7 @@ module patch_export
   logic [7:0] byte_value;
   logic [2:0][7:0] word_bytes;
   logic store_write;
+  logic store_write_last;
   logic [10:0] store_write_address;
   logic [31:0] store_write_data;
 
@@ -174,10 +188,11 @@ module patch_export
     if (tag_valid[READ_LATENCY-1] && byte_index[1:0] != 2'd3) word_bytes[byte_index[1:0]] <= byte_value;
     store_write <= !reset && !copy_abort && tag_valid[READ_LATENCY-1] && byte_index[1:0] == 2'd3;
     store_write_address <= byte_index[12:2];
+    store_write_last <= byte_index[12:2] == 11'(PAYLOAD_WORDS - 1);
     store_write_data <= {byte_value, word_bytes[2], word_bytes[1], word_bytes[0]};
   end
 
-  assign copy_done = store_write && store_write_address == 11'(PAYLOAD_WORDS - 1);
+  assign copy_done = store_write && store_write_last;
 
   // Send the record, the whole pipeline held while ready is low
   logic advance;
@@ -287,13 +302,13 @@ module patch_export
         store_classified <= event_classified;
       end
 
-      if (classify_start && !classify_busy) begin
+      if (arm) begin
         armed <= enable_chain[1];
-        armed_number <= cut_number;
+        armed_number <= arm_number;
         armed_released <= 1'b0;
         armed_late <= 1'b0;
       end else begin
-        if (patch_released) armed_released <= 1'b1;
+        if (released) armed_released <= 1'b1;
         if (armed_match) armed_late <= 1'b1;
         if (copy_start || armed_lost) armed <= 1'b0;
       end
@@ -301,16 +316,24 @@ module patch_export
   end
 
   // Registers
+  // Count a cycle late, because the send and skip terms come from the host's
+  // ready and the classifier's release, both across the die
   logic [31:0] records_sent;
   logic [31:0] records_skipped;
+  logic count_sent, count_skipped;
+
+  always_ff @(posedge clock) begin
+    count_sent <= !reset && send_done;
+    count_skipped <= !reset && skip;
+  end
 
   always_ff @(posedge clock) begin
     if (config_reset) begin
       records_sent <= '0;
       records_skipped <= '0;
     end else begin
-      if (!reset && send_done) records_sent <= records_sent + 32'd1;
-      if (!reset && skip) records_skipped <= records_skipped + 32'd1;
+      if (count_sent) records_sent <= records_sent + 32'd1;
+      if (count_skipped) records_skipped <= records_skipped + 32'd1;
     end
   end
 
