@@ -6,14 +6,15 @@ PORTS_BUILD := $(BUILD)/crossing_ports
 PORTS_RTL := rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_held_register.sv \
   rtl/lib/cdc_register_bridge.sv rtl/lib/cdc_pulse.sv rtl/units/line_store_input.sv
 PORTS_PACKAGES := rtl/pkg/sorter_pkg.sv rtl/units/line_store_pkg.sv
-PORTS_TB := tb/bind/crossing_checks.sv tb/units/crossing_ports/crossing_ports_tb.sv
+PORTS_TB := tb/bind/crossing_checks.sv tb/bind/bridge_checks.sv tb/units/crossing_ports/crossing_ports_tb.sv
 
 # Build without C++ optimization, because a run takes seconds
 PORTS_VERILATOR := verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal \
   -MAKEFLAGS OPT_FAST=-O0 --top-module crossing_ports_tb
 
 # Faults planted in copies of the primitives, each with the message its run must give
-PORTS_FAULTS := fifo_write_ready fifo_read_valid held_source_ready bridge_domain_access writer_ready
+PORTS_FAULTS := fifo_write_ready fifo_read_valid held_source_ready bridge_domain_access bridge_async_clear \
+  writer_ready
 
 .PHONY: crossing-ports-sim
 
@@ -28,8 +29,8 @@ $(PORTS_BUILD)/good/crossing_ports_tb: $(PORTS_RTL) $(PORTS_PACKAGES) $(PORTS_TB
 
 # Plant one fault in a copy of one primitive
 # The write port ignores the read side's reset, the read port the write side's, the held register's
-# source ignores the target's reset, the bridge issues accesses while its domain is in reset, and the
-# line writer's queue stays ready in a reset.
+# source ignores the target's reset, the bridge issues accesses while its domain is in reset or clears
+# its domain side at once on that reset, and the line writer's queue stays ready in a reset.
 $(PORTS_BUILD)/faults/fifo_write_ready/cdc_async_fifo.sv: rtl/lib/cdc_async_fifo.sv
 	@mkdir -p $(@D)
 	sed 's/assign write_side_reset = write_reset | write_peer_reset;/assign write_side_reset = write_reset;/' $< > $@
@@ -49,6 +50,11 @@ $(PORTS_BUILD)/faults/bridge_domain_access/cdc_register_bridge.sv: rtl/lib/cdc_r
 	@mkdir -p $(@D)
 	sed 's/ \&\& !domain_reset;/;/' $< > $@
 	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+$(PORTS_BUILD)/faults/bridge_async_clear/cdc_register_bridge.sv: rtl/lib/cdc_register_bridge.sv
+	@mkdir -p $(@D)
+	sed 's/^  always_ff @(posedge domain_clock) begin$$/  always_ff @(posedge domain_clock or posedge domain_reset) begin/; s/^    if (access_reset) begin$$/    if (domain_reset) begin/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 2 ]; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(PORTS_BUILD)/faults/writer_ready/line_store_input.sv: rtl/units/line_store_input.sv
 	@mkdir -p $(@D)
@@ -70,6 +76,9 @@ $(PORTS_BUILD)/held_source_ready/crossing_ports_tb: $(PORTS_BUILD)/faults/held_s
 $(PORTS_BUILD)/bridge_domain_access/crossing_ports_tb: $(PORTS_BUILD)/faults/bridge_domain_access/cdc_register_bridge.sv $(PORTS_TB)
 	$(call ports_build,$(filter-out rtl/lib/cdc_register_bridge.sv,$(PORTS_RTL)) $<)
 
+$(PORTS_BUILD)/bridge_async_clear/crossing_ports_tb: $(PORTS_BUILD)/faults/bridge_async_clear/cdc_register_bridge.sv $(PORTS_TB)
+	$(call ports_build,$(filter-out rtl/lib/cdc_register_bridge.sv,$(PORTS_RTL)) $<)
+
 # Run the good copy, which must pass, then each planted fault, which must fail on its assertion
 crossing-ports-sim: $(PORTS_BUILD)/good/crossing_ports_tb $(foreach fault,$(PORTS_FAULTS),$(PORTS_BUILD)/$(fault)/crossing_ports_tb)
 	@status=0; \
@@ -82,6 +91,7 @@ crossing-ports-sim: $(PORTS_BUILD)/good/crossing_ports_tb $(foreach fault,$(PORT
 	    fifo_read_valid:"read port valid while the write side is in reset" \
 	    held_source_ready:"source ready while the target side is in reset" \
 	    bridge_domain_access:"register access issued while the domain is in reset" \
+	    bridge_async_clear:"changed between domain clock edges" \
 	    writer_ready:"line word port ready while a side of the line FIFO is in reset"; do \
 	  name=$${fault%%:*}; message=$${fault#*:}; \
 	  echo "crossing-ports: $$name must fail with \"$$message\""; \

@@ -5,6 +5,7 @@ BUILD ?= build
 LIB_BUILD := $(BUILD)/lib
 LIB_RTL := rtl/lib
 LIB_TB := tb/lib
+LIB_BIND := tb/bind
 
 # Compile the testbenches without C++ optimization, because each run takes
 # seconds while an optimized build takes about two minutes
@@ -16,10 +17,13 @@ LIB_BRIDGE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_register_bridge.sv
 LIB_TOGGLE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
 LIB_SPLIT_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cfg_split.sv
 
-LIB_RUNS := fifo16 fifo4 bridge toggle reset_sync split_2_4 split_3_8 split_3_5
+# Let a run with bound checks count every failed check instead of stopping at the first
+LIB_ERROR_LIMIT := +verilator+error+limit+1000
+
+LIB_RUNS := fifo16 fifo4 bridge bridge_reset_phase bridge_short_resets toggle reset_sync split_2_4 split_3_8 split_3_5
 LIB_BAD_RUNS := toggle_spacing0 toggle_spacing2 reset_sync_offset fifo_no_peer_reset \
   fifo_gray_full bridge_keeps_request bridge_no_error bridge_short_wait bridge_long_wait \
-  pulse_no_peer_reset held_no_peer_reset split_outside
+  bridge_async_clear bridge_late_ack pulse_no_peer_reset held_no_peer_reset split_outside
 
 .PHONY: lib-sim lib-sim-runs lib-sim-bad
 
@@ -62,6 +66,12 @@ $(LIB_BUILD)/fifo4/fifo_tb: $(LIB_FIFO_RTL) $(LIB_TB)/fifo_tb.sv
 $(LIB_BUILD)/bridge/bridge_tb: $(LIB_BRIDGE_RTL) $(LIB_TB)/bridge_tb.sv
 	@mkdir -p $(LIB_BUILD)
 	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $^ \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb: $(LIB_BRIDGE_RTL) $(LIB_BIND)/bridge_checks.sv \
+  $(LIB_TB)/bridge_reset_phase_tb.sv
+	@mkdir -p $(LIB_BUILD)
+	$(LIB_VERILATOR) --top-module bridge_reset_phase_tb -Mdir $(@D) -o bridge_reset_phase_tb $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/toggle/toggle_tb: $(LIB_TOGGLE_RTL) $(LIB_TB)/toggle_tb.sv
@@ -122,6 +132,21 @@ $(LIB_BUILD)/faults/bridge_long_wait.sv: $(LIB_RTL)/cdc_register_bridge.sv
 	sed 's/grace <= 3'"'"'d4;/grace <= 3'"'"'d5;/' $< > $@
 	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
+# Clear the bridge's domain-side access state on the domain reset again, at once, and
+# require both lines to change
+$(LIB_BUILD)/faults/bridge_async_clear.sv: $(LIB_RTL)/cdc_register_bridge.sv
+	@mkdir -p $(@D)
+	sed 's/^  always_ff @(posedge domain_clock) begin$$/  always_ff @(posedge domain_clock or posedge domain_reset) begin/; s/^    if (access_reset) begin$$/    if (domain_reset) begin/' \
+	  $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 2 ]; then \
+	  echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+# Let the acknowledge rise while the access state is still being cleared
+$(LIB_BUILD)/faults/bridge_late_ack.sv: $(LIB_RTL)/cdc_register_bridge.sv
+	@mkdir -p $(@D)
+	sed 's/else if (!request_chain\[1\] || access_reset)/else if (!request_chain[1])/' $< > $@
+	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
 $(LIB_BUILD)/faults/pulse_no_peer_reset.sv: $(LIB_RTL)/cdc_pulse.sv
 	@mkdir -p $(@D)
 	sed 's/assign target_side_reset = target_reset | target_peer_reset;/assign target_side_reset = target_reset;/' \
@@ -163,6 +188,18 @@ $(LIB_BUILD)/bridge_long_wait/bridge_tb: $(LIB_BUILD)/faults/bridge_long_wait.sv
 	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
+$(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb: $(LIB_BUILD)/faults/bridge_async_clear.sv \
+  $(LIB_BIND)/bridge_checks.sv $(LIB_TB)/bridge_reset_phase_tb.sv
+	$(LIB_VERILATOR) --top-module bridge_reset_phase_tb -Mdir $(@D) -o bridge_reset_phase_tb \
+	  $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb: $(LIB_BUILD)/faults/bridge_late_ack.sv \
+  $(LIB_BIND)/bridge_checks.sv $(LIB_TB)/bridge_reset_phase_tb.sv
+	$(LIB_VERILATOR) --top-module bridge_reset_phase_tb -Mdir $(@D) -o bridge_reset_phase_tb \
+	  $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
 $(LIB_BUILD)/pulse_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/pulse_no_peer_reset.sv $(LIB_TB)/toggle_tb.sv
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb \
 	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_held_register.sv $^ \
@@ -180,11 +217,14 @@ $(LIB_BUILD)/split_outside/split_tb: $(LIB_BUILD)/faults/split_outside.sv $(LIB_
 
 # Run every testbench on the library as it stands
 lib-sim-runs: $(LIB_BUILD)/fifo16/fifo_tb $(LIB_BUILD)/fifo4/fifo_tb $(LIB_BUILD)/bridge/bridge_tb \
+  $(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb \
   $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb \
   $(LIB_BUILD)/split_2_4/split_tb $(LIB_BUILD)/split_3_8/split_tb $(LIB_BUILD)/split_3_5/split_tb
 	@$(call lib_run,fifo16,$(LIB_BUILD)/fifo16/fifo_tb)
 	@$(call lib_run,fifo4,$(LIB_BUILD)/fifo4/fifo_tb)
 	@$(call lib_run,bridge,$(LIB_BUILD)/bridge/bridge_tb)
+	@$(call lib_run,bridge_reset_phase,$(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT))
+	@$(call lib_run,bridge_short_resets,$(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT) +short_resets)
 	@$(call lib_run,toggle,$(LIB_BUILD)/toggle/toggle_tb)
 	@$(call lib_run,reset_sync,$(LIB_BUILD)/reset_sync/reset_sync_tb)
 	@$(call lib_run,split_2_4,$(LIB_BUILD)/split_2_4/split_tb)
@@ -196,6 +236,7 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
   $(LIB_BUILD)/fifo_no_peer_reset/fifo_tb $(LIB_BUILD)/fifo_gray_full/fifo_tb \
   $(LIB_BUILD)/bridge_keeps_request/bridge_tb $(LIB_BUILD)/bridge_no_error/bridge_tb \
   $(LIB_BUILD)/bridge_short_wait/bridge_tb $(LIB_BUILD)/bridge_long_wait/bridge_tb \
+  $(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb $(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb \
   $(LIB_BUILD)/pulse_no_peer_reset/toggle_tb $(LIB_BUILD)/held_no_peer_reset/toggle_tb \
   $(LIB_BUILD)/split_outside/split_tb
 	@$(call lib_run_bad,toggle_spacing0,$(LIB_BUILD)/toggle/toggle_tb,+spacing=0 +only_spacing,pulse: source pulse at .* missed)
@@ -207,6 +248,8 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
 	@$(call lib_run_bad,bridge_no_error,$(LIB_BUILD)/bridge_no_error/bridge_tb,,accesses during reset answered with error)
 	@$(call lib_run_bad,bridge_short_wait,$(LIB_BUILD)/bridge_short_wait/bridge_tb,,into its wait for the reset to end)
 	@$(call lib_run_bad,bridge_long_wait,$(LIB_BUILD)/bridge_long_wait/bridge_tb,,although the reset outlasted its wait)
+	@$(call lib_run_bad,bridge_async_clear,$(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT),changed between domain clock edges)
+	@$(call lib_run_bad,bridge_late_ack,$(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT) +short_resets +verilator+seed+1,after its access was answered)
 	@$(call lib_run_bad,pulse_no_peer_reset,$(LIB_BUILD)/pulse_no_peer_reset/toggle_tb,,target pulse with no source pulse)
 	@$(call lib_run_bad,held_no_peer_reset,$(LIB_BUILD)/held_no_peer_reset/toggle_tb,,after a reset$(LIB_COMMA) before any update)
 	@$(call lib_run_bad,split_outside,$(LIB_BUILD)/split_outside/split_tb,,no cfg_ack within)

@@ -164,12 +164,14 @@ module cdc_register_bridge #(
   end
 
   // Return the acknowledge, which the host side reads only through its own
-  // synchronizer, so the domain's reset clears it at once. The read data has
-  // no reset, because the host takes it while the acknowledge is high.
+  // synchronizer, so the domain's reset clears it at once. It stays low until
+  // the access state has been cleared, because a reset shorter than a domain
+  // clock ends before that. The read data has no reset, because the host takes
+  // it while the acknowledge is high.
   always_ff @(posedge domain_clock or posedge domain_reset) begin
     if (domain_reset)
       ack_level <= 1'b0;
-    else if (!request_chain[1])
+    else if (!request_chain[1] || access_reset)
       ack_level <= 1'b0;
     else if (pending && cfg_ack)
       ack_level <= 1'b1;
