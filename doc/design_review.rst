@@ -75,7 +75,7 @@ First review
      - low
      - Double-banked flat-field coefficients take 16 EBR, and a dense pass loads in 16 cycles, not 8.
      - Figures corrected to 16 EBR and 17,664 cycles a job.
-     - Synthesis of the whole image, 16 flat-field EBR. The classifier takes exactly 17,307 cycles a job in its smoke test (``make classifier-sim``).
+     - Synthesis of the whole image, 16 flat-field EBR. The classifier takes exactly 17,308 cycles a job in its smoke test (``make classifier-sim``).
 
 Second review
 -------------
