@@ -112,7 +112,7 @@ The copy takes one byte a cycle in record order, from channel 0 to channel 5,
 and byte ``i`` is read at patch RAM address ``i mod 1024`` of view
 ``i // 3072``. Four bytes make a word of the store, which holds one record in
 three EBR of 512 words. The times below are core cycles from the classifier's
-start, measured by ``make patch-sim`` on the working tree above 8af17b4.
+start, measured by ``make patch-sim`` on cebda11.
 
 ==================================  ======
 Event                               Cycle
