@@ -979,11 +979,41 @@ Case                      Result  Notes                                         
 ``lost_clock_b``, ``cable_pull`` and ``camera_absent`` have not run with the
 training.
 
-``view_lag`` stays in as a listed miss. The model has no rule for a view that
-lags by more than 32 lines, so it waits for view B and pairs nothing at the
-step that the board settles with view B lost. The same case run on the board
-without the expectation gave VIEW_LOST 1 and UNPAIRED 1, the specification's
-outcome, and differed from the model in that job's cause only.
+Every short case was then run together on 7fcdaf7 with ``make -f mk/top.mk
+top-sim TOP_PARALLEL=4`` (37 min of wall time with place and route beside it).
+The self-tests passed all 20 runs and 32 of the 33 cases passed:
+
+=============================  ======  =====  =============================  ======  =====
+Case                           Result  Wall   Case                           Result  Wall
+=============================  ======  =====  =============================  ======  =====
+``smoke`` and its two SRAM     pass    5 s    ``reset_cam_a``                pass    353 s
+corners
+``tall_256``                   pass    293 s  ``reset_cam_b``                pass    359 s
+``long_diagonal``              pass    288 s  ``reset_sram``                 pass    233 s
+``patch_export`` and its two   pass    192 s  ``reset_core``                 pass    221 s
+SRAM corners
+``edges``                      pass    204 s  ``reset_core_cut``             pass    201 s
+``parallel_diagonals``         pass    175 s  ``reset_rx``                   pass    202 s
+``straddle_1024`` and its two  pass    160 s  ``rxc_stop``                   pass    204 s
+SRAM corners
+``tall_objects``               pass    291 s  ``view_lag``                   pass    233 s
+``short_mixed``                pass    331 s  ``cable_pull_quick``           pass    342 s
+``round``                      pass    132 s  ``camera_absent_quick``        pass    206 s
+``skewed_pair``                pass    132 s  ``camera_serial``              pass    65 s
+``bean_45``                    pass    159 s  ``network_faults``             pass    30 s
+``host_protocol``              pass    145 s  ``network_heavy``              pass    31 s
+``domain_resets``              fail    267 s
+=============================  ======  =====  =============================  ======  =====
+
+``view_lag`` passes since the model counts a view more than 32 lines behind
+the trigger as lost (4b75b7a). ``domain_resets`` fails in the same way on
+f2446d4 and stays in as a listed miss. Its camera resets at scene lines 20 and
+65 leave 158 and 113 lines before the scene ends, while a trained relock takes
+about 150 to 185 lines, so neither camera sees the object and every counter
+the model predicts for it reads 0. The case was written before the lane
+training and, unlike the single reset cases, was not moved to the training's
+bounds. Its core reset at line 115 also cuts a frame on both valve links,
+which the valve board models report as a frame of 5 bits.
 
 The relock check was seen to fail once: ``camera_absent_quick`` with a limit
 of 10 lines fails with "camera B relocked 22.5 lines after its clock came back,
@@ -1037,8 +1067,8 @@ Not covered
   CC4, the LEDs and MDIO reads by the board are not checked.
 * The PLL lock time is 20 us, except in the cases that set the camera PLL
   models to the data sheet's maximum.
-* The smoke test on the synthesized netlist has not run to an end, because no
-  simulator finished its build of the netlist (Netlist smoke test, below).
+* The smoke test on the synthesized netlist ends before the cameras lock, so
+  no object passes through the netlist (Netlist smoke test, below).
 * In Icarus neither camera receiver locks, so the four-state run resets the
   camera domains without lines, and ``top-icarus`` does not compile on the
   working tree of 9f3f7e1 (Results, above).
@@ -1150,15 +1180,16 @@ These models take the same reading of the primitives as the platform wrappers
 and the platform's simulation models, so the smoke test checks that synthesis
 keeps the design's function, not that reading.
 
-The smoke test has not passed yet. Synthesis and ``write_verilog`` of the image
-ran (9 min, 50,794 TRELLIS_FF, 34,148 LUT4, 199 DP16KD, 86 MULT18X18D), but no
-simulator has finished a build of the 58 MB netlist with the testbench. The
-first Verilator build grew past 27 GB while it unrolled the block RAM model's
-initial loop for each of the 199 block RAMs, and was stopped. With that loop
-kept as a loop, Verilator ran for about 19 minutes at 4.2 GB without finishing the
-C++ output, and an Icarus compile ran for more than 30 minutes without
-finishing its elaboration. Both were stopped for want of time, so no netlist
-result exists, and the target fails.
+The smoke test passes on 7fcdaf7 (``make netlist-smoke``, 17 min 30 s on a
+machine running place and route beside it). Synthesis and ``write_verilog``
+took 3 min 30 s (52,100 TRELLIS_FF, 35,057 LUT4, 8,697 CCU2C, 201 DP16KD, 86
+MULT18X18D, a 60 MB netlist), the Verilator build 13 min and the case 56 s of
+wall time for 410 us. All 29 checks of the smoke case pass: the control outputs
+known after the power-on reset, 8 triggers with 9 LINE frames on each link, the
+trigger period, the ARP answer, the session, three register reads and no unknown
+output. The same run passed on 4b75b7a. The case ends before the cameras lock
+(about 5.2 ms with the lane training), so no object reaches the netlist's
+labeler, cutter or classifier.
 
 Crossing ports
 --------------
