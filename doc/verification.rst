@@ -1009,10 +1009,10 @@ SRAM corners
 the trigger as lost (4b75b7a). ``domain_resets`` fails in the same way on
 f2446d4 and stays in as a listed miss. Its camera resets at scene lines 20 and
 65 leave 158 and 113 lines before the scene ends, while a trained relock takes
-about 150 to 185 lines, so neither camera sees the object and every counter
-the model predicts for it reads 0. The case was written before the lane
-training and, unlike the single reset cases, was not moved to the training's
-bounds. Its core reset at line 115 also cuts a frame on both valve links,
+about 150 to 185 lines. Both receivers relock (RECEIVER_LOCKS_A and _B read 2),
+but the twelve counters that the model predicts for the object and the camera
+resets read 0. The case was written before the lane training and, unlike the
+single reset cases, gives no relock time for the model. Its core reset at line 115 also cuts a frame on both valve links,
 which the valve board models report as a frame of 5 bits.
 
 The relock check was seen to fail once: ``camera_absent_quick`` with a limit
