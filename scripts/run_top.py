@@ -932,7 +932,9 @@ def selftest(cases, jobs):
 
 ICARUS_DOMAINS = ("cam_a", "cam_b", "sram", "core", "host", "rx")
 ICARUS_SOURCES = ["tb/top/icarus_resets.sv"]
-ICARUS_LOCK_US = 1500
+# A receiver locks within the PLL lock time and 185 line periods (7.4 ms at the default trigger period)
+ICARUS_LOCK_US = 7500
+ICARUS_TIMEOUT_MS = 10
 ICARUS_RELEASE = re.compile(r"icarus_resets: (\w+) released (\d+) times after power-up")
 ICARUS_PLANTED = re.compile(r"icarus_resets: unknown planted after the (\w+) reset, (\d+) unknown control outputs seen")
 ICARUS_UNKNOWN = re.compile(r"tb_balasore: \d+ checks; errors: .* unknown outputs (\d+)")
@@ -949,7 +951,9 @@ def icarus_script(board):
     lines += link_lines(board)
     lines += ["power_up 300", "arp 500", open_line(board)]
 
-    # Wait for both cameras, which lock about 1.2 ms after power-up in the Verilator cases
+    # Wait for both cameras
+    # No lane trains on the constant background, so each receiver sweeps twice and locks untrained,
+    # about 6.4 ms after power-up in both simulators.
     for view, limit_us in ((0, ICARUS_LOCK_US), (1, 100)):
         lines.append(f"poll {board.address('receiver', 'STATUS', view):08x} 00000001 00000001 {limit_us} "
                      f"camera_{'ab'[view]}_locked")
@@ -961,7 +965,7 @@ def icarus_script(board):
 
 def icarus_run(vvp, script, directory, planted):
     name = "planted" if planted else "icarus"
-    command = ["vvp", "-n", str(vvp), f"+script={script}", "+timeout_ms=3"]
+    command = ["vvp", "-n", str(vvp), f"+script={script}", f"+timeout_ms={ICARUS_TIMEOUT_MS}"]
     command += ["+plant_unknown_each_reset"] if planted else []
     print(f"icarus: {'run with an unknown bit planted at power-up and after each reset' if planted else 'four-state run'}",
           flush=True)

@@ -111,10 +111,18 @@ module camera_receiver_train #(
   always_ff @(posedge clock) begin
     if (line_start) begin
       events <= '0;
-      activity <= '0;
     end else if (counting) begin
-      for (int lane = 0; lane < 3; lane++) begin
+      for (int lane = 0; lane < 3; lane++)
         events[lane] <= events[lane] + 14'(isolated_count[lane]);
+    end
+  end
+
+  // Index the lane by a genvar, because Icarus takes no loop variable before a further select
+  for (genvar lane = 0; lane < 3; lane++) begin : gen_activity
+    always_ff @(posedge clock) begin
+      if (line_start) begin
+        activity[lane] <= '0;
+      end else if (counting) begin
         for (int bit_index = 0; bit_index < 7; bit_index++) begin
           if (differs[lane][bit_index] && activity[lane][bit_index] != 9'(16 * TRAIN_COVERAGE))
             activity[lane][bit_index] <= activity[lane][bit_index] + 1'b1;
@@ -136,9 +144,11 @@ module camera_receiver_train #(
   logic [10:0] count_word, judged_word;
   logic [7:0] judge_address;
   logic [1:0] store_lane;
+  logic [9:0] store_count;
   logic [6:0] position;
 
-  assign count_word = {events[store_lane][13:4], covered[store_lane]};
+  assign store_count = 10'(events[store_lane] >> 4);
+  assign count_word = {store_count, covered[store_lane]};
 
   always_ff @(posedge clock) begin
     if (store_write) counts[{position[5:0], store_lane}] <= count_word;
@@ -285,7 +295,7 @@ module camera_receiver_train #(
 
         // Write the three lane words and lower the floors
         STORE: begin
-          if (events[store_lane][13:4] < floor[store_lane]) floor[store_lane] <= events[store_lane][13:4];
+          if (store_count < floor[store_lane]) floor[store_lane] <= store_count;
           store_lane <= store_lane + 1'b1;
           if (store_lane == 2'd2) begin
             if (position == 7'(POSITIONS - 1)) begin

@@ -83,9 +83,24 @@ module icarus_resets;
     #(HOST_DELAY_PS);
     $display("%0t ps icarus_resets: host oscillator stopped for %0d ns", $time, HOST_STOP_PS / 1000);
     force tb_balasore.clk_host_osc = 1'b0;
+    wait (domain_reset[4]);
+    follow_power_on_reset();
     #(HOST_STOP_PS);
     release tb_balasore.clk_host_osc;
   end
+
+  // Let the checkers follow the restart of the whole board
+  // Every domain starts again, so each valve link may cut one frame short, one trigger period
+  // spans the reset, and the board's IPv4 identification starts from its initial value.
+  task automatic follow_power_on_reset();
+    tb_balasore.valve_errors_allowed[0]++;
+    tb_balasore.valve_errors_allowed[1]++;
+    tb_balasore.valves.line_seen[0] = 1'b0;
+    tb_balasore.valves.line_seen[1] = 1'b0;
+    tb_balasore.valves.last_trigger_ps = 0;
+    tb_balasore.phy.identification_seen = 1'b0;
+    $display("%0t ps icarus_resets: checkers follow the power-on reset", $time);
+  endtask
 
   // Report every domain at the end
   final begin

@@ -866,7 +866,6 @@ module tb_balasore
   // Probe the core for the load figures
   // These monitors only read the design. Handshakes are sampled at the falling core clock edge, where
   // every register of the rising edge has settled.
-  longint read_issued_ps [2][$];
   longint longest_read_ps = 0;
   longint reads_returned = 0;
   longint classify_started_ps = 0;
@@ -877,20 +876,26 @@ module tb_balasore
   longint classify_busy_ps = 0;
   longint classify_busy_since_ps = 0;
 
-  always @(negedge dut.core.core_clock) begin
-    bit [1:0] cutter_reset;
-    cutter_reset = {dut.core.cutter_b.reset, dut.core.cutter_a.reset};
-    for (int view = 0; view < 2; view++) begin
+  // Keep one queue of read times a view in its own block, because Icarus takes no array of queues
+  wire [1:0] cutter_reset = {dut.core.cutter_b.reset, dut.core.cutter_a.reset};
+
+  for (genvar view = 0; view < 2; view++) begin : read_timing
+    longint issued_ps [$];
+
+    always @(negedge dut.core.core_clock) begin
       if (cutter_reset[view] || dut.core.sram_aborted[view]) begin
-        read_issued_ps[view].delete();
+        issued_ps.delete();
       end else begin
-        if (dut.core.return_valid[view] && dut.core.return_ready[view] && read_issued_ps[view].size() > 0) begin
-          longest_read_ps = max_time(longest_read_ps, $time - read_issued_ps[view].pop_front());
+        if (dut.core.return_valid[view] && dut.core.return_ready[view] && issued_ps.size() > 0) begin
+          longest_read_ps = max_time(longest_read_ps, $time - issued_ps.pop_front());
           reads_returned++;
         end
-        if (dut.core.request_valid[view] && dut.core.request_ready[view]) read_issued_ps[view].push_back($time);
+        if (dut.core.request_valid[view] && dut.core.request_ready[view]) issued_ps.push_back($time);
       end
     end
+  end
+
+  always @(negedge dut.core.core_clock) begin
     if (dut.core.classifier.reset) begin
       classify_pending = 1'b0;
     end else begin
