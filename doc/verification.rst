@@ -856,37 +856,24 @@ Case                    Result  Notes                                           
 ``host_protocol``       pass                                                                143 s
 ======================  ======  ==========================================================  ======
 
-``make -f mk/top.mk top-icarus`` passed on 0f40d07 when it ran the power-up
-only. On the working tree of 9f3f7e1 it does not compile in Icarus 13, which
-rejects the variable index into the three-dimensional ``activity`` and the part
-selects of ``events[store_lane]`` in ``camera_receiver_train.sv`` and the array
-of queues ``read_issued_ps`` of the testbench's load monitor. The run with the
-domain resets was made on a copy of the working tree of 6d4d6ec in which only
-those lines, and the named assignment patterns of ``moment_record.sv`` and
-``run_labeler.sv`` that 35b2450 has since rewritten, were changed to an
-equivalent form that Icarus takes, and the load monitor's read-wait part was
-left out:
+``make -f mk/top.mk top-icarus`` passes on d562a0e with the files of 89e2db4
+(33 min): 14 of 14 checks, 355 testbench checks with no error, no unknown
+control output after each of the six domain resets, and all seven planted
+unknowns reported (667 to 873 reports each). Icarus 13 rejected a loop variable
+followed by a further select in the lane training's activity counters and a
+part-select of ``events[store_lane]``, which 89e2db4 rewrites (Yosys's
+equivalence check proves the new ``camera_receiver_train`` equal to the old,
+3,652 cells), and the array of queues of the load monitor, which is now one
+queue per view.
 
-==========================================  ======  ========================================================
-Check                                       Result  Notes
-==========================================  ======  ========================================================
-no unknown control output after each of     pass    each domain reset and released (host once, through the
-cam_a, cam_b, sram, core, host, rx                  power-on reset, the others twice), 0 unknown outputs to
-                                                    the end at 2.34 ms
-unknown planted at power-up and after each  pass    671 reports at power-up, then 667 to 790 in the 1 us
-reset reported                                      after each domain's release
-every other testbench check                 fail    neither camera receiver locked within 1.6 ms in Icarus
-                                                    (STATUS 000c0006), while they lock about 1.2 ms after
-                                                    power-up in Verilator; after the host power-on reset the
-                                                    valve scoreboard saw one trigger period of 93.4 us and
-                                                    the host model an IPv4 identification that started again
-                                                    at 0, which a power-on reset of the board gives
-==========================================  ======  ========================================================
-
-Both runs took 33 min side by side. Both camera domains had left their
-clock-lost reset before their DOMAIN_RESET, so those resets were seen, but the
-receivers never locked, so the camera resets ran without lines. Why the
-receivers do not lock in four-state simulation is not yet known.
+Both receivers lock in Icarus as in Verilator. On the testbench's constant
+background no lane trains, so each receiver sweeps twice and locks untrained
+about 6.4 ms after power-up; the run waits up to 7.5 ms, the PLL lock time and
+185 line periods. A run that waited 1.5 ms had reported that neither receiver
+locked. The forced stop of the host oscillator resets the whole board, so the
+checkers then allow each valve link to cut one frame, one trigger period to
+span the reset and the IPv4 identification to start again. The run does not
+check that the cameras relock after their own resets.
 
 Earlier runs failed for these reasons, each now fixed:
 
@@ -1069,9 +1056,8 @@ Not covered
   models to the data sheet's maximum.
 * The smoke test on the synthesized netlist ends before the cameras lock, so
   no object passes through the netlist (Netlist smoke test, below).
-* In Icarus neither camera receiver locks, so the four-state run resets the
-  camera domains without lines, and ``top-icarus`` does not compile on the
-  working tree of 9f3f7e1 (Results, above).
+* The four-state run in Icarus does not check that the cameras relock after
+  their domain resets (Results, above).
 * Line coverage is measured over the short top-level cases and one crossing
   testbench only. The full-length cases and the other unit testbenches add no
   coverage to the figure.
