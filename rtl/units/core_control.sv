@@ -543,7 +543,25 @@ module core_control
       cfg_read_data <= selected_value;
   end
 
-  // Write the configuration from the registered request
+  // Decode the written register a cycle ahead, so that each register's enable
+  // and data come from flip-flops; the write still lands by the acknowledge
+  logic write_window, write_cut_bound, write_array_bound, write_command_margin;
+  logic write_default_action, write_valve_table;
+  logic [2:0] write_valve_index;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clock) begin
+    write_window <= request_write && request_address == ADDRESS_WINDOW;
+    write_cut_bound <= request_write && request_address == ADDRESS_CUT_BOUND;
+    write_array_bound <= request_write && request_address == ADDRESS_ARRAY_BOUND;
+    write_command_margin <= request_write && request_address == ADDRESS_COMMAND_MARGIN;
+    write_default_action <= request_write && request_address == ADDRESS_DEFAULT_ACTION;
+    write_valve_table <= request_write && request_address[15:3] == ADDRESS_VALVE_TABLE[15:3];
+    write_valve_index <= request_address[2:0];
+    write_data <= request_write_data;
+  end
+
+  // Write the configuration
   always_ff @(posedge clock) begin
     if (config_reset) begin
       window <= 4'd8;
@@ -553,18 +571,13 @@ module core_control
       default_action <= 8'h0F;
       for (int entry_index = 0; entry_index < 8; entry_index++)
         valve_table[entry_index] <= 8'(8'h11 + entry_index);
-    end else if (request_write) begin
-      case (request_address)
-        ADDRESS_WINDOW: window <= request_write_data[3:0];
-        ADDRESS_CUT_BOUND: cut_bound <= request_write_data;
-        ADDRESS_ARRAY_BOUND: array_bound <= request_write_data;
-        ADDRESS_COMMAND_MARGIN: command_margin <= request_write_data;
-        ADDRESS_DEFAULT_ACTION: default_action <= request_write_data[7:0];
-        default: begin
-          if (request_address[15:3] == ADDRESS_VALVE_TABLE[15:3])
-            valve_table[request_address[2:0]] <= request_write_data[7:0];
-        end
-      endcase
+    end else begin
+      if (write_window) window <= write_data[3:0];
+      if (write_cut_bound) cut_bound <= write_data;
+      if (write_array_bound) array_bound <= write_data;
+      if (write_command_margin) command_margin <= write_data;
+      if (write_default_action) default_action <= write_data[7:0];
+      if (write_valve_table) valve_table[write_valve_index] <= write_data[7:0];
     end
   end
 

@@ -57,16 +57,14 @@ module result_writer
   // holds until the next record entry, eight words later at the earliest.
   always_ff @(posedge clock) handle_free <= !reset && state == WRITE_WAIT && store_valid && upper;
 
-  // Load a row from the store and shift a word out at each send, so every
-  // flop chooses between two sources only
-  logic sending;
-
-  assign sending = state == WRITE_RECORD && can_load;
+  // Load a row from the store and send its words by index, so that the
+  // host's ready reaches the word counter and the output word only, not the
+  // whole row
+  logic [2:0] row_word;
 
   always_ff @(posedge clock) begin
     if (state == WRITE_WAIT && store_valid)
       record <= upper ? $bits(record)'(store_data) : $bits(record)'(store_data[RECORD_LOW_BITS-1:0]);
-    else if (sending) record <= record >> 32;
   end
 
   always_ff @(posedge clock) begin
@@ -90,6 +88,7 @@ module result_writer
               handle <= entry.data[HANDLE_BITS-1:0];
               absent <= !entry.data[HANDLE_BITS];
               word <= '0;
+              row_word <= '0;
               upper <= 1'b0;
               passing <= 1'b0;
               if (entry.data[HANDLE_BITS]) state <= WRITE_REQUEST;
@@ -100,16 +99,20 @@ module result_writer
 
         WRITE_REQUEST: if (store_grant) state <= WRITE_WAIT;
 
-        WRITE_WAIT: if (store_valid) state <= WRITE_RECORD;
+        WRITE_WAIT: if (store_valid) begin
+          row_word <= '0;
+          state <= WRITE_RECORD;
+        end
 
         // Send the record's words in order, fetching the upper row after
         // word 6, or zeros for a missing view
         WRITE_RECORD: begin
           if (can_load) begin
             result_valid <= 1'b1;
-            result_data <= absent ? 32'd0 : record[0];
+            result_data <= absent ? 32'd0 : record[row_word];
             result_last <= final_record && word == 4'(RECORD_WORDS - 1);
             word <= word + 1'b1;
+            row_word <= row_word + 1'b1;
             if (word == 4'(RECORD_LOW_WORDS - 1) && !absent) begin
               upper <= 1'b1;
               state <= WRITE_REQUEST;
