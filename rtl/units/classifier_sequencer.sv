@@ -71,6 +71,19 @@ module classifier_sequencer
 
   assign next_tap = first_tap(next_layer, next_step);
 
+  // Look up the next pass's first taps and pixel count the same way, a cycle
+  // after the next pass changes
+  offset_t next_row_first, next_column_first, next_row_second, next_column_second;
+  logic [9:0] next_pixel_last;
+
+  always_ff @(posedge clock) begin
+    next_row_first <= tap_row(next_tap);
+    next_column_first <= tap_column(next_tap);
+    next_row_second <= tap_row(next_tap + 4'd1);
+    next_column_second <= tap_column(next_tap + 4'd1);
+    next_pixel_last <= last_pixel(next_layer);
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       active <= 1'b0;
@@ -103,11 +116,11 @@ module classifier_sequencer
         step <= next_step;
         last_pass <= next_last_pass;
         channel_group <= next_layer == 3'd2 ? {1'b0, next_step[0]} : next_step[1:0];
-        row_first <= tap_row(next_tap);
-        column_first <= tap_column(next_tap);
-        row_second <= tap_row(next_tap + 4'd1);
-        column_second <= tap_column(next_tap + 4'd1);
-        pixel_last <= last_pixel(next_layer);
+        row_first <= next_row_first;
+        column_first <= next_column_first;
+        row_second <= next_row_second;
+        column_second <= next_column_second;
+        pixel_last <= next_pixel_last;
         next_exists <= after_exists;
         next_layer <= after_layer;
         next_group <= after_group;
