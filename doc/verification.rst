@@ -967,8 +967,9 @@ Case                      Result  Notes                                         
 training.
 
 Every short case was then run together on 7fcdaf7 with ``make -f mk/top.mk
-top-sim TOP_PARALLEL=4`` (37 min of wall time with place and route beside it).
-The self-tests passed all 20 runs and 32 of the 33 cases passed:
+top-sim TOP_PARALLEL=4`` (37 min of wall time with place and route beside it),
+and again on 9203b7b with the same outcome. The self-tests passed all 20 runs
+and 32 of the 33 cases passed (wall times of the 7fcdaf7 run):
 
 =============================  ======  =====  =============================  ======  =====
 Case                           Result  Wall   Case                           Result  Wall
@@ -994,7 +995,7 @@ SRAM corners
 
 ``view_lag`` passes since the model counts a view more than 32 lines behind
 the trigger as lost (4b75b7a). ``domain_resets`` fails in the same way on
-f2446d4 and stays in as a listed miss. Its camera resets at scene lines 20 and
+f2446d4, before this session's changes, and stays in as a listed miss. Its camera resets at scene lines 20 and
 65 leave 158 and 113 lines before the scene ends, while a trained relock takes
 about 150 to 185 lines. Both receivers relock (RECEIVER_LOCKS_A and _B read 2),
 but the twelve counters that the model predicts for the object and the camera

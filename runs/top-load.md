@@ -229,11 +229,40 @@ about 9 and 7 at bc81765. That estimate is arithmetic, not a measured CI run.
   SRAM's own assumed output figures (tCO, tDOH) at other values.
 - The corner cases and the load runs in Icarus.
 
-## Not rerun
+## Rerun on the lane-trained RTL
 
-These runs predate the labeler's record queue (463d7df), the SRAM read
-pipeline (e940a16), the core control's reset copies (6d4d6ec) and the camera
-receiver's lane training (80c1107, bd9c52d), and they have not been repeated
-on that RTL. The training makes a camera lock about 130 lines after its clock
-starts on the testbench's constant background, so the cases now start at line
-160 instead of 33.
+The whole group `full` was run again with `make -f mk/top.mk top-sim-full
+TOP_PARALLEL=4 TOP_JOBS=2`, once on 7fcdaf7 and once on 9203b7b (the commit
+of the eighth route), four cases at a time beside place and route. The cases
+start at line 160, since the camera lane training makes both receivers lock
+untrained about 5.2 ms after power-up on the testbench's constant background.
+All eleven cases passed both times, with the same figures:
+
+| Figure | `load_rated` | `load_burst` | Limit |
+|---|---|---|---|
+| Jobs decided on every link of their mask, result records | 419, 419 | 476, 476 | one each |
+| CLASSIFIED, LATE | 419, 0 | 476, 0 | LATE 0 |
+| Worst decision latency | 1.338 ms (job 57) | 1.378 ms (job 152) | 4 ms |
+| Longest SRAM read wait | 2.233 us | 2.233 us | 2 ms |
+| Classifier busy | 49.1% of 123.03 ms | 56.0% of 122.64 ms | |
+| Longest classification | 17,308 cycles | 17,308 cycles | 18,000 |
+| Longest cut, LONGEST_CYCLES of both cutters | 7,066 cycles | 7,066 cycles | 7,200 |
+| Checks, errors | 30,065, 0 | 33,255, 0 | |
+| Wall time on 9203b7b | 1,892 s | 1,839 s | |
+
+The classification is one cycle longer than before because the classifier
+registers its start (b616be1). clump_23 classifies 23 objects and clump_24
+gives exactly one LATE with nothing dropped; comb and staircase pass. The
+camera A clock stop and cable pull relock 531.9 lines after the clock returns,
+the camera B ones 525.9 lines, and camera B absent at power-up locks 526.5
+lines after it is plugged in, each against 1,000 lines at the assumed 15 ms
+PLL lock time, with the other view classifying and the host answered
+throughout.
+
+```
+load_burst: ... tb_balasore: figures: 476 of 476 jobs decided, 476 result records
+load_burst: ... tb_balasore: figures: worst decision latency 1.378 ms (job 152), limit 4.000 ms
+load_burst: ... tb_balasore: figures: longest SRAM read wait 2.233 us over 3899392 reads, limit 2.000 ms
+load_burst: ... tb_balasore: figures: classifier busy 56.0% of 122.644 ms, 476 jobs, longest 17308 cycles, limit 18000
+PASS load_burst (1839 s, log .../topfull8/load_burst/sim.log)
+```
