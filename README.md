@@ -50,35 +50,45 @@ folder. Stages of the flow rerun when the content of their inputs changes.
 
 ## Status
 
-Figures name the commit and make target that produced them. The whole main path
-runs from camera pins to valve pins under the top-level testbench against the
-reference model, now also through lost clocks, domain resets in mid-traffic, a
-lossy network and full-length loads. The image is placed and routed at full
-size; the sram clock has met 150 MHz on one seed, and the core clock has not yet
-met 120 MHz on any route. Release 1.0 has not been made: `make release` exists
-and has not been run.
+Figures name the commit and make target that produced them; the landed RTL is
+that of 9203b7b, and later commits change documents and run records only. The
+whole main path runs from camera pins to valve pins under the top-level
+testbench against the reference model, through lost clocks, domain resets in
+mid-traffic, a lossy network and full-length loads, and the smoke case runs on
+the synthesized netlist. The image is placed and routed at full size: on the
+eighth route (9203b7b) the cameras, host and rx meet their clocks on every
+seed and sram on three of four, with hold, every crossing and every I/O budget
+met on the two seeds checked, but the core clock reaches 110 to 115 MHz
+against 120. It met 122.64 MHz
+on one seed of the seventh route (7fcdaf7), whose sram clock missed. Release
+1.0 has not been made: `make release` exists and has not been run.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
 | Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of d04e209 |
-| Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.241 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,307 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, RTL of bc81765 with the testbench of 9f3f7e1 (`runs/top-load.md`) |
-| Clump limit and one over | clump_23: 23 classified; clump_24: exactly one LATE, nothing dropped | same run |
-| Lost clock and pulled cable at a 15 ms PLL lock time (assumed data-sheet figure) | relock 531.9 lines (camera A clock stop) and 525.9 lines (camera B cable pull) after the return, against 1,000; the other view classifying and the host answered throughout; 397.9 to 403.9 lines on all five loss cases before the lane training | `top-sim-full` cases lost_clock_a, cable_pull_b on the working tree of 9f3f7e1; the others on bc81765 with that testbench |
-| Each domain reset alone in mid-traffic against the model's reset outcomes (objects in flight, ABORTED and LINE_STORE, LOST_OBJECTS, line writer DROPPED and ABORTED, labeler and host counters) | reset_cam_a, reset_cam_b, reset_sram (during a cut), reset_core (during a classification), reset_core_cut, reset_rx, rxc_stop, domain_resets, straddle_1024 pass | `run_top.py`, working tree of 9f3f7e1 |
-| Host link under faults | network_faults and network_heavy: up to 25 datagrams lost, 17 repeated, 22 delayed and 7 corrupted a direction, one and two host restarts, FRAMES_GOOD, FRAMES_BAD, FRAMES_SENT and COMMANDS_DROPPED equal to the network's counts | `run_top.py`, bc81765 with the testbench of 9f3f7e1 |
+| Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.233 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,308 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, 9203b7b and 7fcdaf7 (`runs/top-load.md`) |
+| Clump limit and one over | clump_23: 23 classified; clump_24: exactly one LATE, nothing dropped; comb and staircase pass | same run |
+| Lost clock and pulled cable at a 15 ms PLL lock time (assumed data-sheet figure) | relock 531.9 lines (camera A clock stop and cable pull), 525.9 lines (camera B clock stop and cable pull) and 526.5 lines (camera B absent at power-up) after the return, against 1,000; the other view classifying and the host answered throughout | same run |
+| Every short top-level case together | 32 of 33 pass, view_lag among them; domain_resets fails (see Open) | `make -f mk/top.mk top-sim`, 9203b7b and 7fcdaf7 |
+| Each domain reset alone in mid-traffic against the model's reset outcomes (objects in flight, ABORTED and LINE_STORE, LOST_OBJECTS, line writer DROPPED and ABORTED, labeler and host counters) | reset_cam_a, reset_cam_b, reset_sram (during a cut), reset_core (during a classification), reset_core_cut, reset_rx, rxc_stop, straddle_1024 pass | same run |
+| A view more than 32 lines behind | view_lag: CLASSIFIED 2, VIEW_LOST 1, UNPAIRED 1, equal to the model | same run |
+| Host link under faults | network_faults and network_heavy: up to 25 datagrams lost, 17 repeated, 22 delayed and 7 corrupted a direction, one and two host restarts, FRAMES_GOOD, FRAMES_BAD, FRAMES_SENT and COMMANDS_DROPPED equal to the network's counts | same run |
 | Camera serial bridge both ways on both cameras | camera_serial passes | same |
 | SRAM at the budget's board delay corners (3.3 and 6.2 ns) | smoke, straddle_1024 and patch_export pass at both; a planted 7.0 ns fails | same |
-| First-cycle access after each reset at every crossing port, and no transfer accepted in reset | 12 port tests, 4,617 checks, 5 planted faults stop on their assertions | `make crossing-ports-sim`, 9f3f7e1 |
+| First-cycle access after each reset at every crossing port, and no transfer accepted in reset | 12 port tests, 4,617 checks, 6 planted faults stop on their assertions | `make crossing-ports-sim`, 7fcdaf7 |
+| Register bridge under a domain reset at any phase of its clock, and under a stopped and restarted clock | 9 tests at 20, 60 and 80 MHz and a short-reset run pass; only the addressed register can change; the bridge before b616be1 fails all nine; 2 planted faults fail | `make lib-sim`, 7fcdaf7 |
+| Four-state run in Icarus, power-up and one reset of each domain | 14 of 14, no unknown control output, 7 planted unknowns caught | `make -f mk/top.mk top-icarus`, d562a0e with the files of 89e2db4 |
+| Smoke case on the synthesized netlist | 29 checks pass (power-up, ARP, session, register reads, LINE frames) | `make netlist-smoke`, 7fcdaf7 |
 | Labeler worst case: 1,024 objects ending on one line and 1,024 new four lines later, comb and staircase at 2,048 pixels, OVERFLOW against the model | 24 of 24 scenarios pass (was 14 of 16) | `make labeler-sim`, 35b2450 |
 | FVAL equal to LVAL | the receiver no longer locks one bit early; the case fails on the receiver of bc81765 | `make camera-sim`, bd9c52d |
-| Line coverage of the RTL over the testbenches | 5,455 of 5,755 lines (94.79%), 106 uncovered blocks each with a reason (`runs/coverage.md`) | `make coverage` on 6d4d6ec with the working tree of that time (the target fails on view_lag, see Open) |
+| Line coverage of the RTL over the testbenches | 5,455 of 5,755 lines (94.79%), 106 uncovered blocks each with a reason (`runs/coverage.md`) | `make coverage` on 6d4d6ec with the working tree of that time (the target failed on view_lag; not rerun) |
 | Pin plan frozen and checked against the device database and the pin table | 15 checks pass, 23 planted bad cases fail | `make pins-check pins-test`, 2f28600 |
 | Whole image synthesizes and packs with the frozen constraints | 15 pin and packing checks pass | `make pack-check`, same run |
 | Clock constraints and flow options against the specification | 17 checks pass; a halved clock and a dropped `-nowidelut` fail | `make flow-settings-check`, 9f3f7e1 |
 | Network within 1.2 million MACs | 1,052,672 MACs | `make model-test`, bc6d4d0 |
-| Reference model against tests written from the specification | 247 passed, with 30 reset-event tests and 12 labeler overflow tests | `make model-test`, 463d7df |
+| Reference model against tests written from the specification | 267 passed, with 20 view lag tests, 30 reset-event tests and 12 labeler overflow tests; 1 listed miss (see Open) | `make model-test`, 0af8b34 |
 | Host protocol and line store model-checked | 499,652 and 4,998,241 states, 11 planted rules fail | `make model`, ae0d7f6 |
 | Camera-domain chain out of context, target 80 MHz | 97.3 to 100.9 MHz, 3 seeds, with the lane training | `make camera-ooc`, bd9c52d |
 | Labeler out of context, target 80 MHz | 83.5 to 90.5 MHz, 3 seeds, 45 EBR | `make labeler-ooc`, 463d7df |
@@ -87,49 +97,44 @@ and has not been run.
 | Core control out of context, target 160 MHz | 183.5 and 169.1 MHz, 2 seeds | `make corectl-ooc`, e13e8d1 |
 | Patch export out of context, target 160 MHz | 186.9 and 190.0 MHz, 2 seeds | `make -f mk/patch.mk patch-ooc`, 0c376b2 |
 | Host path out of context, target 166 MHz | 169.0 to 179.2 MHz, 3 seeds | `make host-ooc`, d316aac |
-| Crossing primitives under resets of either side | 8 testbenches pass, 12 planted faults fail | `make lib-sim`, 1bcad39 |
-| Classifier against the model, cycles a job within 18,000 | 47 passed, 17,307 cycles | `make classifier-sim`, e13e8d1 |
-| Core control against the model, with full job, command and record queues, a view 33 lines behind and lost counts in mid-traffic | 24 runs pass, 5 must-fail runs fail | `make corectl-sim`, 28ef6d1 |
+| Crossing primitives under resets of either side | 10 runs pass, 14 bad inputs and planted faults fail | `make lib-sim`, 7fcdaf7 |
+| Classifier against the model, cycles a job within 18,000 | 47 passed, 17,308 cycles | `make classifier-sim`, 9203b7b |
+| Core control against the model, with full job, command and record queues, a view 33 lines behind and lost counts in mid-traffic | 24 runs pass, 5 must-fail runs fail | `make corectl-sim`, 20f5c3d |
 | Host path, with MDC measured at the pins at +50 ppm against IEEE 802.3 clause 22 | 179 passed; a divisor of 50 fails | `make host-sim`, 228fae1 |
-| sram clock in the whole image | 152.0 MHz against 150 on seed 4 of the fourth route | `runs/pnr-image-4.md`, bc81765 |
-| Cameras and rx in the whole image | cameras 75.95 to 82.30 MHz against 60, rx 180.41 and 186.29 against 125 (fifth route, seeds 3 and 4); host 139.26 on seed 3 (123.43 on seed 4, see Open) | `runs/pnr-image-5.md`, 80c1107 |
-| Every global clock routed | 9 of 9 | `runs/pnr-image-5.md`, 80c1107 |
-| Hold of the whole image | no negative slack on 121,143 path ends of all 8 register clocks on seeds 3 and 4 | `make -f mk/hold.mk hold-check`, fifth route (80c1107) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 72 of 72 groups met, the ref60 start-up release of the lane resets proved from the netlist | `make -f mk/hold.mk crossing-check`, fifth route, seeds 3 and 4 |
-| I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, fifth route, seeds 3 and 4 |
-| ref60 word-boundary offset with the phase set after routing | 0.003/0.113 ns (seed 3) and 0.144/0.044 ns (seed 4) against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the fifth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
-| Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-5.md` |
+| Cameras, host and rx in the whole image | cameras 74.70 to 85.98 MHz against 60, host 141.34 to 149.01 against 125, rx 144.36 to 175.13 against 125 on seeds 2, 4, 5 and 6 | `runs/pnr-image-8.md`, 9203b7b |
+| sram clock in the whole image | 154.80 to 170.77 MHz against 150 on seeds 4, 5 and 6 (149.03 on seed 2) | same |
+| Every global clock routed | 9 of 9 | same |
+| Hold of the whole image | no negative slack on 123,933 path ends of all 8 register clocks on seeds 5 and 6 | `make -f mk/hold.mk hold-check`, eighth route (9203b7b) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 72 of 72 groups met, the register bridges' request, acknowledge and data among them, and the ref60 start-up release of the lane resets proved from the netlist | `make -f mk/hold.mk crossing-check`, eighth route, seeds 5 and 6 |
+| I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, eighth route, seeds 5 and 6 |
+| ref60 word-boundary offset with the phase set after routing | every camera within 0.116 ns of its target on the four finished seeds, against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the eighth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
+| Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-8.md` |
 | Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults`, same run (and at ba4c889) |
 | CI on a clean clone | passes in 19 min 21 s (20 min 53 s at ba4c889) with place and route running beside it | `.ci/run`, d04e209 |
 
 ### Open
 
-- No route meets every clock. On the fifth route (`runs/pnr-image-5.md`,
-  80c1107, seeds 3 and 4) core reaches 96.98 and 94.80 MHz against 120, sram
-  126.82 and 128.73 against 150 and host 139.26 and 123.43 against 125, while
-  the cameras (75.95 to 82.30 against 60) and rx (180.41 and 186.29) meet theirs.
-  Seeds 1 and 2 did not finish routing and were stopped. The worst
-  core path is the classifier's unregistered start input; the worst sram and
-  host paths are register bridge resets placed beside the far domain. The
-  read-back, line store reset and cutter credit changes of e13e8d1 and the
-  second lane training version are not routed.
+- No route meets every clock. On the eighth route (`runs/pnr-image-8.md`,
+  9203b7b) the core clock reaches 110.40 to 114.82 MHz against 120 on seeds 2,
+  4, 5 and 6, and sram 149.03 MHz on seed 2; every other clock is met on every
+  seed. The seventh route (7fcdaf7) met core on seed 5 at 122.64 MHz, but that
+  seed missed sram (114.76 MHz). The causes and the next fixes are listed in
+  the known issues.
 - Release 1.0 is not made. `make release` runs every stage from a clean checkout
-  and has not been run, because the image does not yet meet the core clock.
-- The netlist smoke test (`make netlist-smoke`) has never finished: Verilator
-  was still building the 58 MB netlist with the testbench after 19 minutes and
-  Icarus had not finished elaborating after 30.
-- `make top-icarus` does not compile on the current tree. Icarus 13 rejects three
-  constructs of `camera_receiver_train.sv` and the array of queues
-  `read_issued_ps` in `tb_balasore.sv`. On a copy of 6d4d6ec with those lines
-  rewritten, the four-state run reset all six domains in turn with no unknown
-  control output and caught all seven planted unknowns, but neither camera
-  receiver locked within 1.6 ms in Icarus, for a reason not yet found.
-- `make coverage` fails although it measures 94.79%, because the view_lag case
-  fails: the model has no rule for a view more than 32 lines behind and predicts
-  VIEW_LOST 0 and UNPAIRED 2, where the specification gives 1 and 1. The board
-  gives the specification's outcome. The case stays in as a listed miss.
-- The top-level cases other than those of CI have not been run together on the
-  final commit; each figure above names the tree it ran on.
+  and has not been run, because no seed meets every clock.
+- The crossing primitives other than the register bridge can still change
+  state behind a crossing in mid-cycle when the other side's reset asserts
+  (known issues). Only the register bridge is mended so far.
+- Listed misses: the top-level case domain_resets fails (its camera resets
+  leave too few lines for the trained relock and the model is given no relock
+  time; it failed the same way before this session's changes), and the model
+  test `test_view_without_a_marker_counts_as_lost` is a strict expected
+  failure, because it was written from a sentence of the core control section
+  that said a view without a marker since the core reset counts as lost at
+  once, while the board and the model count it lost once 33 triggers have
+  passed; the section now states the board's rule.
+- `make coverage` has not been rerun since 6d4d6ec; it would now fail on
+  domain_resets.
 - The Camera Link receive budget misses by 0.020 ns at its worst (a trained
   lane whose training lines change only some bit boundaries, with the delay
   drift after training), against 0.189 ns before the lane training; it is met by
@@ -140,39 +145,29 @@ and has not been run.
 
 ### Known issues
 
-- The core clock missed 120 MHz on every route so far. On the fourth
-  (bc81765, 97.19 and 97.20 MHz) the worst path ran from the control's single
-  reset copy through ready terms merged across the die; 6d4d6ec gives each part
-  its own reset copy, and on the fifth (80c1107) that path is gone and only 4
-  core endpoint groups fail on seed 3, against 8 and 11. The worst is now the
-  job sequencer's start of a classification through six LUTs into the
-  classifier's weight-pass logic (10.31 ns), which a register at the
-  classifier's start input would cut. That register adds a cycle to the
-  17,307-cycle job that the classifier section, the model and classifier-sim
-  state (tried and set aside for that reason); then the cutter credit and the register
-  read-back (changed in e13e8d1, not routed). Further causes listed by
-  `make -f mk/hold.mk setup-paths` on the fourth route: the result slice's
-  ready into 244 record enables across the die, the record FIFOs' empty flag
-  into 333 pairing enables, and the classifier's bias RAM and the cutters'
-  sine tables without output registers.
-- The sram clock met 150 MHz on seed 4 of the fourth route only. On the fifth
-  every failing sram endpoint starts at the register bridge's sram-side reset,
-  placed beside the host path (15,56) and routed 6.7 to 6.9 ns into the line
-  store; e13e8d1 re-registers it in the line store, but the bridge's register
-  stays by the host. The host clock missed by 1.3% on seed 4 of the fifth
-  route on the same pattern, a bridge's host-side reset placed at the camera B
-  side. The line
-  store reaches 193.1 MHz out of context on seed 3 against 200 (215.8 and 205.0
-  on seeds 1 and 2, `make sram-ooc`, e13e8d1), on the commit-pending path, which
-  that commit did not touch.
-- Routing does not always converge. On the fourth route seeds 1 and 3 still
-  had 37,186 and 55,101 overused wires after about 80 minutes of router1 and were
-  stopped. On the fifth, seeds 3 and 4 took 120 minutes of router1, seed 2 had
-  170,000 arcs left after 100 minutes, and router2 on the placements of seeds 1
-  and 3 came down to about 10,000 overused wires after 13 iterations, then rose
-  to 22,142 by iteration 22, and was stopped. The fifth route's netlist uses 71% of the LUTs
-  and 199 of 208 block RAMs (201 with the second training version), and the
-  congested region has not been located.
+- The core clock is met on one placement only. It rose from 97 MHz on the
+  fifth route to 116 to 120 on the sixth (b616be1) and 108 to 123 on the
+  seventh (7fcdaf7), where seed 5 met it at 122.64 MHz, then fell to 110 to 115
+  on the eighth (9203b7b, the landed RTL). Each seed fails on one or two paths
+  of its own, 8.4 to 9.3 ns long with mostly routing: the result writer's new
+  word index into its output word, the classifier's weight pass reset, the job
+  sequencer's take into the patch export's arm register 55 tiles away, and
+  the patch store's crossing flags into the export's send counter
+  (`runs/pnr-image-8.md`). The next steps are a register for the selected
+  result word, a reset copy for the classifier sequencer, a copy of the take
+  registered beside the job sequencer, and a placement region for the patch
+  export beside the core control.
+- The sram clock meets 150 MHz on 9 of the 11 finished seeds of the last three
+  routes. It missed at 114.76 MHz on seed 5 of the seventh route, where the
+  line store controller's run and commit registers were placed 60 rows from
+  the rest of the controller for a reason not found, and at 149.03 MHz on seed
+  2 of the eighth.
+- Routing does not always converge. On the sixth to eighth routes 11 of 18
+  seeds finished in 33 to 57 minutes of router1; the others still had 9,628 to
+  76,149 arcs to route after 42 to 60 minutes and were stopped. On the fifth
+  route seeds took 120 minutes or did not finish, and router2 diverged. The
+  netlist uses 74% of the LUTs and 201 of 208 block RAMs, and the congested
+  region has not been located.
 - The ref60 offset moves by up to 0.75 ns between seeds, so the synthesized
   phase (51 steps, `mk/flow.mk`) is only the nominal; the flow sets each seed's
   phase after routing (`scripts/ref60_phase.py`). Hold and crossings are read
@@ -243,7 +238,10 @@ and has not been run.
   route running beside it, about its 20-minute aim. The top-level cases start at line 160 because of the
   lane training, which costs about two minutes of each case.
 - A register write caught by a domain reset is answered with an error and may
-  still have taken effect, so the host must read it back.
+  still have taken effect, so the host must read it back. Only the addressed
+  register can change. A reset that asserts within the setup window of the
+  edge that issues the write can leave the write strobe metastable, so that
+  register can also be written in part.
 - The host protocol model proves the replay rule for one host restart per
   datagram lifetime; two restarts within one lifetime can execute a command
   twice, and the host tool waits one second after starting to avoid it. The
@@ -256,5 +254,37 @@ and has not been run.
   PLLs' start-up inputs have no hold arc in the database, so they are listed as
   unchecked. `setup-paths` is 0.22 ns optimistic on paths from I/O registers.
 - `pf_reset_sync.sv` is in the platform file lists but nothing instantiates it.
+- Crossing primitives other than the register bridge still clear registers
+  with a reset that asserts at any phase of their clock while the logic behind
+  them keeps its state, the pattern that the bridge's domain side had. A review
+  of the RTL (reasoning only, no case reproduces them) lists these places: the
+  records FIFOs' core side, cleared by a camera reset as the core sees it, can
+  hand pairing a record of mixed bits (the most serious); the records FIFOs'
+  camera side, under a core reset, can give the moment record stage a half-old
+  message; the result and patch stores' crossing, under a core reset, can commit
+  a corrupted record to the host; the cutter's SRAM abort and FIFO flags, under
+  an sram reset, can drop a job without `done` and stop the job sequencer until
+  a core reset; the LOST_OBJECTS crossing under two core resets in quick
+  succession; the line FIFO's sram-side abort marker under a camera reset (the
+  line writer's own abort backs it up); and the line writers' ready under an
+  sram reset. Each primitive sees the other side's reset through a synchronizer
+  that asserts at once, which keeps the two sides' pointers and toggles in step
+  through a reset, so a mend must assert those resets at a clock edge and still
+  hold each side before the other side's cleared pointer or toggle arrives. That
+  redesign and its tests are not done.
+- The register bridge clears its host-side held address and data on the host
+  reset copy while the core bridge's domain side sees its own reset up to three
+  core clocks later, so a host or core PLL lock loss can write a weight or bias
+  word of the classifier with a partly cleared address, which stays wrong
+  until the host loads the tables again. Found by reading the RTL, not
+  reproduced.
+- The camera PLL's start-up sequence raises STOP and the clock divider's reset
+  from one asynchronous set on a lock loss; whether the divider can cut an sclk
+  high phase short before STOP takes effect has not been checked against the
+  ECP5 clocking documents, which are not among the project's reference documents.
+- A core reset cuts a frame that is on the valve links, and the valve board
+  model reports the stub (5 bits in domain_resets) as an error. Whether the
+  valve boards discard such a stub has not been checked against the valve
+  board interface.
 - Planted fault F002 is recorded as equivalent under the labeler's input
   contract (F013 replaces it), and F004 does not build.
