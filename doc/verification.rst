@@ -1198,10 +1198,27 @@ Primitive                   Assertions
 ``cdc_held_register``       ``source_ready`` low while either side is in reset, and no
                             ``target_update`` while either is
 ``cdc_pulse``               the same for ``source_ready`` and ``target_pulse``
-``cdc_register_bridge``     no ``cfg_write`` or ``cfg_read`` while the domain is in
-                            reset, and no access answered OK that the domain did not
-                            carry out
+``cdc_register_bridge``     no ``cfg_write`` or ``cfg_read`` issued while the domain is
+                            in reset (one issued at the last edge before it may be
+                            seen at the first edge in it), no access answered OK that
+                            the domain did not carry out, and (``bridge_checks.sv``)
+                            no change of the strobes, address or data between domain
+                            clock edges
 ==========================  ===========================================================
+
+``tb/lib/bridge_reset_phase_tb.sv`` (``make lib-sim``) drives writes and reads
+through one bridge at 20, 60 and 80 MHz domain clocks against 125 MHz, with the
+domain reset asserted over the whole strobe cycle in small steps down to 1 ps
+from either edge, 0 to 7 edges into an access, and with the domain clock
+stopped before or after the reset and restarted with accesses pending. A
+register file on a power-on reset takes the bridge's outputs at every edge,
+each bit that changed within 1 ns of the edge old or new at random. After every
+answer only the addressed register may differ from the model, no strobe may
+carry an address or data that the host never sent, and the read-back after
+the reset must be answered OK. A second run lets the reset request end before
+the next domain edge. The bridge before b616be1 fails all nine tests, and two
+planted faults (the asynchronous clear put back, the acknowledge hold taken
+out) must fail.
 
 The pins cannot reach a port in the first cycle after a reset ends, so
 ``tb/units/crossing_ports/crossing_ports_tb.sv`` builds each crossing of the
