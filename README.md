@@ -67,7 +67,7 @@ on one seed of the seventh route (7fcdaf7), whose sram clock missed. Release
 
 | What | Figure | Run |
 |---|---|---|
-| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of d04e209 |
+| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of f6912cb |
 | Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.233 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,308 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, 9203b7b and 7fcdaf7 (`runs/top-load.md`) |
 | Clump limit and one over | clump_23: 23 classified; clump_24: exactly one LATE, nothing dropped; comb and staircase pass | same run |
 | Lost clock and pulled cable at a 15 ms PLL lock time (assumed data-sheet figure) | relock 531.9 lines (camera A clock stop and cable pull), 525.9 lines (camera B clock stop and cable pull) and 526.5 lines (camera B absent at power-up) after the return, against 1,000; the other view classifying and the host answered throughout | same run |
@@ -109,8 +109,8 @@ on one seed of the seventh route (7fcdaf7), whose sram clock missed. Release
 | I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, eighth route, seeds 5 and 6 |
 | ref60 word-boundary offset with the phase set after routing | every camera within 0.116 ns of its target on the four finished seeds, against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the eighth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
 | Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-8.md` |
-| Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults`, same run (and at ba4c889) |
-| CI on a clean clone | passes in 19 min 21 s (20 min 53 s at ba4c889) with place and route running beside it | `.ci/run`, d04e209 |
+| Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults`, same run |
+| CI on a clean clone | passes in 9 min 49 s (11 min 13 s at 20f5c3d), 12 of 12 planted faults caught | `.ci/run`, f6912cb |
 
 ### Open
 
@@ -234,9 +234,11 @@ on one seed of the seventh route (7fcdaf7), whose sram clock missed. Release
 - The top-level testbench sets the PHY reset count to 2,000 host clocks, so the
   16.8 ms PHY reset is not simulated. Its lossy network acts on command
   datagrams and responses only; ARP and stream datagrams pass untouched.
-- CI took 19 min 21 s at d04e209 and 20 min 53 s at ba4c889, with place and
-  route running beside it, about its 20-minute aim. The top-level cases start at line 160 because of the
-  lane training, which costs about two minutes of each case.
+- CI took 9 min 49 s on a clean clone of f6912cb and 11 min 13 s at 20f5c3d,
+  with place and route and top-level cases running beside it, against 19 to 21
+  minutes at d04e209 and ba4c889 on a machine loaded more heavily. The
+  top-level cases start at line 160 because of the lane training, which costs
+  about two minutes of each case.
 - A register write caught by a domain reset is answered with an error and may
   still have taken effect, so the host must read it back. Only the addressed
   register can change. A reset that asserts within the setup window of the
