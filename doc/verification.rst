@@ -1544,6 +1544,8 @@ request or acknowledge     first register of the register bridge's ``request_cha
                            and ``ack_chain`` and the clock monitor's ``locked_sync``,
                            no logic before it
 reset assertion            the asynchronous reset of a reset synchronizer register       one target period
+peer reset                 first register of a peer reset synchronizer                   one target period
+                           (``peer_chain``), fed by one register with no logic between
 data                       any register fed from a FIFO's LUT RAM storage, a held        two target periods
                            register's or a register bridge's data registers, or the
                            camera receiver's ``position_current``
@@ -1552,10 +1554,10 @@ not synchronized           any other path end between two clocks                
 
 A Gray-coded pointer changes one bit per source clock, so a receiver sees the
 old or the new value only if every bit arrives within one source period, and
-the bound also keeps the skew below one target period. A toggle, level or reset
-affects only when the target sees it, and one target period keeps that within
+the bound also keeps the skew below one target period. A toggle, level, reset or
+peer reset affects only when the target sees it, and one target period keeps that within
 the clock counts of the crossing rules (a held register written at most once
-every five target clocks, the register bridge's four host clocks of grace).
+every seven target clocks, the register bridge's four host clocks of grace).
 Data is sampled no earlier than two target clocks after its control bit reaches
 the first synchronizer register (the FIFO's read pointer compare, the held
 register's update, the bridge's access), and it was written no later than that

@@ -61,7 +61,7 @@ coverage-units:
 	@echo "coverage: toggle testbench of the crossing primitives"
 	@test -d $(COVERAGE_TREE)/rtl || { echo "coverage: FAIL no copy of the tree in $(COVERAGE_TREE)"; exit 1; }
 	cd $(COVERAGE_TREE) && $(COVERAGE_VERILATOR) --top-module toggle_tb -Mdir $(COVERAGE_UNIT)/toggle -o toggle_tb \
-	  rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_held_register.sv rtl/lib/cdc_pulse.sv tb/lib/toggle_tb.sv \
+	  rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_peer_reset.sv rtl/lib/cdc_held_register.sv rtl/lib/cdc_pulse.sv tb/lib/toggle_tb.sv \
 	  > $(COVERAGE_UNIT)/toggle.build.log 2>&1 || { tail -20 $(COVERAGE_UNIT)/toggle.build.log; exit 1; }
 	cd $(COVERAGE_TREE) && $(COVERAGE_UNIT)/toggle/toggle_tb +verilator+coverage+file+$(COVERAGE_UNIT)/toggle.dat \
 	  > $(COVERAGE_UNIT)/toggle.log 2>&1; status=$$?; grep "passed, .* failed" $(COVERAGE_UNIT)/toggle.log; \

@@ -33,7 +33,7 @@ crossing-check:
 
 HOLD_CASE := $(HOLD_BUILD)/case
 HOLD_TEST := $(HOLD_BUILD)/test
-HOLD_CASE_LIB := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_reset_sync.sv
+HOLD_CASE_LIB := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_peer_reset.sv
 HOLD_CASE_CLOCKS := --clock clk_a=150 --clock clk_b=125 --clock clk_c=100
 
 # Synthesize and route the test design

@@ -6,7 +6,7 @@ HOST_BUILD := build/host
 HOST_TB_DIR := tb/units/host
 HOST_RTL := \
 	rtl/host/host_pkg.sv \
-	rtl/lib/cdc_reset_sync.sv \
+	rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_peer_reset.sv \
 	rtl/lib/reset_fanout.sv \
 	rtl/lib/cdc_async_fifo.sv \
 	rtl/lib/cdc_register_bridge.sv \

@@ -12,10 +12,10 @@ LIB_BIND := tb/bind
 LIB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay \
   -MAKEFLAGS OPT_FAST=-O0
 
-LIB_FIFO_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_async_fifo.sv
-LIB_BRIDGE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_register_bridge.sv
-LIB_TOGGLE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
-LIB_SPLIT_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cfg_split.sv
+LIB_FIFO_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_async_fifo.sv
+LIB_BRIDGE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_register_bridge.sv
+LIB_TOGGLE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
+LIB_SPLIT_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cfg_split.sv
 
 # Let a run with bound checks count every failed check instead of stopping at the first
 LIB_ERROR_LIMIT := +verilator+error+limit+1000
@@ -165,54 +165,54 @@ $(LIB_BUILD)/faults/split_outside.sv: $(LIB_RTL)/cfg_split.sv
 	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(LIB_BUILD)/fifo_no_peer_reset/fifo_tb: $(LIB_BUILD)/faults/fifo_no_peer_reset.sv $(LIB_TB)/fifo_tb.sv
-	$(LIB_VERILATOR) --top-module fifo_tb -Mdir $(@D) -o fifo_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module fifo_tb -Mdir $(@D) -o fifo_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/fifo_gray_full/fifo_tb: $(LIB_BUILD)/faults/fifo_gray_full.sv $(LIB_TB)/fifo_tb.sv
-	$(LIB_VERILATOR) --top-module fifo_tb -Mdir $(@D) -o fifo_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module fifo_tb -Mdir $(@D) -o fifo_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_keeps_request/bridge_tb: $(LIB_BUILD)/faults/bridge_keeps_request.sv $(LIB_TB)/bridge_tb.sv
-	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_no_error/bridge_tb: $(LIB_BUILD)/faults/bridge_no_error.sv $(LIB_TB)/bridge_tb.sv
-	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_short_wait/bridge_tb: $(LIB_BUILD)/faults/bridge_short_wait.sv $(LIB_TB)/bridge_tb.sv
-	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_long_wait/bridge_tb: $(LIB_BUILD)/faults/bridge_long_wait.sv $(LIB_TB)/bridge_tb.sv
-	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	$(LIB_VERILATOR) --top-module bridge_tb -Mdir $(@D) -o bridge_tb $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb: $(LIB_BUILD)/faults/bridge_async_clear.sv \
   $(LIB_BIND)/bridge_checks.sv $(LIB_TB)/bridge_reset_phase_tb.sv
 	$(LIB_VERILATOR) --top-module bridge_reset_phase_tb -Mdir $(@D) -o bridge_reset_phase_tb \
-	  $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb: $(LIB_BUILD)/faults/bridge_late_ack.sv \
   $(LIB_BIND)/bridge_checks.sv $(LIB_TB)/bridge_reset_phase_tb.sv
 	$(LIB_VERILATOR) --top-module bridge_reset_phase_tb -Mdir $(@D) -o bridge_reset_phase_tb \
-	  $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/pulse_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/pulse_no_peer_reset.sv $(LIB_TB)/toggle_tb.sv
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb \
-	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_held_register.sv $^ \
+	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_held_register.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/held_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/held_no_peer_reset.sv $(LIB_TB)/toggle_tb.sv
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb \
-	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_pulse.sv $^ \
+	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_pulse.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/split_outside/split_tb: $(LIB_BUILD)/faults/split_outside.sv $(LIB_TB)/split_tb.sv
 	$(LIB_VERILATOR) -GUNIT_BITS=3 -GUNITS=5 --top-module split_tb -Mdir $(@D) -o split_tb \
-	  $(LIB_RTL)/cdc_reset_sync.sv $^ \
+	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 # Run every testbench on the library as it stands

@@ -7,7 +7,7 @@ BUILD ?= build
 SRAM_BUILD := $(BUILD)/sram
 SRAM_TB := tb/units/sram
 SRAM_PACKAGES := rtl/pkg/sorter_pkg.sv rtl/units/pairing_pkg.sv rtl/units/line_store_pkg.sv
-SRAM_STORE_RTL := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_held_register.sv rtl/lib/cdc_reset_sync.sv \
+SRAM_STORE_RTL := rtl/lib/cdc_async_fifo.sv rtl/lib/cdc_held_register.sv rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_peer_reset.sv \
   rtl/lib/reset_fanout.sv \
   rtl/units/line_store_input.sv rtl/units/sram_controller.sv rtl/units/line_store.sv
 SRAM_CUTTER_RTL := rtl/units/line_store_skid.sv rtl/units/cutter.sv

@@ -5,6 +5,7 @@ rtl/units/pairing_pkg.sv
 rtl/units/line_store_pkg.sv
 rtl/host/host_pkg.sv
 rtl/lib/cdc_reset_sync.sv
+rtl/lib/cdc_peer_reset.sv
 rtl/lib/reset_fanout.sv
 rtl/lib/cdc_async_fifo.sv
 rtl/lib/cdc_pulse.sv

@@ -986,10 +986,12 @@ PRIMITIVES = {"cdc_async_fifo.sv": "async FIFO", "cdc_held_register.sv": "held r
               "cdc_pulse.sv": "pulse", "cdc_register_bridge.sv": "register bridge",
               "clock_monitor.sv": "clock monitor", "rx_clock_monitor.sv": "clock monitor",
               "cdc_reset_sync.sv": "reset synchronizer", "pf_reset_sync.sv": "reset synchronizer",
+              "cdc_peer_reset.sv": "peer reset synchronizer",
               "camera_receiver.sv": "held register", "patch_export.sv": "two-register synchronizer"}
 STAGES = {"write_gray_meta": "gray", "read_gray_meta": "gray", "gray_meta": "gray",
           "target_chain": "toggle", "request_chain": "level", "ack_chain": "level",
-          "locked_sync": "level", "position_chain": "toggle", "enable_chain": "level"}
+          "locked_sync": "level", "position_chain": "toggle", "enable_chain": "level",
+          "peer_chain": "peer"}
 CONTROL_SIGNALS = {"write_gray", "read_gray", "write_binary", "read_binary", "source_toggle",
                    "request_level", "ack_level"}
 PAYLOAD_FILES = ("cdc_held_register.sv", "cdc_register_bridge.sv")

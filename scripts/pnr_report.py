@@ -41,10 +41,11 @@ CROSSING_BOUNDS = {
     "toggle": lambda source, target: target,
     "level": lambda source, target: target,
     "reset": lambda source, target: target,
+    "peer": lambda source, target: target,
     "payload": lambda source, target: 2 * target,
 }
 SIGNAL_NAMES = {"gray": "Gray code", "toggle": "toggle", "level": "request or acknowledge",
-                "reset": "reset assertion", "payload": "data", "unlisted": "not synchronized",
+                "reset": "reset assertion", "peer": "peer reset", "payload": "data", "unlisted": "not synchronized",
                 "stopped": "reset released while stopped"}
 
 

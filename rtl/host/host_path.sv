@@ -120,13 +120,13 @@ module host_path #(
   logic [4:0] domain_in_reset;
 
   for (genvar d = 0; d < 4; d++) begin : gen_reset_status
-    cdc_reset_sync status_sync (
-      .clock (host_clock), .async_reset (domain_reset[d]), .reset (domain_in_reset[d])
+    cdc_peer_reset status_sync (
+      .clock (host_clock), .peer_reset (domain_reset[d]), .reset (domain_in_reset[d])
     );
   end
 
-  cdc_reset_sync rx_status_sync (
-    .clock (host_clock), .async_reset (rx_reset), .reset (domain_in_reset[4])
+  cdc_peer_reset rx_status_sync (
+    .clock (host_clock), .peer_reset (rx_reset), .reset (domain_in_reset[4])
   );
 
   // Receive MAC and crossing into the host clock

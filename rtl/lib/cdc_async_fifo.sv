@@ -24,14 +24,21 @@ module cdc_async_fifo #(
   localparam int BANKS = 1 << (DEPTH_LOG2 - BANK_LOG2);
 
   // Hold both sides empty while either domain is in reset, so a reset of one
-  // side never leaves the other with a stale pointer
+  // side never leaves the other with a stale pointer. The other side's reset
+  // is taken at this side's clock edges, so that ready, valid and the read
+  // data change only at an edge even when that reset asserts in mid-cycle.
+  // A pointer that the other side's reset clears jumps and can be sampled in
+  // part. It crosses through four registers, two more than that reset, so it
+  // is used no earlier than the edge at which this side's copy of the reset
+  // asserts, even when the reset arrives up to a clock after the pointer and
+  // each is sampled an edge apart.
   logic write_side_reset, read_side_reset;
 
-  cdc_reset_sync write_peer_sync (
-    .clock(write_clock), .async_reset(read_reset), .reset(write_peer_reset)
+  cdc_peer_reset write_peer_sync (
+    .clock(write_clock), .peer_reset(read_reset), .reset(write_peer_reset)
   );
-  cdc_reset_sync read_peer_sync (
-    .clock(read_clock), .async_reset(write_reset), .reset(read_peer_reset)
+  cdc_peer_reset read_peer_sync (
+    .clock(read_clock), .peer_reset(write_reset), .reset(read_peer_reset)
   );
 
   assign write_side_reset = write_reset | write_peer_reset;
@@ -40,6 +47,8 @@ module cdc_async_fifo #(
   logic [DEPTH_LOG2:0] write_binary, write_gray, read_binary, read_gray;
   logic [DEPTH_LOG2:0] read_gray_at_write, write_gray_at_read;
   logic [DEPTH_LOG2:0] read_gray_meta, write_gray_meta;
+  logic [DEPTH_LOG2:0] read_gray_settled, write_gray_settled;
+  logic [DEPTH_LOG2:0] read_gray_held, write_gray_held;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
@@ -86,10 +95,14 @@ module cdc_async_fifo #(
       write_gray <= '0;
       write_bank <= '0;
       read_gray_meta <= '0;
+      read_gray_settled <= '0;
+      read_gray_held <= '0;
       read_gray_at_write <= '0;
     end else begin
       read_gray_meta <= read_gray;
-      read_gray_at_write <= read_gray_meta;
+      read_gray_settled <= read_gray_meta;
+      read_gray_held <= read_gray_settled;
+      read_gray_at_write <= read_gray_held;
       if (!write_live)
         write_bank <= BANKS'(1);
       else if (write_valid && write_ready && &write_binary[BANK_LOG2-1:0])
@@ -144,10 +157,14 @@ module cdc_async_fifo #(
       read_binary <= '0;
       read_gray <= '0;
       write_gray_meta <= '0;
+      write_gray_settled <= '0;
+      write_gray_held <= '0;
       write_gray_at_read <= '0;
     end else begin
       write_gray_meta <= write_gray;
-      write_gray_at_read <= write_gray_meta;
+      write_gray_settled <= write_gray_meta;
+      write_gray_held <= write_gray_settled;
+      write_gray_at_read <= write_gray_held;
       if (read_valid && read_ready) begin
         read_binary <= read_binary_next;
         read_gray <= to_gray(read_binary_next);

@@ -15,11 +15,11 @@ module cdc_pulse (
   logic source_peer_reset, target_peer_reset;
   logic source_side_reset, target_side_reset;
 
-  cdc_reset_sync source_peer (
-    .clock(source_clock), .async_reset(target_reset), .reset(source_peer_reset)
+  cdc_peer_reset source_peer (
+    .clock(source_clock), .peer_reset(target_reset), .reset(source_peer_reset)
   );
-  cdc_reset_sync target_peer (
-    .clock(target_clock), .async_reset(source_reset), .reset(target_peer_reset)
+  cdc_peer_reset target_peer (
+    .clock(target_clock), .peer_reset(source_reset), .reset(target_peer_reset)
   );
 
   assign source_side_reset = source_reset | source_peer_reset;
@@ -27,7 +27,7 @@ module cdc_pulse (
   assign source_ready = !source_side_reset;
 
   logic source_toggle;
-  (* async_reg = "true" *) logic [2:0] target_chain;
+  (* async_reg = "true" *) logic [4:0] target_chain;
 
   always_ff @(posedge source_clock or posedge source_side_reset) begin
     if (source_side_reset)
@@ -40,9 +40,9 @@ module cdc_pulse (
     if (target_side_reset)
       target_chain <= '0;
     else
-      target_chain <= {target_chain[1:0], source_toggle};
+      target_chain <= {target_chain[3:0], source_toggle};
   end
 
-  assign target_pulse = target_chain[2] ^ target_chain[1];
+  assign target_pulse = target_chain[4] ^ target_chain[3];
 
 endmodule

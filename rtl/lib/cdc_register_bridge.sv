@@ -44,9 +44,6 @@ module cdc_register_bridge #(
     if (host_reset) begin
       host_state <= IDLE;
       request_level <= 1'b0;
-      held_write <= 1'b0;
-      held_address <= '0;
-      held_data <= '0;
       ack_chain <= '0;
       host_done <= 1'b0;
       host_error <= 1'b0;
@@ -65,9 +62,6 @@ module cdc_register_bridge #(
       case (host_state)
         IDLE:
           if (host_request && !ack_chain[1]) begin
-            held_write <= host_write;
-            held_address <= host_address;
-            held_data <= host_write_data;
             grace <= 3'd4;
             if (domain_reset_at_host) begin
               request_level <= 1'b0;
@@ -122,6 +116,18 @@ module cdc_register_bridge #(
             host_state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The access that the domain side takes while the request level is high.
+  // It has no reset, so that a host reset, which reaches the domain side
+  // through the request level's synchronizer some clocks later, can never
+  // hand the domain a partly cleared address or data word.
+  always_ff @(posedge host_clock) begin
+    if (host_state == IDLE && host_request && !ack_chain[1]) begin
+      held_write <= host_write;
+      held_address <= host_address;
+      held_data <= host_write_data;
     end
   end
 

@@ -1,5 +1,7 @@
 // Reset synchronizer
 
+// A domain's own reset: asserts at once, also without a clock, and releases
+// after STAGES clocks, so every register of the domain is cleared together
 module cdc_reset_sync #(
   parameter int STAGES = 2
 ) (

@@ -93,11 +93,11 @@ module sorter_core
   logic [1:0] camera_reset_request;
 
   // Bring the host's camera reset requests into the core clock before they meet the clock state
-  cdc_reset_sync cam_a_request_sync (
-    .clock(core_clock), .async_reset(reset_request[DOMAIN_CAM_A]), .reset(camera_reset_request[0])
+  cdc_peer_reset cam_a_request_sync (
+    .clock(core_clock), .peer_reset(reset_request[DOMAIN_CAM_A]), .reset(camera_reset_request[0])
   );
-  cdc_reset_sync cam_b_request_sync (
-    .clock(core_clock), .async_reset(reset_request[DOMAIN_CAM_B]), .reset(camera_reset_request[1])
+  cdc_peer_reset cam_b_request_sync (
+    .clock(core_clock), .peer_reset(reset_request[DOMAIN_CAM_B]), .reset(camera_reset_request[1])
   );
 
   always_ff @(posedge core_clock or posedge power_on) begin
@@ -135,12 +135,13 @@ module sorter_core
     .clock_good(camera_good[1]), .last_count(camera_count[1])
   );
 
+  // Camera resets as the core sees them, which change at core clock edges only
   logic [1:0] camera_reset_at_core;
-  cdc_reset_sync cam_a_reset_at_core (
-    .clock(core_clock), .async_reset(cam_a_reset), .reset(camera_reset_at_core[0])
+  cdc_peer_reset cam_a_reset_at_core (
+    .clock(core_clock), .peer_reset(cam_a_reset), .reset(camera_reset_at_core[0])
   );
-  cdc_reset_sync cam_b_reset_at_core (
-    .clock(core_clock), .async_reset(cam_b_reset), .reset(camera_reset_at_core[1])
+  cdc_peer_reset cam_b_reset_at_core (
+    .clock(core_clock), .peer_reset(cam_b_reset), .reset(camera_reset_at_core[1])
   );
 
   // Line trigger and time base, on the power-on reset only

@@ -126,9 +126,16 @@ module classifier
   logic bias_load;
   logic [6:0] bias_address;
 
+  // Give the sequencer a reset copy of its own, because its pass logic sits
+  // away from the other units of the classifier. A job start follows the
+  // reset's release by two cycles, so the copy's cycle of delay is never seen.
+  (* keep *) logic sequencer_reset;
+
+  always_ff @(posedge clock) sequencer_reset <= reset;
+
   classifier_sequencer sequencer (
     .clock(clock),
-    .reset(reset),
+    .reset(sequencer_reset),
     .start(job_start),
     .issue(issue),
     .fetch_valid(fetch_valid),

@@ -192,6 +192,15 @@ module line_store
   for (genvar view = 0; view < 2; view++) begin : g_status
     logic status_update;
 
+    // Clear the core's copy on a core reset or an abort, from one register,
+    // because the sram side takes this reset through its own synchronizer
+    /* verilator lint_off PROCASSINIT */
+    logic status_clear = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge core_clock)
+      status_clear <= core_reset || sram_aborted[view];
+
     cdc_held_register #(
       .WIDTH($bits(line_status_t))
     ) status_crossing (
@@ -201,7 +210,7 @@ module line_store
       .source_value(sram_status[view]),
       .source_ready(status_ready[view]),
       .target_clock(core_clock),
-      .target_reset(core_reset || sram_aborted[view]),
+      .target_reset(status_clear),
       .target_update(status_update),
       .target_value(status[view])
     );

@@ -105,17 +105,22 @@ module patch_export
   logic armed_lost;
   logic send_done;
 
-  // Register the classifier's start, its job number and its patch release,
-  // because they come from the job sequencer and the classifier across the
-  // die. The classifier registers its start too, so the arm still falls in
-  // the job's first cycle, and the copy starts and stops a cycle later.
+  // Register the classifier's start and its job number twice and the patch
+  // release once, because they come from the job sequencer and the
+  // classifier across the die. The arm falls in the job's second cycle and
+  // the copy starts and stops a cycle later, long before the job's patch is
+  // released or its result record arrives.
+  logic start_seen;
+  logic [31:0] start_number;
   logic arm;
   logic [31:0] arm_number;
   logic released;
 
   always_ff @(posedge clock) begin
-    arm <= !reset && classify_start && !classify_busy;
-    arm_number <= cut_number;
+    start_seen <= !reset && classify_start && !classify_busy;
+    start_number <= cut_number;
+    arm <= !reset && start_seen;
+    arm_number <= start_number;
     released <= patch_released;
   end
 
@@ -195,6 +200,8 @@ module patch_export
   assign copy_done = store_write && store_write_last;
 
   // Send the record, the whole pipeline held while ready is low
+  logic send_valid, send_ready, send_last;
+  logic [31:0] send_data;
   logic advance;
   logic send_issue;
   logic [10:0] send_index;
@@ -205,16 +212,16 @@ module patch_export
   logic [1:0] second_bank;
   logic [2:0][31:0] bank_data, bank_held;
 
-  assign advance = !patch_valid || patch_ready;
+  assign advance = !send_valid || send_ready;
   assign read_word = send_index - 11'd2;
-  assign send_done = patch_valid && patch_ready && patch_last;
+  assign send_done = send_valid && send_ready && send_last;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       send_issue <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
-      patch_valid <= 1'b0;
+      send_valid <= 1'b0;
     end else begin
       if (store_state != STORE_SEND && store_state_next == STORE_SEND) begin
         send_issue <= 1'b1;
@@ -226,7 +233,7 @@ module patch_export
       if (advance) begin
         first_valid <= send_issue;
         second_valid <= first_valid;
-        patch_valid <= second_valid;
+        send_valid <= second_valid;
       end
     end
     if (advance) begin
@@ -239,10 +246,37 @@ module patch_export
       second_last <= first_last;
       second_bank <= first_bank;
       bank_held <= bank_data;
-      patch_last <= second_last;
-      if (second_header) patch_data <= {8'h00, RECORD_PATCH, 16'(RECORD_WORDS)};
-      else if (second_number) patch_data <= store_number;
-      else patch_data <= bank_held[second_bank];
+      send_last <= second_last;
+      if (second_header) send_data <= {8'h00, RECORD_PATCH, 16'(RECORD_WORDS)};
+      else if (second_number) send_data <= store_number;
+      else send_data <= bank_held[second_bank];
+    end
+  end
+
+  // Keep a word that the host side did not take in a skid register, so that
+  // the host's ready, which comes from the patch store's full flag across the
+  // die, reaches only the skid and output registers and not the pipeline's
+  // wide enable. A record counts as sent once its last word has left the
+  // pipeline, because the skid register holds it from then on.
+  logic skid_valid, skid_last;
+  logic [31:0] skid_data;
+
+  assign send_ready = !skid_valid;
+  assign patch_valid = skid_valid || send_valid;
+  assign patch_data = skid_valid ? skid_data : send_data;
+  assign patch_last = skid_valid ? skid_last : send_last;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      if (patch_ready) skid_valid <= 1'b0;
+    end else if (send_valid && !patch_ready) begin
+      skid_valid <= 1'b1;
+    end
+    if (!skid_valid) begin
+      skid_data <= send_data;
+      skid_last <= send_last;
     end
   end
 

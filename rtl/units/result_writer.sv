@@ -59,12 +59,24 @@ module result_writer
 
   // Load a row from the store and send its words by index, so that the
   // host's ready reaches the word counter and the output word only, not the
-  // whole row
+  // whole row. The word at the index and the one after it are selected a
+  // cycle ahead, from the row as it arrives or from the index register, and
+  // a flag tells whether the index moved since, so the output word is one
+  // LUT behind registers and the index's wide selection has a cycle of its own.
   logic [2:0] row_word;
+  logic [31:0] word_at_index, word_after_index;
+  logic index_moved;
 
   always_ff @(posedge clock) begin
-    if (state == WRITE_WAIT && store_valid)
+    if (state == WRITE_WAIT && store_valid) begin
       record <= upper ? $bits(record)'(store_data) : $bits(record)'(store_data[RECORD_LOW_BITS-1:0]);
+      word_at_index <= store_data[31:0];
+      word_after_index <= store_data[63:32];
+    end else begin
+      word_at_index <= record[row_word];
+      word_after_index <= record[row_word + 1'b1];
+    end
+    index_moved <= state == WRITE_RECORD && can_load;
   end
 
   always_ff @(posedge clock) begin
@@ -109,7 +121,7 @@ module result_writer
         WRITE_RECORD: begin
           if (can_load) begin
             result_valid <= 1'b1;
-            result_data <= absent ? 32'd0 : record[row_word];
+            result_data <= absent ? 32'd0 : index_moved ? word_after_index : word_at_index;
             result_last <= final_record && word == 4'(RECORD_WORDS - 1);
             word <= word + 1'b1;
             row_word <= row_word + 1'b1;
