@@ -148,6 +148,8 @@ hold-check-test: $(HOLD_CASE)/routed.json $(HOLD_BUILD)/startup/routed.json $(HO
 	grep -q "| clk_c | clk_a | async FIFO | Gray code | .* | met |" $(HOLD_TEST)/crossing_unlisted.log
 	grep -q "| clk_a | clk_c | reset synchronizer | reset assertion | .* | met |" \
 	  $(HOLD_TEST)/crossing_unlisted.log
+	grep -q "| clk_c | clk_a | peer reset synchronizer | peer reset | .* | met |" \
+	  $(HOLD_TEST)/crossing_unlisted.log
 	test "$$(grep -c '^pnr_report: UNLISTED' $(HOLD_TEST)/crossing_unlisted.log)" = 1
 	@echo "hold-check-test: a FIFO crossing held to a 0.5 ns clock fails"
 	@$(call HOLD_EXPECT_FAIL,crossing_bound,$(HOLD_PNR_REPORT) $(HOLD_CASE)/report.json \

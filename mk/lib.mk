@@ -16,14 +16,17 @@ LIB_FIFO_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_
 LIB_BRIDGE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_register_bridge.sv
 LIB_TOGGLE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
 LIB_SPLIT_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cfg_split.sv
+LIB_PRIMITIVES := $(LIB_RTL)/cdc_async_fifo.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
+LIB_PEER_TB := $(LIB_BIND)/crossing_edge_checks.sv $(LIB_TB)/peer_reset_phase_tb.sv
 
 # Let a run with bound checks count every failed check instead of stopping at the first
 LIB_ERROR_LIMIT := +verilator+error+limit+1000
 
-LIB_RUNS := fifo16 fifo4 bridge bridge_reset_phase bridge_short_resets toggle reset_sync split_2_4 split_3_8 split_3_5
+LIB_RUNS := fifo16 fifo4 bridge bridge_reset_phase bridge_short_resets toggle peer_reset_phase reset_sync \
+  split_2_4 split_3_8 split_3_5
 LIB_BAD_RUNS := toggle_spacing0 toggle_spacing2 reset_sync_offset fifo_no_peer_reset \
   fifo_gray_full bridge_keeps_request bridge_no_error bridge_short_wait bridge_long_wait \
-  bridge_async_clear bridge_late_ack pulse_no_peer_reset held_no_peer_reset split_outside
+  bridge_async_clear bridge_late_ack pulse_toggle_reset held_no_peer_reset peer_reset_async split_outside
 
 .PHONY: lib-sim lib-sim-runs lib-sim-bad
 
@@ -77,6 +80,12 @@ $(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb: $(LIB_BRIDGE_RTL) $(LIB_B
 $(LIB_BUILD)/toggle/toggle_tb: $(LIB_TOGGLE_RTL) $(LIB_TB)/toggle_tb.sv
 	@mkdir -p $(LIB_BUILD)
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb $^ \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(LIB_BUILD)/peer_reset_phase/peer_reset_phase_tb: $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv \
+  $(LIB_PRIMITIVES) $(LIB_PEER_TB)
+	@mkdir -p $(LIB_BUILD)
+	$(LIB_VERILATOR) --top-module peer_reset_phase_tb -Mdir $(@D) -o peer_reset_phase_tb $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/reset_sync/reset_sync_tb: $(LIB_RTL)/cdc_reset_sync.sv $(LIB_TB)/reset_sync_tb.sv
@@ -147,9 +156,10 @@ $(LIB_BUILD)/faults/bridge_late_ack.sv: $(LIB_RTL)/cdc_register_bridge.sv
 	sed 's/else if (!request_chain\[1\] || access_reset)/else if (!request_chain[1])/' $< > $@
 	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
-$(LIB_BUILD)/faults/pulse_no_peer_reset.sv: $(LIB_RTL)/cdc_pulse.sv
+# Clear the pulse crossing's toggle on a reset again, so that a toggle at 1 makes a pulse
+$(LIB_BUILD)/faults/pulse_toggle_reset.sv: $(LIB_RTL)/cdc_pulse.sv
 	@mkdir -p $(@D)
-	sed 's/assign target_side_reset = target_reset | target_peer_reset;/assign target_side_reset = target_reset;/' \
+	sed 's/if (source_pulse \&\& !source_side_reset)/if (source_side_reset) source_toggle <= 1'"'"'b0; else if (source_pulse)/' \
 	  $< > $@
 	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
@@ -158,6 +168,14 @@ $(LIB_BUILD)/faults/held_no_peer_reset.sv: $(LIB_RTL)/cdc_held_register.sv
 	sed 's/assign target_side_reset = target_reset | target_peer_reset;/assign target_side_reset = target_reset;/' \
 	  $< > $@
 	@if cmp -s $< $@; then echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+# Let the peer reset assert at once again, and require both lines to change
+$(LIB_BUILD)/faults/peer_reset_async.sv: $(LIB_RTL)/cdc_peer_reset.sv
+	@mkdir -p $(@D)
+	sed 's/^  always_ff @(posedge clock)$$/  always_ff @(posedge clock or posedge peer_reset)/; s/^    peer_chain <= {peer_chain\[STAGES-2:0\], peer_reset};$$/    if (peer_reset) peer_chain <= '"'"'1; else peer_chain <= {peer_chain[STAGES-2:0], peer_reset};/' \
+	  $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 2 ]; then \
+	  echo "lib-sim: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(LIB_BUILD)/faults/split_outside.sv: $(LIB_RTL)/cfg_split.sv
 	@mkdir -p $(@D)
@@ -200,7 +218,7 @@ $(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb: $(LIB_BUILD)/faults/bridge_l
 	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
-$(LIB_BUILD)/pulse_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/pulse_no_peer_reset.sv $(LIB_TB)/toggle_tb.sv
+$(LIB_BUILD)/pulse_toggle_reset/toggle_tb: $(LIB_BUILD)/faults/pulse_toggle_reset.sv $(LIB_TB)/toggle_tb.sv
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb \
 	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_held_register.sv $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
@@ -208,6 +226,11 @@ $(LIB_BUILD)/pulse_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/pulse_no_peer_re
 $(LIB_BUILD)/held_no_peer_reset/toggle_tb: $(LIB_BUILD)/faults/held_no_peer_reset.sv $(LIB_TB)/toggle_tb.sv
 	$(LIB_VERILATOR) --top-module toggle_tb -Mdir $(@D) -o toggle_tb \
 	  $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_pulse.sv $^ \
+	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb: $(LIB_RTL)/cdc_reset_sync.sv \
+  $(LIB_BUILD)/faults/peer_reset_async.sv $(LIB_PRIMITIVES) $(LIB_PEER_TB)
+	$(LIB_VERILATOR) --top-module peer_reset_phase_tb -Mdir $(@D) -o peer_reset_phase_tb $^ \
 	  > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(LIB_BUILD)/split_outside/split_tb: $(LIB_BUILD)/faults/split_outside.sv $(LIB_TB)/split_tb.sv
@@ -218,7 +241,8 @@ $(LIB_BUILD)/split_outside/split_tb: $(LIB_BUILD)/faults/split_outside.sv $(LIB_
 # Run every testbench on the library as it stands
 lib-sim-runs: $(LIB_BUILD)/fifo16/fifo_tb $(LIB_BUILD)/fifo4/fifo_tb $(LIB_BUILD)/bridge/bridge_tb \
   $(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb \
-  $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb \
+  $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/peer_reset_phase/peer_reset_phase_tb \
+  $(LIB_BUILD)/reset_sync/reset_sync_tb \
   $(LIB_BUILD)/split_2_4/split_tb $(LIB_BUILD)/split_3_8/split_tb $(LIB_BUILD)/split_3_5/split_tb
 	@$(call lib_run,fifo16,$(LIB_BUILD)/fifo16/fifo_tb)
 	@$(call lib_run,fifo4,$(LIB_BUILD)/fifo4/fifo_tb)
@@ -226,6 +250,7 @@ lib-sim-runs: $(LIB_BUILD)/fifo16/fifo_tb $(LIB_BUILD)/fifo4/fifo_tb $(LIB_BUILD
 	@$(call lib_run,bridge_reset_phase,$(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT))
 	@$(call lib_run,bridge_short_resets,$(LIB_BUILD)/bridge_reset_phase/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT) +short_resets)
 	@$(call lib_run,toggle,$(LIB_BUILD)/toggle/toggle_tb)
+	@$(call lib_run,peer_reset_phase,$(LIB_BUILD)/peer_reset_phase/peer_reset_phase_tb,$(LIB_ERROR_LIMIT))
 	@$(call lib_run,reset_sync,$(LIB_BUILD)/reset_sync/reset_sync_tb)
 	@$(call lib_run,split_2_4,$(LIB_BUILD)/split_2_4/split_tb)
 	@$(call lib_run,split_3_8,$(LIB_BUILD)/split_3_8/split_tb)
@@ -237,8 +262,8 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
   $(LIB_BUILD)/bridge_keeps_request/bridge_tb $(LIB_BUILD)/bridge_no_error/bridge_tb \
   $(LIB_BUILD)/bridge_short_wait/bridge_tb $(LIB_BUILD)/bridge_long_wait/bridge_tb \
   $(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb $(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb \
-  $(LIB_BUILD)/pulse_no_peer_reset/toggle_tb $(LIB_BUILD)/held_no_peer_reset/toggle_tb \
-  $(LIB_BUILD)/split_outside/split_tb
+  $(LIB_BUILD)/pulse_toggle_reset/toggle_tb $(LIB_BUILD)/held_no_peer_reset/toggle_tb \
+  $(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb $(LIB_BUILD)/split_outside/split_tb
 	@$(call lib_run_bad,toggle_spacing0,$(LIB_BUILD)/toggle/toggle_tb,+spacing=0 +only_spacing,pulse: source pulse at .* missed)
 	@$(call lib_run_bad,toggle_spacing2,$(LIB_BUILD)/toggle/toggle_tb,+spacing=2 +only_spacing,missed or torn value)
 	@$(call lib_run_bad,reset_sync_offset,$(LIB_BUILD)/reset_sync/reset_sync_tb,+expect_offset=1,released after 2 clocks$(LIB_COMMA) expected 3)
@@ -250,8 +275,9 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
 	@$(call lib_run_bad,bridge_long_wait,$(LIB_BUILD)/bridge_long_wait/bridge_tb,,although the reset outlasted its wait)
 	@$(call lib_run_bad,bridge_async_clear,$(LIB_BUILD)/bridge_async_clear/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT),changed between domain clock edges)
 	@$(call lib_run_bad,bridge_late_ack,$(LIB_BUILD)/bridge_late_ack/bridge_reset_phase_tb,$(LIB_ERROR_LIMIT) +short_resets +verilator+seed+1,after its access was answered)
-	@$(call lib_run_bad,pulse_no_peer_reset,$(LIB_BUILD)/pulse_no_peer_reset/toggle_tb,,target pulse with no source pulse)
+	@$(call lib_run_bad,pulse_toggle_reset,$(LIB_BUILD)/pulse_toggle_reset/toggle_tb,,target pulse with no source pulse)
 	@$(call lib_run_bad,held_no_peer_reset,$(LIB_BUILD)/held_no_peer_reset/toggle_tb,,after a reset$(LIB_COMMA) before any update)
+	@$(call lib_run_bad,peer_reset_async,$(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb,$(LIB_ERROR_LIMIT),side port .* changed between .* clock edges)
 	@$(call lib_run_bad,split_outside,$(LIB_BUILD)/split_outside/split_tb,,no cfg_ack within)
 
 # Sum up, counting a missing status as a failure

@@ -120,33 +120,28 @@ clock edges and so asserts and releases two to three clocks of its own domain
 after the reset does. A side is held in reset while its own domain or the other
 side's domain is in reset, as it sees them. A domain's own reset asserts at any
 phase of its clock, but the other side's reset reaches a side only at its clock
-edges, so every port of a primitive (ready, valid, read data, update, value,
-pulse and ``peer_reset``) changes only at a rising edge of its own clock unless
-its own domain's reset asserts. The logic behind a port, which may keep its
-state across the other side's reset, therefore never sees a port change in
-mid-cycle.
+edges, so every port of a primitive (ready, valid, update, value, pulse,
+``peer_reset``, and the read data while ``read_valid`` is high) changes only at
+a rising edge of its own clock unless its own domain's reset asserts. The logic
+behind a port, which may keep its state across the other side's reset,
+therefore never sees a port change in mid-cycle. Because the synchronizer
+samples, a reset must last at least three clocks of the slower of the two
+sides. Every domain reset of the image lasts far longer (the shortest, a host
+request, lasts microseconds).
 
 The pointers and toggles cross through two registers more than the peer reset:
 four registers for a FIFO pointer and five for a toggle, whose last two give the
-pulse. A pointer or toggle that a reset clears jumps and can be sampled in part.
-It reaches the logic of the other side no earlier than the edge at which that
-side's copy of the same reset asserts, as long as the reset reaches the peer
-reset synchronizer no more than one clock of that side after the cleared
-pointer or toggle reaches its synchronizer, because each of the two can still
-be sampled an edge late. The crossing check bounds the peer reset's routed path
-to one clock of the receiving side, which keeps that order.
-A value that crosses with a toggle (the held
-register's value and the register bridge's address, data and direction) has no
-reset, so a reset in the middle of its sampling cannot mix its bits.
-
-Other domains' resets that clear state elsewhere (a camera reset as the core's
-pairing and status see it, a host request for a camera reset, and each domain's
-reset as the host's status register sees it) use the same peer reset
-synchronizer, and its input comes straight from a register of the other domain.
-The register bridge's host side is the exception. It sees the domain's reset at
-once through a reset synchronizer, because that reset only decides the answer
-to an access and clears no state behind the bridge, and an access must fail
-when the reset catches it.
+update or pulse. A pointer or toggle that a reset clears jumps and can be
+sampled in part. It reaches the logic of the other side no earlier than the
+edge at which that side's copy of the same reset asserts, as long as the reset
+reaches the peer reset synchronizer no more than one clock of that side after
+the cleared pointer or toggle reaches its synchronizer, because each of the two
+can still be sampled an edge late. The crossing check bounds the peer reset's
+routed path to one clock of the receiving side, which keeps that order. A value
+that crosses with a toggle (the held register's value and the register
+bridge's address, data and direction) has no reset, so a reset in the middle of
+its sampling cannot mix its bits. The pulse crossing's toggle and chain have no
+reset at all.
 
 =================  =========================================================
 Primitive          Behaviour around a reset of either side
@@ -156,14 +151,20 @@ async FIFO         Both sides are held empty and not ready. Words written
                    each side's ``peer_reset`` output tells its logic that the
                    other side was reset. The first word written once
                    ``write_ready`` is high again is delivered.
-pulse, held        The source's ``source_ready`` is low and a pulse or write is
-register           dropped while it is low. The target gives no pulse or
-                   update, and a held register's value reads 0 until its next
-                   update. A reset never produces a pulse or update that no
-                   write caused. The first pulse or write with ``source_ready``
-                   high after the reset is delivered. Pulses must be at least
-                   two target clocks apart, and each reaches ``target_pulse``
-                   four to five target clocks after its source edge.
+held register      The source's ``source_ready`` is low and a write is dropped
+                   while it is low. The target gives no update, and its value
+                   reads 0 until its next update. A reset never produces an
+                   update that no write caused. The first write with
+                   ``source_ready`` high after the reset is delivered.
+pulse              The source's ``source_ready`` is low while either side is
+                   in reset, and a pulse is dropped while it is low. The
+                   target gives no pulse while its own reset is high. A pulse
+                   taken before a reset of either side is delivered once or
+                   dropped, and a reset never produces a pulse that no source
+                   pulse caused. Every pulse taken with ``source_ready`` high
+                   after the reset is delivered. Pulses must be at least two
+                   target clocks apart, and each reaches ``target_pulse`` four
+                   to five target clocks after its source edge.
 register bridge    An access that the host side starts while it sees the
                    domain in reset waits up to four host clocks, counted from
                    the first host clock that sees the request. If the reset
@@ -184,8 +185,9 @@ register bridge    An access that the host side starts while it sees the
 A held register is written at most once every seven destination clocks. Its value
 then stays stable until the destination has sampled it, six destination clocks
 after the write at the latest, and its bits are sampled once and never change in
-the sampling window. Every multi-bit crossing is one of the three methods, and each one's routed delay is read back from the
-routed design and checked against its bound in the release run.
+the sampling window. Every multi-bit crossing is one of the three methods, and
+each one's routed delay is read back from the routed design and checked against
+its bound in the release run.
 
 Camera start-up release
 -----------------------

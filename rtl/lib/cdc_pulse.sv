@@ -10,39 +10,33 @@ module cdc_pulse (
   output logic target_pulse
 );
 
-  // Hold both sides cleared while either is in reset, so a reset never leaves a
-  // toggle at 1 that the other side would take for a pulse
-  logic source_peer_reset, target_peer_reset;
-  logic source_side_reset, target_side_reset;
+  // Refuse pulses while either side is in reset
+  logic source_peer_reset, source_side_reset;
 
   cdc_peer_reset source_peer (
     .clock(source_clock), .peer_reset(target_reset), .reset(source_peer_reset)
   );
-  cdc_peer_reset target_peer (
-    .clock(target_clock), .peer_reset(source_reset), .reset(target_peer_reset)
-  );
 
   assign source_side_reset = source_reset | source_peer_reset;
-  assign target_side_reset = target_reset | target_peer_reset;
   assign source_ready = !source_side_reset;
 
-  logic source_toggle;
-  (* async_reg = "true" *) logic [4:0] target_chain;
+  // Keep the toggle and the chain out of every reset, so that they change only
+  // with a pulse and the chain always holds samples of the toggle. A reset then
+  // never makes a pulse that no source pulse caused, and a pulse sent while the
+  // target still leaves its reset is not cancelled by the next one.
+  /* verilator lint_off PROCASSINIT */
+  logic source_toggle = 1'b0;
+  (* async_reg = "true" *) logic [4:0] target_chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge source_clock or posedge source_side_reset) begin
-    if (source_side_reset)
-      source_toggle <= 1'b0;
-    else if (source_pulse)
+  always_ff @(posedge source_clock) begin
+    if (source_pulse && !source_side_reset)
       source_toggle <= !source_toggle;
   end
 
-  always_ff @(posedge target_clock or posedge target_side_reset) begin
-    if (target_side_reset)
-      target_chain <= '0;
-    else
-      target_chain <= {target_chain[3:0], source_toggle};
-  end
+  always_ff @(posedge target_clock)
+    target_chain <= {target_chain[3:0], source_toggle};
 
-  assign target_pulse = target_chain[4] ^ target_chain[3];
+  assign target_pulse = (target_chain[4] ^ target_chain[3]) && !target_reset;
 
 endmodule

@@ -5,8 +5,9 @@
 /* verilator lint_off DECLFILENAME */
 
 // Async FIFO ports
-// A side sees the other side's reset at once through its peer synchronizer, so a reset of either
-// side must hold both ports not ready from the first edge that sees it.
+// A side holds its port at once in its own reset. It sees the other side's reset at its own edges,
+// two to three clocks late, so it must hold its port once four of its edges in a row found that
+// reset high.
 module cdc_async_fifo_port_checks (
   input logic write_clock,
   input logic write_reset,
@@ -18,18 +19,26 @@ module cdc_async_fifo_port_checks (
   input logic read_ready
 );
 
-  write_port_in_reset: assert property (@(posedge write_clock) (write_reset || read_reset) |-> !write_ready)
+  write_port_in_reset: assert property (@(posedge write_clock)
+                                        (write_reset || (read_reset && $past(read_reset, 1) &&
+                                         $past(read_reset, 2) && $past(read_reset, 3))) |-> !write_ready)
     else $error("%m: write port ready while the %0s side is in reset (valid %b)", write_reset ? "write" : "read",
                 write_valid);
 
-  read_port_in_reset: assert property (@(posedge read_clock) (read_reset || write_reset) |-> !read_valid)
+  read_port_in_reset: assert property (@(posedge read_clock)
+                                       (read_reset || (write_reset && $past(write_reset, 1) &&
+                                        $past(write_reset, 2) && $past(write_reset, 3))) |-> !read_valid)
     else $error("%m: read port valid while the %0s side is in reset (ready %b)", read_reset ? "read" : "write",
                 read_ready);
 
 endmodule
 
-// Held register and pulse ports
-module cdc_toggle_port_checks (
+// Held register and pulse ports, with the same rule
+// The pulse crossing's target is held by its own reset only, so it may still deliver a pulse that
+// was taken before the source's reset.
+module cdc_toggle_port_checks #(
+  parameter bit PEER_HOLDS_TARGET = 1'b1
+) (
   input logic source_clock,
   input logic source_reset,
   input logic source_ready,
@@ -38,10 +47,14 @@ module cdc_toggle_port_checks (
   input logic target_update
 );
 
-  source_port_in_reset: assert property (@(posedge source_clock) (source_reset || target_reset) |-> !source_ready)
+  source_port_in_reset: assert property (@(posedge source_clock)
+                                         (source_reset || (target_reset && $past(target_reset, 1) &&
+                                          $past(target_reset, 2) && $past(target_reset, 3))) |-> !source_ready)
     else $error("%m: source ready while the %0s side is in reset", source_reset ? "source" : "target");
 
-  target_port_in_reset: assert property (@(posedge target_clock) (target_reset || source_reset) |-> !target_update)
+  target_port_in_reset: assert property (@(posedge target_clock)
+                                         (target_reset || (PEER_HOLDS_TARGET && source_reset && $past(source_reset, 1) &&
+                                          $past(source_reset, 2) && $past(source_reset, 3))) |-> !target_update)
     else $error("%m: target updated while the %0s side is in reset", target_reset ? "target" : "source");
 
 endmodule
@@ -112,7 +125,7 @@ bind cdc_held_register cdc_toggle_port_checks port_checks (
   .target_update (target_update)
 );
 
-bind cdc_pulse cdc_toggle_port_checks port_checks (
+bind cdc_pulse cdc_toggle_port_checks #(.PEER_HOLDS_TARGET(1'b0)) port_checks (
   .source_clock  (source_clock),
   .source_reset  (source_reset),
   .source_ready  (source_ready),

@@ -118,6 +118,10 @@ module fifo_tb #(
   int full_seen = 0;
   int empty_seen = 0;
 
+  // The read side can still read the words lost to a reset until it sees the reset, two to three
+  // read clocks after a write reset
+  bit read_behind = 1'b0;
+
   function automatic void accept_word(logic [31:0] word);
     expected.push_back(word);
     accepted++;
@@ -135,7 +139,8 @@ module fifo_tb #(
       return;
     end
     if (discarded.exists(word)) begin
-      fail($sformatf("stale word %h from before a reset", word));
+      if (!read_behind)
+        fail($sformatf("stale word %h from before a reset", word));
       return;
     end
     if (expected.size() == 0) begin
@@ -162,7 +167,15 @@ module fifo_tb #(
     foreach (expected[i])
       discarded[expected[i]] = 1'b1;
     expected.delete();
+    read_behind = 1'b1;
   endfunction
+
+  always @(posedge read_reset or posedge read_peer_reset)
+    read_behind = 1'b0;
+
+  // Discard again once the write side sees a read reset, which drops the words accepted meanwhile
+  always @(posedge write_peer_reset)
+    discard_all();
 
   // Drive the write side
   int write_percent = 0;
@@ -229,7 +242,8 @@ module fifo_tb #(
 
   // Drive the read side
   always @(posedge read_clock) begin
-    if (read_valid && expected.size() == 0 && !(read_ready && discarded.exists(read_data)))
+    if (read_valid && expected.size() == 0 && !read_behind &&
+        !(read_ready && discarded.exists(read_data)))
       fail("read_valid with no word accepted");
     if (read_ready && !read_valid && expected.size() == 0)
       empty_seen++;
@@ -239,15 +253,23 @@ module fifo_tb #(
   end
 
   // Watch resets and handshakes
+  // A side sees the other side's reset two to three of its clocks after it asserts, so it must
+  // hold its port from the fourth of its edges that find that reset high.
+  localparam int PEER_EDGES = 4;
+  localparam int GAP_CLOCKS = 6;
+
   int write_peer_clocks = 0;
   int read_peer_clocks = 0;
+  int read_reset_at_write = 0;
+  int write_reset_at_read = 0;
   int write_gap = 0;
   int read_gap = 0;
 
   always @(posedge write_clock) begin
-    if ((write_reset || read_reset) && write_ready)
+    read_reset_at_write = read_reset ? read_reset_at_write + 1 : 0;
+    if ((write_reset || read_reset_at_write >= PEER_EDGES) && write_ready)
       fail("write_ready asserted while a side is in reset");
-    if (read_reset && !write_peer_reset)
+    if (read_reset_at_write >= PEER_EDGES && !write_peer_reset)
       fail("write_peer_reset low while the read side is in reset");
 
     write_peer_clocks = write_peer_reset && !read_reset ? write_peer_clocks + 1 : 0;
@@ -256,15 +278,16 @@ module fifo_tb #(
 
     write_gap = !write_ready && expected.size() < DEPTH && !write_reset && !read_reset &&
                 !write_peer_reset ? write_gap + 1 : 0;
-    if (write_gap == 4)
-      fail($sformatf("write_ready low for 4 clocks with %0d of %0d places used",
+    if (write_gap == GAP_CLOCKS)
+      fail($sformatf("write_ready low for %0d clocks with %0d of %0d places used", GAP_CLOCKS,
                      expected.size(), DEPTH));
   end
 
   always @(posedge read_clock) begin
-    if ((write_reset || read_reset) && read_valid)
+    write_reset_at_read = write_reset ? write_reset_at_read + 1 : 0;
+    if ((read_reset || write_reset_at_read >= PEER_EDGES) && read_valid)
       fail("read_valid asserted while a side is in reset");
-    if (write_reset && !read_peer_reset)
+    if (write_reset_at_read >= PEER_EDGES && !read_peer_reset)
       fail("read_peer_reset low while the write side is in reset");
 
     read_peer_clocks = read_peer_reset && !write_reset ? read_peer_clocks + 1 : 0;
@@ -273,8 +296,9 @@ module fifo_tb #(
 
     read_gap = !read_valid && expected.size() > 0 && !write_reset && !read_reset &&
                !read_peer_reset ? read_gap + 1 : 0;
-    if (read_gap == 4)
-      fail($sformatf("read_valid low for 4 clocks with %0d words accepted", expected.size()));
+    if (read_gap == GAP_CLOCKS)
+      fail($sformatf("read_valid low for %0d clocks with %0d words accepted", GAP_CLOCKS,
+                     expected.size()));
   end
 
   // Control the resets
@@ -330,22 +354,22 @@ module fifo_tb #(
     wait_write_clocks(2);
   endtask
 
-  // Check the peer side one of its own clocks after a reset asserts
+  // Check the peer side three of its own clocks after a reset asserts
   task automatic check_peer(bit write_side);
     if (write_side) begin
-      wait_read_clocks(1);
+      wait_read_clocks(3);
       #1;
       if (!read_peer_reset)
-        fail("read_peer_reset not asserted one read clock into a write reset");
+        fail("read_peer_reset not asserted three read clocks into a write reset");
       if (read_valid)
-        fail("read_valid asserted one read clock into a write reset");
+        fail("read_valid asserted three read clocks into a write reset");
     end else begin
-      wait_write_clocks(1);
+      wait_write_clocks(3);
       #1;
       if (!write_peer_reset)
-        fail("write_peer_reset not asserted one write clock into a read reset");
+        fail("write_peer_reset not asserted three write clocks into a read reset");
       if (write_ready)
-        fail("write_ready asserted one write clock into a read reset");
+        fail("write_ready asserted three write clocks into a read reset");
     end
   endtask
 
@@ -486,7 +510,8 @@ module fifo_tb #(
   endtask
 
   // The slower side must move a word on every clock unless the depth limits the
-  // rate, with a place returning at most three clocks of each side after its write
+  // rate, with a place returning at most five clocks of each side after its write,
+  // four for the pointer's synchronizer and one for the handshake
   task automatic test_throughput(string pair);
     int start_count, count;
     realtime start_time;
@@ -505,7 +530,7 @@ module fifo_tb #(
     else
       wait_read_clocks(2000);
     count = delivered - start_count;
-    round_trip_us = 3.0 / write_mhz + 3.0 / read_mhz;
+    round_trip_us = 5.0 / write_mhz + 5.0 / read_mhz;
     bound = write_mhz < read_mhz ? write_mhz : read_mhz;
     if (DEPTH / round_trip_us < bound)
       bound = DEPTH / round_trip_us;

@@ -123,7 +123,7 @@ module toggle_tb;
 
   write_t held_expected [$];
   write_t pulse_expected [$];
-  int spacing_clocks = 5;
+  int spacing_clocks = 7;
   realtime next_allowed = 0.0;
   bit writing = 1'b0;
   bit hold_write = 1'b0;
@@ -132,6 +132,7 @@ module toggle_tb;
   int held_dropped = 0;
   int pulse_dropped = 0;
   int clocks_out_of_reset = 0;
+  int target_reset_at_source = 0;
   realtime source_release = 0.0;
   realtime target_release = 0.0;
 
@@ -150,7 +151,8 @@ module toggle_tb;
     return value == 0 ? 32'h1 : value;
   endfunction
 
-  // Give a write five target clocks from when the target is surely out of reset
+  // Give a write seven target clocks from when the target is surely out of reset, because its
+  // update is sampled within six and seen by the logic one clock later
   function automatic write_t new_write(bit first_after_reset);
     write_t write;
     realtime start;
@@ -161,7 +163,7 @@ module toggle_tb;
       start = $realtime;
     write.value = source_value;
     write.time_written = $realtime;
-    write.due = start + 5.0 * target_period_max();
+    write.due = start + 7.0 * target_period_max();
     write.first_after_reset = first_after_reset;
     return write;
   endfunction
@@ -195,11 +197,13 @@ module toggle_tb;
     if (source_reset || target_reset)
       writes_since_reset = 0;
 
-    // Check source_ready against the resets of both sides. Allow one clock more
-    // than the synchronizer's two, for a target reset that falls on a source edge.
-    if ((source_reset || target_reset) && held_ready)
+    // Check source_ready against the resets of both sides. The source sees the target's reset
+    // two to three of its clocks late, so source_ready must be low from the fourth source edge
+    // that finds it high.
+    target_reset_at_source = target_reset ? target_reset_at_source + 1 : 0;
+    if ((source_reset || target_reset_at_source >= 4) && held_ready)
       fail(1'b0, "source_ready high while a side is in reset");
-    if ((source_reset || target_reset) && pulse_ready)
+    if ((source_reset || target_reset_at_source >= 4) && pulse_ready)
       fail(1'b1, "source_ready high while a side is in reset");
     clocks_out_of_reset = source_reset || target_reset ? 0 : clocks_out_of_reset + 1;
     if (clocks_out_of_reset == 4 && !held_ready)
@@ -228,15 +232,22 @@ module toggle_tb;
   int updates = 0;
   int target_pulses = 0;
 
-  always @(posedge source_reset or posedge target_reset)
+  int source_reset_window = 0;
+
+  always @(posedge target_reset)
     value_cleared = 1'b1;
 
   function automatic string first_taken(write_t write);
     return write.first_after_reset ? ", the first taken after the reset," : "";
   endfunction
 
+  // The target clears its value at once on its own reset and two to three of its clocks after it
+  // sees the source's reset, so the value may change without an update within four clocks of
+  // the last edge that finds the source's reset high
   always @(posedge target_clock) begin
     write_t expected;
+    if (source_reset)
+      source_reset_window = 4;
     if (target_update) begin
       updates++;
       if (target_reset)
@@ -250,6 +261,11 @@ module toggle_tb;
                                target_value, expected.value));
       end
       value_cleared = 1'b0;
+      source_reset_window = 0;
+    end else if (source_reset_window > 0) begin
+      source_reset_window--;
+      if (source_reset_window == 0)
+        value_cleared = 1'b1;
     end else if (value_cleared && target_value != '0) begin
       fail(1'b0, $sformatf("target_value reads %h after a reset, before any update", target_value));
     end else if (!value_cleared && target_value != last_target_value) begin
@@ -373,6 +389,13 @@ module toggle_tb;
       source_reset_request = 1'b1;
     else
       target_reset_request = 1'b1;
+
+    // Start offering once the source sees the reset, at most three source clocks into it
+    clocks = 0;
+    while ((held_ready || pulse_ready) && clocks < 4) begin
+      @(posedge source_clock);
+      clocks++;
+    end
     hold_write = 1'b1;
     if (source_side)
       wait_source_clocks($urandom_range(1, 3));
@@ -417,7 +440,7 @@ module toggle_tb;
   initial begin
     bit only_spacing;
     if (!$value$plusargs("spacing=%d", spacing_clocks))
-      spacing_clocks = 5;
+      spacing_clocks = 7;
     only_spacing = $test$plusargs("only_spacing");
     $display("toggle_tb: writes at least %0d target clocks apart, drift %0.0f ppm",
              spacing_clocks, drift_ppm);

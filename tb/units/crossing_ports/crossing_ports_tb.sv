@@ -134,6 +134,9 @@ module crossing_fifo_port #(
 
   // Access in the first cycle after each reset ends, as each port sees it
   // A reset ends just after a clock edge, so these set the port for the cycle that follows it.
+  // Words taken before the write side sees the read side's reset are discarded with it
+  always @(posedge write_peer_reset) epoch++;
+
   always @(negedge write_reset) offer_first_cycle();
   always @(negedge write_peer_reset) offer_first_cycle();
   always @(negedge read_reset) read_ready = 1'b1;
@@ -235,8 +238,8 @@ module crossing_held_port #(
     .target_clock, .target_reset, .target_update, .target_value
   );
 
-  // Space writes by five target clocks, as the users must
-  localparam int SPACING = (10 * TARGET_HALF_PS + 2 * SOURCE_HALF_PS - 1) / (2 * SOURCE_HALF_PS) + 1;
+  // Space writes by seven target clocks, as the users must
+  localparam int SPACING = (14 * TARGET_HALF_PS + 2 * SOURCE_HALF_PS - 1) / (2 * SOURCE_HALF_PS) + 1;
 
   logic [WIDTH-1:0] written [$];
   int written_epoch [$];
@@ -297,6 +300,9 @@ module crossing_held_port #(
       if (!found) fail($sformatf("update %h that no write after a reset caused", target_value));
     end
   end
+
+  // Writes taken before the source sees the target's reset are discarded with it
+  always @(negedge source_ready) epoch++;
 
   always @(negedge source_reset) write_first_cycle();
   always @(negedge target_reset) write_first_cycle();
