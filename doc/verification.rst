@@ -968,8 +968,10 @@ training.
 
 Every short case was then run together on 7fcdaf7 with ``make -f mk/top.mk
 top-sim TOP_PARALLEL=4`` (37 min of wall time with place and route beside it),
-and again on 9203b7b with the same outcome. The self-tests passed all 20 runs
-and 32 of the 33 cases passed (wall times of the 7fcdaf7 run):
+and again on 9203b7b and on dd5747c with the same outcome, the last with the
+crossing edge checks bound into every primitive (38 min of wall time, no
+assertion or edge check fired). The self-tests passed all 20 runs and 32 of the
+33 cases passed (wall times of the 7fcdaf7 run):
 
 =============================  ======  =====  =============================  ======  =====
 Case                           Result  Wall   Case                           Result  Wall
@@ -995,13 +997,15 @@ SRAM corners
 
 ``view_lag`` passes since the model counts a view more than 32 lines behind
 the trigger as lost (4b75b7a). ``domain_resets`` fails in the same way on
-f2446d4, before this session's changes, and stays in as a listed miss. Its camera resets at scene lines 20 and
+f2446d4 and stays in as a listed miss. Its camera resets at scene lines 20 and
 65 leave 158 and 113 lines before the scene ends, while a trained relock takes
 about 150 to 185 lines. Both receivers relock (RECEIVER_LOCKS_A and _B read 2),
 but the twelve counters that the model predicts for the object and the camera
 resets read 0. The case was written before the lane training and, unlike the
-single reset cases, gives no relock time for the model. Its core reset at line 115 also cuts a frame on both valve links,
-which the valve board models report as a frame of 5 bits.
+single reset cases, gives no relock time for the model. Its core reset at
+line 115 also cuts a frame on both valve links, which the valve board models
+report as a frame of 5 bits (3 bits on dd5747c, where the peer reset
+synchronizers move the core reset by a few cycles).
 
 The relock check was seen to fail once: ``camera_absent_quick`` with a limit
 of 10 lines fails with "camera B relocked 22.5 lines after its clock came back,
@@ -1167,7 +1171,8 @@ These models take the same reading of the primitives as the platform wrappers
 and the platform's simulation models, so the smoke test checks that synthesis
 keeps the design's function, not that reading.
 
-The smoke test passes on 7fcdaf7 (``make netlist-smoke``, 17 min 30 s on a
+The smoke test passes on dd5747c (``make netlist-smoke``, 17 min 27 s, with
+52,545 TRELLIS_FF and 35,381 LUT4) and passed on 7fcdaf7 (17 min 30 s on a
 machine running place and route beside it). Synthesis and ``write_verilog``
 took 3 min 30 s (52,100 TRELLIS_FF, 35,057 LUT4, 8,697 CCU2C, 201 DP16KD, 86
 MULT18X18D, a 60 MB netlist), the Verilator build 13 min and the case 56 s of
@@ -1187,17 +1192,20 @@ clocks and resets section requires. ``tb/bind/crossing_checks.sv`` binds one
 checker into every instance of each crossing primitive, so the checks run
 wherever the primitive runs, in the top-level testbench and in the unit
 testbench below. Verilator evaluates them with ``--assert`` and stops the run at
-the first failure.
+the first failure. A side sees the other side's reset two to three of its own
+clocks late, so the assertions hold a port at once for its own reset and from
+the fourth of its edges in a row that finds the other side's reset high.
 
 ==========================  ===========================================================
 Primitive                   Assertions
 ==========================  ===========================================================
-``cdc_async_fifo``          ``write_ready`` low at every write clock edge while either
-                            side's reset is high, and ``read_valid`` low at every read
-                            clock edge while either is high
-``cdc_held_register``       ``source_ready`` low while either side is in reset, and no
-                            ``target_update`` while either is
-``cdc_pulse``               the same for ``source_ready`` and ``target_pulse``
+``cdc_async_fifo``          ``write_ready`` low at every write clock edge in either
+                            side's reset, and ``read_valid`` low at every read clock
+                            edge in either
+``cdc_held_register``       ``source_ready`` low in either side's reset, and no
+                            ``target_update`` in either
+``cdc_pulse``               ``source_ready`` low in either side's reset, and no
+                            ``target_pulse`` in the target's own reset
 ``cdc_register_bridge``     no ``cfg_write`` or ``cfg_read`` issued while the domain is
                             in reset (one issued at the last edge before it may be
                             seen at the first edge in it), no access answered OK that
@@ -1205,6 +1213,32 @@ Primitive                   Assertions
                             no change of the strobes, address or data between domain
                             clock edges
 ==========================  ===========================================================
+
+``tb/bind/crossing_edge_checks.sv`` binds a second checker into every FIFO, held
+register and pulse. It records each rising edge of each side's clock and fails
+when a port of that side (ready, valid, ``peer_reset``, update, value, pulse,
+and the read data while ``read_valid`` is high) changes at any other time,
+unless that side's own reset rises then or is high. Both bind files and
+``bridge_checks.sv`` are bound in ``make lib-sim``, the crossing port testbench
+and every top-level case.
+
+``tb/lib/peer_reset_phase_tb.sv`` (``make lib-sim``) drives a FIFO, a held
+register and a pulse crossing with traffic while the other side's reset
+asserts at 31 phases of each side's clock (24 even steps, and 0, 1 and 2 ps,
+half a period plus and minus 1 ps and 1 and 2 ps before the next edge), for
+1 to 20 clocks of the slower side, alone or overlapping with the side's own
+reset, at 60 and 120, 150 and 120, 125 and 120, and 150 and 60 MHz both ways.
+The logic behind each port takes every bit that changed within 1 ns of an edge
+as old or new at random. FIFO words carry a checksum, and the scoreboards fail
+on a torn, stale, repeated, reordered or never written word, on a missing word
+written after both sides are out of reset, on an update that carries a torn
+or unwritten value or that no write caused, and on a pulse that no source
+pulse caused. A run without resets checks that a pulse arrives four to five
+target clocks after its source edge and that a held value is sampled within
+six. The primitives before 9b0f61c, whose peer resets asserted at once, fail
+104 of its 120 tests (torn and stale FIFO words, torn held values and ports
+that change 1 ps after an edge), and a planted peer reset synchronizer that
+asserts at once must fail it.
 
 ``tb/lib/bridge_reset_phase_tb.sv`` (``make lib-sim``) drives writes and reads
 through one bridge at 20, 60 and 80 MHz domain clocks against 125 MHz, with the
@@ -1263,12 +1297,13 @@ Port test                     Crossing of the image      Clocks (MHz)
 ============================  =========================  ============
 
 ``make -f mk/crossing_ports.mk crossing-ports-sim`` builds the testbench with
-the primitives as they stand, which must pass, and then with four planted
+the primitives as they stand, which must pass, and then with six planted
 faults in copies of them, each of which must stop the run on its own
 assertion: a FIFO write side that ignores the read side's reset, a read side
 that ignores the write side's, a held register whose source ignores the
-target's reset, a bridge whose domain side is not reset, and a line writer
-queue (``line_store_input``) that stays ready in a reset.
+target's reset, a bridge whose domain side is not reset, a bridge whose domain
+side is cleared by the domain reset at once, and a line writer queue
+(``line_store_input``) that stays ready in a reset.
 
 The last fault is the queue as it stood on bc81765. Its ``fifo_ready`` did not
 depend on its reset, so while the sram side was in reset the line writer kept
@@ -1277,11 +1312,11 @@ count that the sram row of the reset outcomes requires. The top-level sram
 resets read both line writers' DROPPED and ABORTED as 0 against the model's 2
 and 1, and the queue now refuses words in a reset.
 
-On the working tree above bc81765 the 12 port tests passed 4,617 checks and
-each of the five planted faults stopped its run on its own assertion. The six
-Verilator builds and runs took 4 min 8 s one after another on a machine that
-other jobs kept at a load of about 13. The top-level build binds the same
-checkers, and none fired in the cases listed under Results.
+On dd5747c the 12 port tests passed 4,573 checks with the edge checker bound,
+each of the six planted faults stopped its run on its own assertion, and
+``peer_reset_phase_tb`` passed 120 of 120 (``make lib-sim crossing-ports-sim``).
+The top-level build binds the same checkers, and none fired in the cases
+listed under Results.
 
 Hold check
 ----------
@@ -1566,7 +1601,11 @@ bit, so two target periods bound it.
 Results
 ~~~~~~~
 
-On the seed 1 route of the full image (the same run as above, ``make
+On seeds 3, 5 and 6 of the ninth route (9b0f61c, ``runs/pnr-image-9.md``)
+every one of the 80 crossing groups meets its bound, the peer reset
+synchronizers among them, and the hold check passes on 124,284 path ends.
+
+On the seed 1 route of an early full image (the same run as above, ``make
 crossing-check``) the check finds 71 crossing signals between 24 pairs of
 clocks. The 65 listed ones meet their bounds. The one closest to its bound is
 the reset assertion from the core clock into the sram clock (5.07 ns of
