@@ -60,11 +60,11 @@ seed 2 core | -0.457 | 8.790 | 5 | core.classifier.fetch.reset (69, 53) -> core.
 seed 2 sram | -0.996 | 7.663 | 2 | core.line_store.controller.config_reset (91, 4) -> core.line_store.controller.delay_move.LSR (40, 81) | 1 |
 ```
 
-- The classifier sequencer's weight pass still takes its reset from the fetch
-  unit's register. Synthesis merged the sequencer's new reset copy with the
-  fetch unit's copy of the same reset, so the copy was never placed beside the
-  sequencer. A copy that synthesis keeps apart (the reset fan-out's) is the
-  next step.
+- The classifier sequencer's weight pass register loads on the job start,
+  and the job start is gated by the classifier's reset copy (named after the
+  fetch unit's reset net), so that path is unchanged by the sequencer's new
+  reset copy. The start register already takes the reset, so dropping the
+  gate from the job start is the next step.
 - On seed 2 one register of cutter A's committed line count was placed 69
   rows from the rest of its carry chain, and the sram configuration reset
   crosses the die to the DQ delay control.

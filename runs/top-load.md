@@ -266,3 +266,26 @@ load_burst: ... tb_balasore: figures: longest SRAM read wait 2.233 us over 38993
 load_burst: ... tb_balasore: figures: classifier busy 56.0% of 122.644 ms, 476 jobs, longest 17308 cycles, limit 18000
 PASS load_burst (1839 s, log .../topfull8/load_burst/sim.log)
 ```
+
+## Rerun with the peer reset synchronizers
+
+The group `full` ran again on dd5747c, whose image RTL is that of the ninth
+route (9b0f61c), with `make -f mk/top.mk top-sim-full TOP_PARALLEL=4
+TOP_JOBS=2` (64 min 25 s, the Verilator build included), four cases at a time
+beside the coverage run. The crossing port assertions and edge checks were
+bound into every crossing primitive. All eleven cases passed with the figures
+of the last rerun, except the longest cut:
+
+| Figure | `load_rated` | `load_burst` | Limit |
+|---|---|---|---|
+| CLASSIFIED, LATE | 419, 0 | 476, 0 | LATE 0 |
+| Worst decision latency | 1.338 ms (job 57) | 1.378 ms (job 152) | 4 ms |
+| Longest SRAM read wait | 2.233 us | 2.233 us | 2 ms |
+| Longest classification | 17,308 cycles | 17,308 cycles | 18,000 |
+| Longest cut, LONGEST_CYCLES of cutters A and B | 7,067 and 7,070 cycles | 7,068 and 7,069 cycles | 7,200 |
+| Checks, errors | 30,065, 0 | 33,255, 0 | |
+| Wall time | 2,567 s | 2,543 s | |
+
+The cut is up to four cycles longer, because the read requests and returns
+cross through two more pointer registers each way. The relocks are 531.9,
+525.9 and 526.5 lines as before.
