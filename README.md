@@ -53,7 +53,8 @@ folder. Stages of the flow rerun when the content of their inputs changes.
 Figures name the commit and make target that produced them. The image RTL is
 that of 9b0f61c, which the ninth route placed and routed; later commits change
 the pulse crossing, which the image does not instantiate, testbenches, scripts,
-documents and run records. The whole main path runs from camera pins to valve
+documents and run records, and the synthesized netlist of a8032ad equals that
+of 9b0f61c byte for byte. The whole main path runs from camera pins to valve
 pins under the top-level testbench against the reference model, through lost
 clocks, domain resets in mid-traffic, a lossy network and full-length loads,
 and the smoke case runs on the synthesized netlist. The image is placed and

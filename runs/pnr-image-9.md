@@ -10,7 +10,8 @@ were run with the scripts of that commit, and `make -f mk/flow.mk pnr
 FLOW_SEED=5 FLOW_SEEDS="5 1 2 3"` then packed the bitstream of seed 5 and ran
 the same checks on it as one target (exit 0). The later commits up to the
 landing change only the pulse crossing, which the image does not instantiate,
-and testbenches, scripts and documents.
+and testbenches, scripts and documents; `make -f mk/flow.mk synth` on a8032ad
+wrote a netlist byte for byte equal to that of 9b0f61c.
 
 ![placement of seed 5](pnr-image-9.png)
 
