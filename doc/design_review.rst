@@ -183,3 +183,57 @@ the second.
      - The delay wiring and the bit order of the lane delay bundle were not stated.
      - The bundle order and X3's tie-offs are written in the receiver section.
      - ``make camera-lint``. The wiring in ``board_io`` is not linted for this.
+
+Review of the crossing resets
+-----------------------------
+
+The crossing resets rules of the clocks and resets section changed when every
+crossing primitive was given a peer reset synchronizer that samples the other
+side's reset, so the section was reviewed against the requirements and the
+plan alone, without the RTL, by working cases edge by edge on paper. The rows
+give the failing case, and the fix or the reason for none on 9b0f61c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - high
+     - Read from the crossing table, the line number and slot reach the cameras through a held register, so a core reset would clear them and renumber camera lines, against "a domain reset never renumbers lines".
+     - None needed. The line position crosses through the receiver's own toggle chain from the core's trigger registers, which sit on the power-on reset only, so no domain reset reaches it. The crossing table now says so.
+     - By construction; the top-level core reset cases compare every line's slot with the model (``reset_core``, ``reset_core_cut``).
+   * - X2
+     - medium
+     - A FIFO's own domain reset clears its write pointer and storage address at any phase of its clock. A reset 0.1 ns before a write edge can leave the write enable high with the address half cleared, so a word lands on an unread slot that the other side reads before its peer reset asserts. This holds for the camera FIFOs and the rx FIFO, whose domains' resets assert asynchronously.
+     - Open. Each side should take its own reset through a two-register copy at its clock too, with its ports held from the third edge of that reset. Listed in the README known issues.
+     - No test yet.
+   * - X3
+     - medium
+     - Two core resets within about four host clocks: the first count of objects lost, written just before the second reset, is masked by the host side's peer reset, so LOST_OBJECTS comes out short.
+     - Open. A held register whose value, toggle and chain sit on no reset would deliver the write whatever the source's reset does. Listed in the README known issues.
+     - No test yet.
+   * - X4
+     - low
+     - A reset of three clocks of the slower side can end before the other side's cleared pointer reaches it, if both the peer reset and the pointer take their longest routes and the reset is sampled an edge late.
+     - The section asks for four clocks of the slower side. Every domain reset of the image lasts microseconds; nothing checks the bound.
+     - No test; the README lists the unchecked bound.
+   * - X5
+     - low
+     - The latencies were written as clock counts from the source edge, which ignore the route to the first register and an edge missed by it.
+     - The section gives them as edges after the first register takes the change.
+     - ``peer_reset_phase_tb`` measures the pulse at four target clocks and the held value at five on every clock pair.
+   * - X6
+     - low
+     - The pulse crossing's toggle and chain have no reset, so a four-state simulation would leave the pulse unknown.
+     - Both have an initial value of 0, which the ECP5 configuration loads; the section states it.
+     - ``make lib-sim``; the image does not instantiate the pulse crossing, so the four-state run does not reach it.
+   * - X7
+     - low
+     - A register bridge access detected just before a domain reset can still issue its strobe at the first edge in the reset and write at the second; the crossing table names a toggle handshake for aborts that no primitive has; the pulse target's reset rule differs from the general rule.
+     - The wording says "up to the second edge", the abort row names the FIFO's ``peer_reset``, and the pulse row states its exception.
+     - Document only.

@@ -95,12 +95,13 @@ From            To              What                           Method
 cam_a, cam_b    sram            line words with headers        async FIFO, Gray pointers
 cam_a, cam_b    core            object records, LINE_DONE      async FIFO, Gray pointers
 cam_a, cam_b    core            line start, lock, bad lines    toggle synchronizer
-core            cam_a, cam_b    line number and slot           held register, toggle
+core            cam_a, cam_b    line number and slot           toggle and value on the power-on
+                                                               reset, the receiver's own chain
 core            sram            patch read requests            async FIFO
 sram            core            read data and aborts           async FIFO
 sram            core            committed line, contiguous     held register, toggle
                                 since, per view
-any             neighbours      reset abort and idle           toggle handshake
+any             neighbours      reset abort and idle           FIFO ``peer_reset``
 core            host            result records and patches     async FIFO
 rx              host            received frames                async FIFO
 host            every domain    register access                request and acknowledge
@@ -125,8 +126,9 @@ edges, so every port of a primitive (ready, valid, update, value, pulse,
 a rising edge of its own clock unless its own domain's reset asserts. The logic
 behind a port, which may keep its state across the other side's reset,
 therefore never sees a port change in mid-cycle. Because the synchronizer
-samples, a reset must last at least three clocks of the slower of the two
-sides. Every domain reset of the image lasts far longer (the shortest, a host
+samples, a reset must last at least four clocks of the slower of the two
+sides, so that the other side is still in reset when the cleared pointer
+reaches it. Every domain reset of the image lasts far longer (the shortest, a host
 request, lasts microseconds).
 
 The pointers and toggles cross through two registers more than the peer reset:
@@ -141,7 +143,7 @@ routed path to one clock of the receiving side, which keeps that order. A value
 that crosses with a toggle (the held register's value and the register
 bridge's address, data and direction) has no reset, so a reset in the middle of
 its sampling cannot mix its bits. The pulse crossing's toggle and chain have no
-reset at all.
+reset at all and start at 0 from the configuration.
 
 =================  =========================================================
 Primitive          Behaviour around a reset of either side
@@ -162,9 +164,13 @@ pulse              The source's ``source_ready`` is low while either side is
                    taken before a reset of either side is delivered once or
                    dropped, and a reset never produces a pulse that no source
                    pulse caused. Every pulse taken with ``source_ready`` high
-                   after the reset is delivered. Pulses must be at least two
-                   target clocks apart, and each reaches ``target_pulse`` four
-                   to five target clocks after its source edge.
+                   after the reset is delivered. Unlike the other primitives,
+                   its target is not held by the source's reset. Pulses must
+                   be at least two target clocks apart, and each reaches
+                   ``target_pulse`` at the fourth target edge after the first
+                   register takes the toggle, which is the fourth or fifth
+                   target edge after the source edge, plus one when the
+                   route to the first register misses an edge.
 register bridge    An access that the host side starts while it sees the
                    domain in reset waits up to four host clocks, counted from
                    the first host clock that sees the request. If the reset
@@ -175,10 +181,10 @@ register bridge    An access that the host side starts while it sees the
                    unknown, so the host reads the register back. The
                    domain side's strobes, address and data change only at a
                    domain clock edge, cleared by a copy of the domain's reset
-                   taken at that clock, and no strobe starts while the domain
-                   is in reset. An access issued at the last edge before a
-                   reset can still reach its register at the first edge in
-                   it, so nothing but the addressed register can change,
+                   taken at that clock, and no strobe starts once that copy
+                   is set. An access detected just before a reset can still
+                   issue its strobe at the first edge in it and reach its
+                   register up to the second edge, so nothing but the addressed register can change,
                    whatever the phase of the reset.
 =================  =========================================================
 

@@ -118,6 +118,9 @@ listed miss domain_resets would fail `make release`.
 
 ### Open
 
+- The crossing mend is not complete. A FIFO's own camera or rx reset can
+  still misdirect a write at the edge it asserts on, and a quick second core
+  reset can lose a LOST_OBJECTS count (known issues, review rows X2 and X3).
 - Release 1.0 is not made. `make release` runs every stage from a clean
   checkout, including every top-level case, and has not been run, because the
   listed miss domain_resets would fail it. The stages it would run were run one
@@ -254,8 +257,19 @@ listed miss domain_resets would fail `make release`.
   PLLs' start-up inputs have no hold arc in the database, so they are listed as
   unchecked. `setup-paths` is 0.22 ns optimistic on paths from I/O registers.
 - `pf_reset_sync.sv` is in the platform file lists but nothing instantiates it.
+- A FIFO's own domain reset still clears its write pointer and storage
+  address at any phase of its clock. A camera or rx reset asserted within the
+  setup window of a write edge can write a word over an unread one, which the
+  core, sram or host side may read before its peer reset asserts (review row
+  X2 of the design review, found on paper, not reproduced). The mend is a
+  two-register copy of each side's own reset at its clock, with the ports held
+  from the third edge of that reset, and tests that accept that lag.
+- Two core resets within about four host clocks can lose the first count of
+  objects lost to a core reset, because the host side's peer reset masks its
+  update (review row X3, not reproduced). A held register with no reset on its
+  value, toggle and chain would deliver it.
 - The crossing primitives take the other side's reset through a synchronizer
-  that samples it, so a reset shorter than about three clocks of the slower
+  that samples it, so a reset shorter than about four clocks of the slower
   side can be missed by the other side, which would then keep a stale pointer.
   Every domain reset of the image lasts microseconds, but nothing checks that
   bound. The order that keeps a cleared pointer or toggle from being used
