@@ -121,6 +121,11 @@ listed miss domain_resets would fail `make release`.
 - The crossing mend is not complete. A FIFO's own camera or rx reset can
   still misdirect a write at the edge it asserts on, and a quick second core
   reset can lose a LOST_OBJECTS count (known issues, review rows X2 and X3).
+  Their mend and its tests are on branch `own-reset` (b0251ab and 880b938),
+  where both new tests fail on the landed primitives and pass, and every short
+  top-level case but domain_resets passes. It did not land, because its route
+  met no seed (`runs/pnr-image-10.md`: core 104.19 to 114.18 MHz on four
+  seeds, host 123.29 on the fifth). It needs a route that meets timing.
 - Release 1.0 is not made. `make release` runs every stage from a clean
   checkout, including every top-level case, and has not been run, because the
   listed miss domain_resets would fail it. The stages it would run were run one
