@@ -14,7 +14,7 @@ commands two valve boards over LVDS. A host configures the board over RGMII.
 | `doc/spec/clocks_resets.rst` | the clock and reset plan, each domain's reset outcome and the crossings |
 | `doc/floorplan.rst` | the placement constraints and the reason for each |
 | `doc/io_budget.rst` | timing budgets of the external interfaces, assumed figures marked |
-| `doc/design_review.rst` | the reviews of the plan and of the receiver's lane training, each finding with its fix and test |
+| `doc/design_review.rst` | the reviews of the plan, of the receiver's lane training and of the crossing resets, each finding with its fix and test |
 | `doc/verification.rst` | the board models, testbenches and what they cover |
 | `runs/` | run records of out-of-context and full place and route and of the load runs |
 
