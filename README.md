@@ -123,7 +123,8 @@ listed miss domain_resets would fail `make release`.
   reset can lose a LOST_OBJECTS count (known issues, review rows X2 and X3).
   Their mend and its tests are on branch `own-reset` (b0251ab and 880b938),
   where both new tests fail on the landed primitives and pass, and every short
-  top-level case but domain_resets passes. It did not land, because its route
+  top-level case but domain_resets, every full-length case, the four-state
+  run and the netlist smoke test pass. It did not land, because its route
   met no seed (`runs/pnr-image-10.md`: core 104.19 to 114.18 MHz on four
   seeds, host 123.29 on the fifth). It needs a route that meets timing.
 - Release 1.0 is not made. `make release` runs every stage from a clean

@@ -49,4 +49,6 @@ effect of the change.
 No hold, crossing, I/O budget or setup-paths check was run on this route. The
 branch's RTL passed every short top-level case but domain_resets (the same
 errors as on the landed RTL), the four-state run and the netlist smoke test;
-its full-length cases were still running when this record was written.
+all eleven full-length cases pass on b0251ab (`make -f mk/top.mk
+top-sim-full`), with the load figures of the landed RTL (worst decision
+latency 1.338 and 1.378 ms, longest classification 17,308 cycles).
