@@ -270,6 +270,10 @@ listed miss domain_resets would fail `make release`.
   X2 of the design review, found on paper, not reproduced). The mend is a
   two-register copy of each side's own reset at its clock, with the ports held
   from the third edge of that reset, and tests that accept that lag.
+- The rx MAC clears its registers with the rx reset at any phase of RXC, so
+  its valid can change in mid-cycle and the rx FIFO's write pointer, which
+  moves with it, can increment in part at that edge (found by reading the RTL,
+  not reproduced; the own-reset branch does not change it).
 - Two core resets within about four host clocks can lose the first count of
   objects lost to a core reset, because the host side's peer reset masks its
   update (review row X3, not reproduced). A held register with no reset on its
