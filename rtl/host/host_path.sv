@@ -137,9 +137,19 @@ module host_path #(
   logic       rx_peer_reset;
   logic       unused_rx_peer_reset;
 
+  // The MAC takes the rx reset through a register at RXC, because that reset
+  // asserts at any phase of RXC: its byte valid and entry then change at an
+  // RXC edge only, so the rx FIFO never takes a write that is half cleared.
+  // The FIFO takes the rx reset itself and makes its own copy.
+  logic rx_mac_reset;
+
+  reset_fanout #(.COPIES(1)) rx_mac_reset_copy (
+    .clock (rx_clock), .reset (rx_reset), .copies (rx_mac_reset)
+  );
+
   mac_receive receive (
     .clock      (rx_clock),
-    .reset      (rx_reset),
+    .reset      (rx_mac_reset),
     .rx_data    (rx_data),
     .rx_ctl     (rx_ctl),
     .byte_valid (rx_entry_valid),

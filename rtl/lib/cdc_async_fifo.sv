@@ -24,16 +24,29 @@ module cdc_async_fifo #(
   localparam int BANKS = 1 << (DEPTH_LOG2 - BANK_LOG2);
 
   // Hold both sides empty while either domain is in reset, so a reset of one
-  // side never leaves the other with a stale pointer. The other side's reset
-  // is taken at this side's clock edges, so that ready, valid and the read
-  // data change only at an edge even when that reset asserts in mid-cycle.
-  // A pointer that the other side's reset clears jumps and can be sampled in
-  // part. It crosses through four registers, two more than that reset, so it
-  // is used no earlier than the edge at which this side's copy of the reset
+  // side never leaves the other with a stale pointer. Each side takes both
+  // resets, its own and the other side's, through a copy at its own clock, so
+  // that its pointer, storage address, ready, valid and read data change only
+  // at its clock edges even when a reset asserts in mid-cycle, and a write
+  // caught by its own reset lands whole on the slot it addressed. The ports
+  // therefore stay live for two to three clocks after either reset asserts,
+  // and the logic behind them, which is itself in reset or about to be, must
+  // accept that. The other side samples the domain's reset itself, not this
+  // copy, so its copy asserts no later than this side's pointer clears.
+  // A pointer that a reset clears jumps and can be sampled in part. It
+  // crosses through four registers, two more than the reset copies, so it is
+  // used no earlier than the edge at which this side's copy of the reset
   // asserts, even when the reset arrives up to a clock after the pointer and
   // each is sampled an edge apart.
+  logic write_local_reset, read_local_reset;
   logic write_side_reset, read_side_reset;
 
+  cdc_peer_reset write_local_sync (
+    .clock(write_clock), .peer_reset(write_reset), .reset(write_local_reset)
+  );
+  cdc_peer_reset read_local_sync (
+    .clock(read_clock), .peer_reset(read_reset), .reset(read_local_reset)
+  );
   cdc_peer_reset write_peer_sync (
     .clock(write_clock), .peer_reset(read_reset), .reset(write_peer_reset)
   );
@@ -41,8 +54,8 @@ module cdc_async_fifo #(
     .clock(read_clock), .peer_reset(write_reset), .reset(read_peer_reset)
   );
 
-  assign write_side_reset = write_reset | write_peer_reset;
-  assign read_side_reset = read_reset | read_peer_reset;
+  assign write_side_reset = write_local_reset | write_peer_reset;
+  assign read_side_reset = read_local_reset | read_peer_reset;
 
   logic [DEPTH_LOG2:0] write_binary, write_gray, read_binary, read_gray;
   logic [DEPTH_LOG2:0] read_gray_at_write, write_gray_at_read;
@@ -80,7 +93,7 @@ module cdc_async_fifo #(
   logic write_live;
   logic [BANKS-1:0] write_bank;
 
-  always_ff @(posedge write_clock or posedge write_side_reset) begin
+  always_ff @(posedge write_clock) begin
     if (write_side_reset)
       write_live <= 1'b0;
     else
@@ -89,7 +102,7 @@ module cdc_async_fifo #(
 
   assign write_ready = write_live && !full;
 
-  always_ff @(posedge write_clock or posedge write_side_reset) begin
+  always_ff @(posedge write_clock) begin
     if (write_side_reset) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -137,7 +150,7 @@ module cdc_async_fifo #(
 
   logic read_live;
 
-  always_ff @(posedge read_clock or posedge read_side_reset) begin
+  always_ff @(posedge read_clock) begin
     if (read_side_reset)
       read_live <= 1'b0;
     else
@@ -152,7 +165,7 @@ module cdc_async_fifo #(
     assign read_data = bank_data[read_binary[DEPTH_LOG2-1:BANK_LOG2]];
   end
 
-  always_ff @(posedge read_clock or posedge read_side_reset) begin
+  always_ff @(posedge read_clock) begin
     if (read_side_reset) begin
       read_binary <= '0;
       read_gray <= '0;

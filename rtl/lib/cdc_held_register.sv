@@ -14,51 +14,54 @@ module cdc_held_register #(
   output logic [WIDTH-1:0] target_value
 );
 
-  // Hold both sides cleared while either is in reset, so that a reset never
-  // produces an update that no write caused
-  logic source_peer_reset, target_peer_reset;
-  logic source_side_reset, target_side_reset;
+  // Each side takes its own reset and the other side's through a copy at its
+  // own clock, so that source_ready, the update and the value change only at
+  // its clock edges. The source refuses writes while it sees either side in
+  // reset. The target is cleared by its own reset only: the value, the
+  // toggle and the target's chain sit on no reset, so a write that the source
+  // took is delivered whatever the source's reset does afterwards, and a reset
+  // never flips the toggle, so it never produces an update that no write
+  // caused.
+  logic source_local_reset, source_peer_reset, target_local_reset;
+  logic source_side_reset;
 
+  cdc_peer_reset source_local (
+    .clock(source_clock), .peer_reset(source_reset), .reset(source_local_reset)
+  );
   cdc_peer_reset source_peer (
     .clock(source_clock), .peer_reset(target_reset), .reset(source_peer_reset)
   );
-  cdc_peer_reset target_peer (
-    .clock(target_clock), .peer_reset(source_reset), .reset(target_peer_reset)
+  cdc_peer_reset target_local (
+    .clock(target_clock), .peer_reset(target_reset), .reset(target_local_reset)
   );
 
-  assign source_side_reset = source_reset | source_peer_reset;
-  assign target_side_reset = target_reset | target_peer_reset;
+  assign source_side_reset = source_local_reset | source_peer_reset;
   assign source_ready = !source_side_reset;
 
   // The value register changes only with a write, and the caller writes at
-  // most once per seven target clocks, so the target samples stable bits. It
-  // has no reset, because a reset in the middle of the target's sample would
-  // hand it a mixed value. The toggle, cleared with the source, crosses
-  // through two registers more than the source's reset, so the target never
-  // takes a cleared toggle for an update.
+  // most once per seven target clocks, so the target samples stable bits.
+  // The toggle and the chain start at 0 from the configuration.
+  /* verilator lint_off PROCASSINIT */
   logic [WIDTH-1:0] held;
-  logic source_toggle;
-  (* async_reg = "true" *) logic [4:0] target_chain;
+  logic source_toggle = 1'b0;
+  (* async_reg = "true" *) logic [4:0] target_chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge source_clock) begin
-    if (source_write)
+    if (source_write && source_ready) begin
       held <= source_value;
-  end
-
-  always_ff @(posedge source_clock or posedge source_side_reset) begin
-    if (source_side_reset)
-      source_toggle <= 1'b0;
-    else if (source_write)
       source_toggle <= !source_toggle;
+    end
   end
 
-  always_ff @(posedge target_clock or posedge target_side_reset) begin
-    if (target_side_reset) begin
-      target_chain <= '0;
+  always_ff @(posedge target_clock)
+    target_chain <= {target_chain[3:0], source_toggle};
+
+  always_ff @(posedge target_clock) begin
+    if (target_local_reset) begin
       target_value <= '0;
       target_update <= 1'b0;
     end else begin
-      target_chain <= {target_chain[3:0], source_toggle};
       target_update <= target_chain[4] ^ target_chain[3];
       if (target_chain[4] ^ target_chain[3])
         target_value <= held;

@@ -10,14 +10,24 @@ module cdc_pulse (
   output logic target_pulse
 );
 
-  // Refuse pulses while either side is in reset
-  logic source_peer_reset, source_side_reset;
+  // Refuse pulses while either side is in reset. Each side takes the resets
+  // through copies at its own clock, so that source_ready and the pulse
+  // change only at its clock edges, also when its own reset asserts in
+  // mid-cycle.
+  logic source_local_reset, source_peer_reset, target_local_reset;
+  logic source_side_reset;
 
+  cdc_peer_reset source_local (
+    .clock(source_clock), .peer_reset(source_reset), .reset(source_local_reset)
+  );
   cdc_peer_reset source_peer (
     .clock(source_clock), .peer_reset(target_reset), .reset(source_peer_reset)
   );
+  cdc_peer_reset target_local (
+    .clock(target_clock), .peer_reset(target_reset), .reset(target_local_reset)
+  );
 
-  assign source_side_reset = source_reset | source_peer_reset;
+  assign source_side_reset = source_local_reset | source_peer_reset;
   assign source_ready = !source_side_reset;
 
   // Keep the toggle and the chain out of every reset, so that they change only
@@ -37,6 +47,6 @@ module cdc_pulse (
   always_ff @(posedge target_clock)
     target_chain <= {target_chain[3:0], source_toggle};
 
-  assign target_pulse = (target_chain[4] ^ target_chain[3]) && !target_reset;
+  assign target_pulse = (target_chain[4] ^ target_chain[3]) && !target_local_reset;
 
 endmodule

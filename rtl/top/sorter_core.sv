@@ -203,6 +203,21 @@ module sorter_core
   assign domain_clock = {core_clock, sram_clock, cam_b_clock, cam_a_clock};
   assign domain_reset = {core_unit_reset[COPY_BRIDGE], sram_reset, cam_b_reset, cam_a_reset};
 
+  // Each camera's units take the domain reset through a register at the
+  // camera clock, because the domain reset asserts at any phase of that clock
+  // and the units use it as a synchronous reset: every register that it clears
+  // then changes at a camera edge, so the configuration registers and counters
+  // that keep their state across the reset never take a half-cleared input.
+  // The crossings take the domain reset itself and make their own copies.
+  logic [1:0] camera_unit_reset;
+
+  reset_fanout #(.COPIES(1)) cam_a_unit_reset (
+    .clock(cam_a_clock), .reset(cam_a_reset), .copies(camera_unit_reset[0:0])
+  );
+  reset_fanout #(.COPIES(1)) cam_b_unit_reset (
+    .clock(cam_b_clock), .reset(cam_b_reset), .copies(camera_unit_reset[1:1])
+  );
+
   // Camera views
   logic [1:0] record_valid_cam, record_ready_cam;
   record_message_t [1:0] record_cam;
@@ -211,7 +226,7 @@ module sorter_core
   logic [1:0] camera_locked, camera_line_start, camera_bad_line;
 
   camera_view #(.VIEW(1'b0)) camera_a (
-    .clock(cam_a_clock), .reset(cam_a_reset), .config_reset(cam_a_config_reset),
+    .clock(cam_a_clock), .reset(camera_unit_reset[0]), .config_reset(cam_a_config_reset),
     .lane_data(cam_a_lane_data), .alignwd(cam_a_alignwd), .phase_step(cam_a_phase_step),
     .phase_dir(cam_a_phase_dir), .lane_delay(cam_a_lane_delay), .pll_locked(cam_a_locked), .ref60(cam_a_ref60),
     .position_toggle, .position_value(position),
@@ -224,7 +239,7 @@ module sorter_core
   );
 
   camera_view #(.VIEW(1'b1)) camera_b (
-    .clock(cam_b_clock), .reset(cam_b_reset), .config_reset(cam_b_config_reset),
+    .clock(cam_b_clock), .reset(camera_unit_reset[1]), .config_reset(cam_b_config_reset),
     .lane_data(cam_b_lane_data), .alignwd(cam_b_alignwd), .phase_step(cam_b_phase_step),
     .phase_dir(cam_b_phase_dir), .lane_delay(cam_b_lane_delay), .pll_locked(cam_b_locked), .ref60(cam_b_ref60),
     .position_toggle, .position_value(position),

@@ -129,6 +129,13 @@ module classifier
   // Give the sequencer a reset copy of its own, because its pass logic sits
   // away from the other units of the classifier. A job start follows the
   // reset's release by two cycles, so the copy's cycle of delay is never seen.
+  // The sequencer takes the registered start without the reset gate, so that
+  // the shared reset does not reach its pass registers' load. A start
+  // registered in the cycle before the reset asserts then sets the sequencer
+  // active at the reset's first edge, and its copy of the reset clears it at
+  // the second; its pixel, fetch and bias strobes are registered from the
+  // active state of the cycle before, so they stay low throughout
+  // (the classifier testbench asserts it).
   (* keep *) logic sequencer_reset;
 
   always_ff @(posedge clock) sequencer_reset <= reset;
@@ -136,7 +143,7 @@ module classifier
   classifier_sequencer sequencer (
     .clock(clock),
     .reset(sequencer_reset),
-    .start(job_start),
+    .start(start_taken),
     .issue(issue),
     .fetch_valid(fetch_valid),
     .fetch_address(fetch_address),

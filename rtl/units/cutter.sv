@@ -72,14 +72,19 @@ module cutter
   assign job_ready = state == IDLE;
   assign flush = state == FINISH || sram_aborted;
 
-  // Judge the line status from registers, one cycle behind
+  // Judge the line status from registers, two cycles behind: the status
+  // comes from the line store's crossing, which both cutters share, so it is
+  // registered here first, beside the comparisons. A line counts as kept from
+  // a status two cycles old, which the ring's margin of lines covers.
+  line_status_t status_here;
   logic lines_committed, lines_kept;
   line_number_t committed_age;
 
   always_ff @(posedge clock) begin
-    committed_age <= status.committed - record.first;
-    lines_committed <= status.valid && !line_after(last_line, status.committed);
-    lines_kept <= !line_after(status.since, record.first)
+    status_here <= status;
+    committed_age <= status_here.committed - record.first;
+    lines_committed <= status_here.valid && !line_after(last_line, status_here.committed);
+    lines_kept <= !line_after(status_here.since, record.first)
                && committed_age < 24'(RING_SLOTS - RING_MARGIN);
   end
 

@@ -809,10 +809,20 @@ module sram_controller
   logic address_known, delay_write, answer_due, read_due;
   logic [2:0] delay_data;
 
+  // The register port and the delay controls take the power-on reset through
+  // a copy of their own, because they sit beside the register bridge and the
+  // DQ pins, away from the reset synchronizer. The copy is a cycle late,
+  // which the power-on reset's length hides.
+  logic port_config_reset;
+
+  reset_fanout #(.COPIES(1)) port_reset_copy (
+    .clock(clock), .reset(config_reset), .copies(port_config_reset)
+  );
+
   always_ff @(posedge clock) begin
     address_known <= request_address[15:4] == 12'd0;
     delay_data <= request_write_data;
-    if (config_reset) begin
+    if (port_config_reset) begin
       read_select <= '0;
       delay_write <= 1'b0;
       answer_due <= 1'b0;
@@ -833,7 +843,7 @@ module sram_controller
   always_ff @(posedge clock) begin
     delay_move <= 1'b0;
     delay_load_n <= 1'b1;
-    if (config_reset) begin
+    if (port_config_reset) begin
       delay_direction <= 1'b0;
       delay_offset <= '0;
     end else if (delay_write && address_known) begin

@@ -63,6 +63,19 @@ module classifier_tb;
     failed++;
   endtask
 
+  // Around a reset that meets a start, the sequencer must issue nothing
+  logic strobe_watch = 1'b0;
+  logic sequencer_went_active = 1'b0;
+
+  always @(posedge clock) begin
+    if (strobe_watch) begin
+      if (dut.sequencer.active) sequencer_went_active <= 1'b1;
+      if (dut.sequencer.issue.valid || dut.sequencer.fetch_valid
+          || dut.sequencer.fetch_capture || dut.sequencer.bias_load)
+        fail("sequencer strobe during a reset that met a start");
+    end
+  end
+
   task automatic read_inputs();
     int file;
     int count;
@@ -342,6 +355,26 @@ module classifier_tb;
     started = cycle;
     @(negedge clock);
     start = 1'b0;
+    finish_job(job_total - 1, started, elapsed);
+    check_cycle_register(elapsed);
+
+    // A start registered in the cycle before a reset asserts: the sequencer
+    // takes it without the reset gate and goes active for one cycle, but
+    // issues no pixel, fetch or bias strobe, and the classifier leaves the
+    // reset idle and takes the next job
+    $display("classifier_tb: start in the cycle before a reset");
+    pulse_start(1'((job_total - 1) % 2), started);
+    reset = 1'b1;
+    strobe_watch = 1'b1;
+    repeat (8) @(negedge clock);
+    reset = 1'b0;
+    repeat (4) @(negedge clock);
+    strobe_watch = 1'b0;
+    if (!sequencer_went_active) fail("the sequencer never took the start that met the reset");
+    else passed++;
+    if (busy !== 1'b0 || done !== 1'b0) fail("busy or done after a reset that met a start");
+    else passed++;
+    pulse_start(1'((job_total - 1) % 2), started);
     finish_job(job_total - 1, started, elapsed);
     check_cycle_register(elapsed);
 
