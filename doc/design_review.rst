@@ -191,7 +191,7 @@ The crossing resets rules of the clocks and resets section changed when every
 crossing primitive was given a peer reset synchronizer that samples the other
 side's reset, so the section was reviewed against the requirements and the
 plan alone, without the RTL, by working cases edge by edge on paper. The rows
-give the failing case, and the fix or the reason for none on 9b0f61c.
+give the failing case, and the fix or the reason for none.
 
 .. list-table::
    :header-rows: 1
@@ -210,17 +210,17 @@ give the failing case, and the fix or the reason for none on 9b0f61c.
    * - X2
      - medium
      - A FIFO's own domain reset clears its write pointer and storage address at any phase of its clock. A reset 0.1 ns before a write edge can leave the write enable high with the address half cleared, so a word lands on an unread slot that the other side reads before its peer reset asserts. This holds for the camera FIFOs and the rx FIFO, whose domains' resets assert asynchronously.
-     - Open. Each side should take its own reset through a two-register copy at its clock too, with its ports held from the third edge of that reset. Listed in the README known issues.
-     - No test yet.
+     - Each side takes its own reset through a two-register copy at its clock too, so its pointer and storage address change at its edges only and its ports drop by the third edge of that reset. The camera units and the rx MAC take their domain reset through a register at their clock, so the write valid and data also change at an edge.
+     - ``fifo_write_reset_tb`` in ``make lib-sim``, with planted faults that clear the write side asynchronously or skip its own copy.
    * - X3
      - medium
      - Two core resets within about four host clocks: the first count of objects lost, written just before the second reset, is masked by the host side's peer reset, so LOST_OBJECTS comes out short.
-     - Open. A held register whose value, toggle and chain sit on no reset would deliver the write whatever the source's reset does. Listed in the README known issues.
-     - No test yet.
+     - The held register's value, toggle and chain sit on no reset and its target is cleared by its own reset only, so a write taken before the second reset is delivered.
+     - ``toggle_tb`` in ``make lib-sim``, with a planted fault that clears the toggle with the source's reset.
    * - X4
      - low
      - A reset of three clocks of the slower side can end before the other side's cleared pointer reaches it, if both the peer reset and the pointer take their longest routes and the reset is sampled an edge late.
-     - The section asks for four clocks of the slower side. Every domain reset of the image lasts microseconds; nothing checks the bound.
+     - The section asks for six clocks of the slower side, since each side now clears its pointer through its own reset copy two to three clocks late. Every domain reset of the image lasts microseconds; nothing checks the bound.
      - No test; the README lists the unchecked bound.
    * - X5
      - low

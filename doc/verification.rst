@@ -1191,20 +1191,25 @@ clocks and resets section requires. ``tb/bind/crossing_checks.sv`` binds one
 checker into every instance of each crossing primitive, so the checks run
 wherever the primitive runs, in the top-level testbench and in the unit
 testbench below. Verilator evaluates them with ``--assert`` and stops the run at
-the first failure. A side sees the other side's reset two to three of its own
-clocks late, so the assertions hold a port at once for its own reset and from
-the fourth of its edges in a row that finds the other side's reset high.
+the first failure. Each side takes both resets, its own and the other side's,
+through a copy at its own clock, so a port stays live for two to three of that
+side's clocks after either reset asserts. The assertions require the port to be
+held from the third edge of the reset on, which the fourth edge in a row that
+finds the reset high samples, and they make no exception for the side's own
+reset.
 
 ==========================  ===========================================================
 Primitive                   Assertions
 ==========================  ===========================================================
-``cdc_async_fifo``          ``write_ready`` low at every write clock edge in either
-                            side's reset, and ``read_valid`` low at every read clock
-                            edge in either
-``cdc_held_register``       ``source_ready`` low in either side's reset, and no
-                            ``target_update`` in either
-``cdc_pulse``               ``source_ready`` low in either side's reset, and no
-                            ``target_pulse`` in the target's own reset
+``cdc_async_fifo``          ``write_ready`` low from the third write clock edge of
+                            either side's reset, and ``read_valid`` low from the
+                            third read clock edge of either
+``cdc_held_register``       ``source_ready`` low from the third source edge of either
+                            side's reset, and no ``target_update`` from the third
+                            target edge of the target's own reset
+``cdc_pulse``               ``source_ready`` as for the held register, and no
+                            ``target_pulse`` from the third target edge of the
+                            target's own reset
 ``cdc_register_bridge``     no ``cfg_write`` or ``cfg_read`` issued while the domain is
                             in reset (one issued at the last edge before it may be
                             seen at the first edge in it), no access answered OK that
@@ -1216,28 +1221,101 @@ Primitive                   Assertions
 ``tb/bind/crossing_edge_checks.sv`` binds a second checker into every FIFO, held
 register and pulse. It records each rising edge of each side's clock and fails
 when a port of that side (ready, valid, ``peer_reset``, update, value, pulse,
-and the read data while ``read_valid`` is high) changes at any other time,
-unless that side's own reset rises then or is high. Both bind files and
-``bridge_checks.sv`` are bound in ``make lib-sim``, the crossing port testbench
-and every top-level case.
+and the read data while ``read_valid`` is high) or a FIFO pointer of that side
+(``write_binary`` and ``write_gray``, ``read_binary`` and ``read_gray``) changes
+at any other time, whatever the phase of either reset. Both bind files and
+``bridge_checks.sv`` are bound in the crossing port testbench and every
+top-level case, and the edge checks in ``peer_reset_phase_tb`` and
+``fifo_write_reset_tb`` of ``make lib-sim``.
 
 ``tb/lib/peer_reset_phase_tb.sv`` (``make lib-sim``) drives a FIFO, a held
 register and a pulse crossing with traffic while the other side's reset
 asserts at 31 phases of each side's clock (24 even steps, and 0, 1 and 2 ps,
-half a period plus and minus 1 ps and 1 and 2 ps before the next edge), for
-1 to 20 clocks of the slower side, alone or overlapping with the side's own
-reset, at 60 and 120, 150 and 120, 125 and 120, and 150 and 60 MHz both ways.
-The logic behind each port takes every bit that changed within 1 ns of an edge
-as old or new at random. FIFO words carry a checksum, and the scoreboards fail
-on a torn, stale, repeated, reordered or never written word, on a missing word
-written after both sides are out of reset, on an update that carries a torn
-or unwritten value or that no write caused, and on a pulse that no source
-pulse caused. A run without resets checks that a pulse arrives four to five
-target clocks after its source edge and that a held value is sampled within
-six. The primitives before 9b0f61c, whose peer resets asserted at once, fail
-104 of its 120 tests (torn and stale FIFO words, torn held values and ports
-that change 1 ps after an edge), and a planted peer reset synchronizer that
-asserts at once must fail it.
+half a period plus and minus 1 ps and 1 and 2 ps before the next edge), alone
+or overlapping with the side's own reset, at 60 and 120, 150 and 120, 125 and
+120, and 150 and 60 MHz both ways. Each request is held for 7 to 20 clocks of
+the slower side, so that every reset lasts at least the six clocks that the
+rules require. The logic behind each port takes every bit that changed within
+1 ns of an edge as old or new at random, and it drops a word that it takes at
+an edge at which it sees ``read_peer_reset``. FIFO words carry a checksum, and
+the scoreboards fail on a torn, stale, repeated, reordered or never written
+word, on a word accepted in the lag of a reset (after either reset asserted,
+while the write port is still live) that is read, on a missing word written
+after both sides are out of reset, on a held write that is lost with no target
+reset near it, on an update that carries a torn or unwritten value or that no
+write caused, and on a pulse that no source pulse caused. A run without resets
+checks that a pulse arrives four to five target clocks after its source edge
+and that a held value is sampled within six. The primitives of b0f700c, whose
+sides were cleared at once by their own resets and whose held register's
+target followed the source's reset, fail 96 of its 120 tests, every test with
+a reset (ports and pointers that change between edges and held writes that
+give no update). A planted peer reset synchronizer that asserts at once must
+fail it.
+
+``tb/lib/fifo_write_reset_tb.sv`` (``make lib-sim``, depths 16 and 32) asserts
+the write side's own reset at 15 phases from 1 ps to 2 ns before a write edge
+and at 7 even steps over the rest of the write period, while the FIFO holds
+unread words and a write is offered at that edge. It runs at 60 to 150, 60 to
+120, 125 to 124 and 150 to 60 MHz, and each phase four times: with a writer
+that drops its offer from the edge after its reset, as the units do, or one
+that keeps offering until the port refuses, and with the read side stalled or
+reading. A model bound into the FIFO's storage takes the bank write enables,
+the write address and the data at every write edge, each bit that changed
+within 1 ns of the edge old or new at random. It fails on a write that lands
+off the slot that the write pointer took at the last edge, on a write over a
+word that the read side can still read, and on a word read that the model does
+not hold in that slot. The scoreboard fails on a word written in the lag of
+the reset that is read, on a reordered, stale or never written word, on a word
+accepted after the reset that never arrives, and on ``write_ready`` high from
+the third write edge of the reset. The FIFO of b0f700c fails all four pairs at
+both depths, with 95 to 111 writes in a pair off the write pointer and 9 to 24
+over an unread word. In five of the eight runs the read side took a word that
+the storage no longer held, which is the failure of row X2 of the design
+review.
+
+``tb/lib/fifo_tb.sv`` and ``tb/lib/toggle_tb.sv`` gate their handshakes with
+each domain reset taken through a register, as the units do, so that
+transfers meet the lag of a reset, and they hold every reset for at least six
+clocks of the slower side. ``toggle_tb`` resets the source twice, the second
+time within a source clock of a write taken with ``source_ready`` high after
+the first, and requires the held register to deliver that write (row X3 of the
+design review). The second reset starts 1.4 to 9.6 target clocks after the
+first ends, depending on the pair. The held register of b0f700c misses the
+write in all eight cases. It also asserts the target's reset within a target
+clock of a write, and no update or pulse may appear from the third edge of
+that reset on.
+
+The planted faults of ``make lib-sim`` for the crossing resets, each of which
+must fail its testbench with the given message, are these. The first three run
+``fifo_write_reset_tb`` and the held register and pulse faults ``toggle_tb``.
+
+================================  ===============================  =======================================
+Run                               Planted fault                    Message
+================================  ===============================  =======================================
+``fifo_write_reset_async``        FIFO write side cleared at once  ``the write pointer addressed``
+                                  by its own reset
+``fifo_write_reset_async_edges``  the same                         ``write side port ... changed between
+                                                                   write clock edges``
+``fifo_write_own_reset``          FIFO write side without its own  ``write_ready high ... write edges into
+                                  reset copy                       the write reset``
+``fifo_own_reset_ready``          the same, in ``fifo_tb``         ``write_ready asserted three write
+                                                                   clocks into a write reset``
+``fifo_own_reset_stale``          the same, in ``fifo_tb``         ``stale word``
+``fifo_read_own_reset``           FIFO read side without its own   ``read_valid asserted three read clocks
+                                  reset copy, in ``fifo_tb``       into a read reset``
+``fifo_no_peer_reset``            FIFO read side without its peer  ``read_valid asserted three read clocks
+                                  reset, in ``fifo_tb``            into a write reset``
+``held_toggle_reset``             held register's toggle cleared   ``FAIL held register, two source
+                                  by the source's reset            resets close together``
+``held_no_peer_reset``            held register's source without   ``source_ready high while a side is in
+                                  its peer reset                   reset``
+``held_target_own_reset``         held register's target without   ``target_value reads ... after a reset,
+                                  its own reset                    before any update``
+``held_update_in_reset``          held register's target updating  ``target_update during target reset``
+                                  in its own reset
+``pulse_own_reset``               pulse target not masked by its   ``target_pulse during target reset``
+                                  own reset copy
+================================  ===============================  =======================================
 
 ``tb/lib/bridge_reset_phase_tb.sv`` (``make lib-sim``) drives writes and reads
 through one bridge at 20, 60 and 80 MHz domain clocks against 125 MHz, with the
@@ -1257,17 +1335,22 @@ The pins cannot reach a port in the first cycle after a reset ends, so
 ``tb/units/crossing_ports/crossing_ports_tb.sv`` builds each crossing of the
 image as the image uses it, with its width, depth and the clocks of its two
 domains, and both resets made by a reset synchronizer as in the image. It holds
-each side in reset alone, then both, with traffic on both ports, and accesses
-each port in the first cycle after each reset ends as that port sees it:
+each side in reset alone, then both, for 6 to 12 clocks of the slower side,
+with traffic on both ports, and accesses each port in the first cycle after
+each reset ends as that port sees it:
 
 * a FIFO write is offered in the first write cycle after the write reset ends
   and after the peer reset of a read reset ends, and held until taken, and the
   read side is ready in its first cycle. Every word offered so must arrive
   exactly once, no word may arrive that is stale, repeated or never written,
-  and only words taken before a reset may be lost.
+  and only words taken before a reset may be lost. A word taken after either
+  reset asserted, before the write port refuses, must never arrive.
 * a held-register write is made in the first source cycle after each reset
-  ends. It must arrive when ``source_ready`` was high in that cycle and must
-  not arrive when it was low, and no update may appear that no write caused.
+  ends, and again in the first cycle in which ``source_ready`` is high. It must
+  arrive when ``source_ready`` was high in that cycle and must not arrive when
+  it was low, and no update may appear that no write caused. A write taken
+  before a source reset must arrive, and one made just before each target
+  reset must not update the target in that reset.
 * the line writer's queue must refuse words while the sram side of its FIFO
   is in reset.
 * a bridge access is started in the first host cycle and in the first domain
@@ -1296,12 +1379,14 @@ Port test                     Crossing of the image      Clocks (MHz)
 ============================  =========================  ============
 
 ``make -f mk/crossing_ports.mk crossing-ports-sim`` builds the testbench with
-the primitives as they stand, which must pass, and then with six planted
+the primitives as they stand, which must pass, and then with nine planted
 faults in copies of them, each of which must stop the run on its own
 assertion: a FIFO write side that ignores the read side's reset, a read side
-that ignores the write side's, a held register whose source ignores the
-target's reset, a bridge whose domain side is not reset, a bridge whose domain
-side is cleared by the domain reset at once, and a line writer queue
+that ignores the write side's, a write side that ignores its own reset, a
+write side cleared by its own reset at once, a held register whose source
+ignores the target's reset, a held register whose target ignores its own
+reset, a bridge whose domain side is not reset, a bridge whose domain side is
+cleared by the domain reset at once, and a line writer queue
 (``line_store_input``) that stays ready in a reset.
 
 The last fault is the queue as it stood on bc81765. Its ``fifo_ready`` did not
@@ -1311,11 +1396,27 @@ count that the sram row of the reset outcomes requires. The top-level sram
 resets read both line writers' DROPPED and ABORTED as 0 against the model's 2
 and 1, and the queue now refuses words in a reset.
 
-On dd5747c the 12 port tests passed 4,573 checks with the edge checker bound,
-each of the six planted faults stopped its run on its own assertion, and
-``peer_reset_phase_tb`` passed 120 of 120 (``make lib-sim crossing-ports-sim``).
-The top-level build binds the same checkers, and none fired in the cases
-listed under Results.
+With the primitives of 956dd66 (``make lib-sim crossing-ports-sim``), every
+testbench of ``make lib-sim`` passed and each of its 25 bad inputs and planted
+faults failed with its message. The 12 port tests passed 4,597 checks with the
+edge checker bound, and each of the nine planted faults stopped its run on its
+own assertion. The primitives of b0f700c stop the port tests at the first
+source reset, where ``source_ready`` falls between source clock edges.
+
+=================================  ==========  ========================
+Testbench (depths)                 956dd66     b0f700c
+=================================  ==========  ========================
+``fifo_tb`` (16, 4)                42 of 42    42 of 42 (depth 16)
+``fifo_write_reset_tb`` (16, 32)   4 of 4      0 of 4
+``toggle_tb``                      72 of 72    56 of 72
+``peer_reset_phase_tb``            120 of 120  24 of 120
+``crossing_ports_tb``              pass        stops at the first reset
+=================================  ==========  ========================
+
+``fifo_tb`` passes with the FIFO of b0f700c, because that FIFO holds its ports
+earlier than the rules require. The top-level build binds the same checkers.
+On dd5747c none fired in the cases listed under Results, and the top-level
+cases have not run with the checkers of this section.
 
 Hold check
 ----------

@@ -14,8 +14,8 @@ PORTS_VERILATOR := verilator --binary --timing --assert --timescale 1ps/1ps -Wno
   -MAKEFLAGS OPT_FAST=-O0 --top-module crossing_ports_tb
 
 # Faults planted in copies of the primitives, each with the message its run must give
-PORTS_FAULTS := fifo_write_ready fifo_read_valid held_source_ready bridge_domain_access bridge_async_clear \
-  writer_ready
+PORTS_FAULTS := fifo_write_ready fifo_read_valid fifo_write_own_reset fifo_write_async_clear held_source_ready \
+  held_target_own_reset bridge_domain_access bridge_async_clear writer_ready
 
 .PHONY: crossing-ports-sim
 
@@ -29,22 +29,38 @@ $(PORTS_BUILD)/good/crossing_ports_tb: $(PORTS_RTL) $(PORTS_PACKAGES) $(PORTS_TB
 	$(call ports_build,$(PORTS_RTL))
 
 # Plant one fault in a copy of one primitive
-# The write port ignores the read side's reset, the read port the write side's, the held register's
-# source ignores the target's reset, the bridge issues accesses while its domain is in reset or clears
+# The write port ignores the read side's reset, the read port the write side's, the write port
+# ignores its own reset or is cleared by it at once, the held register's source ignores the target's
+# reset and its target its own, the bridge issues accesses while its domain is in reset or clears
 # its domain side at once on that reset, and the line writer's queue stays ready in a reset.
 $(PORTS_BUILD)/faults/fifo_write_ready/cdc_async_fifo.sv: rtl/lib/cdc_async_fifo.sv
 	@mkdir -p $(@D)
-	sed 's/assign write_side_reset = write_reset | write_peer_reset;/assign write_side_reset = write_reset;/' $< > $@
+	sed 's/assign write_side_reset = write_local_reset | write_peer_reset;/assign write_side_reset = write_local_reset;/' $< > $@
 	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(PORTS_BUILD)/faults/fifo_read_valid/cdc_async_fifo.sv: rtl/lib/cdc_async_fifo.sv
 	@mkdir -p $(@D)
-	sed 's/assign read_side_reset = read_reset | read_peer_reset;/assign read_side_reset = read_reset;/' $< > $@
+	sed 's/assign read_side_reset = read_local_reset | read_peer_reset;/assign read_side_reset = read_local_reset;/' $< > $@
 	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+$(PORTS_BUILD)/faults/fifo_write_own_reset/cdc_async_fifo.sv: rtl/lib/cdc_async_fifo.sv
+	@mkdir -p $(@D)
+	sed 's/assign write_side_reset = write_local_reset | write_peer_reset;/assign write_side_reset = write_peer_reset;/' $< > $@
+	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+$(PORTS_BUILD)/faults/fifo_write_async_clear/cdc_async_fifo.sv: rtl/lib/cdc_async_fifo.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign write_side_reset = write_local_reset | write_peer_reset;$$/  assign write_side_reset = write_reset | write_local_reset | write_peer_reset;/; s/^  always_ff @(posedge write_clock) begin$$/  always_ff @(posedge write_clock or posedge write_side_reset) begin/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 3 ]; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(PORTS_BUILD)/faults/held_source_ready/cdc_held_register.sv: rtl/lib/cdc_held_register.sv
 	@mkdir -p $(@D)
-	sed 's/assign source_ready = !source_side_reset;/assign source_ready = !source_reset;/' $< > $@
+	sed 's/assign source_ready = !source_side_reset;/assign source_ready = !source_local_reset;/' $< > $@
+	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
+
+$(PORTS_BUILD)/faults/held_target_own_reset/cdc_held_register.sv: rtl/lib/cdc_held_register.sv
+	@mkdir -p $(@D)
+	sed 's/^    if (target_local_reset) begin$$/    if (1'"'"'b0) begin/' $< > $@
 	@if cmp -s $< $@; then echo "crossing-ports: FAIL, fault not planted in $@"; rm $@; exit 1; fi
 
 $(PORTS_BUILD)/faults/bridge_domain_access/cdc_register_bridge.sv: rtl/lib/cdc_register_bridge.sv
@@ -71,7 +87,16 @@ $(PORTS_BUILD)/fifo_write_ready/crossing_ports_tb: $(PORTS_BUILD)/faults/fifo_wr
 $(PORTS_BUILD)/fifo_read_valid/crossing_ports_tb: $(PORTS_BUILD)/faults/fifo_read_valid/cdc_async_fifo.sv $(PORTS_TB)
 	$(call ports_build,$(filter-out rtl/lib/cdc_async_fifo.sv,$(PORTS_RTL)) $<)
 
+$(PORTS_BUILD)/fifo_write_own_reset/crossing_ports_tb: $(PORTS_BUILD)/faults/fifo_write_own_reset/cdc_async_fifo.sv $(PORTS_TB)
+	$(call ports_build,$(filter-out rtl/lib/cdc_async_fifo.sv,$(PORTS_RTL)) $<)
+
+$(PORTS_BUILD)/fifo_write_async_clear/crossing_ports_tb: $(PORTS_BUILD)/faults/fifo_write_async_clear/cdc_async_fifo.sv $(PORTS_TB)
+	$(call ports_build,$(filter-out rtl/lib/cdc_async_fifo.sv,$(PORTS_RTL)) $<)
+
 $(PORTS_BUILD)/held_source_ready/crossing_ports_tb: $(PORTS_BUILD)/faults/held_source_ready/cdc_held_register.sv $(PORTS_TB)
+	$(call ports_build,$(filter-out rtl/lib/cdc_held_register.sv,$(PORTS_RTL)) $<)
+
+$(PORTS_BUILD)/held_target_own_reset/crossing_ports_tb: $(PORTS_BUILD)/faults/held_target_own_reset/cdc_held_register.sv $(PORTS_TB)
 	$(call ports_build,$(filter-out rtl/lib/cdc_held_register.sv,$(PORTS_RTL)) $<)
 
 $(PORTS_BUILD)/bridge_domain_access/crossing_ports_tb: $(PORTS_BUILD)/faults/bridge_domain_access/cdc_register_bridge.sv $(PORTS_TB)
@@ -90,7 +115,10 @@ crossing-ports-sim: $(PORTS_BUILD)/good/crossing_ports_tb $(foreach fault,$(PORT
 	  echo "crossing-ports: FAIL, the good primitives do not pass"; status=1; fi; \
 	for fault in fifo_write_ready:"write port ready while the read side is in reset" \
 	    fifo_read_valid:"read port valid while the write side is in reset" \
+	    fifo_write_own_reset:"write port ready while the write side is in reset" \
+	    fifo_write_async_clear:"changed between write clock edges" \
 	    held_source_ready:"source ready while the target side is in reset" \
+	    held_target_own_reset:"target updated while the target side is in reset" \
 	    bridge_domain_access:"register access issued while the domain is in reset" \
 	    bridge_async_clear:"changed between domain clock edges" \
 	    writer_ready:"line word port ready while a side of the line FIFO is in reset"; do \

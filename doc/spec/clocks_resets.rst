@@ -115,35 +115,49 @@ ref60 (A, B)    core            camera PLL lock                two-register sync
 Crossing resets
 ---------------
 
-Every crossing primitive sees the reset of the domain on its other side through
-a two-register peer reset synchronizer, which samples that reset at its own
-clock edges and so asserts and releases two to three clocks of its own domain
-after the reset does. A side is held in reset while its own domain or the other
-side's domain is in reset, as it sees them. A domain's own reset asserts at any
-phase of its clock, but the other side's reset reaches a side only at its clock
-edges, so every port of a primitive (ready, valid, update, value, pulse,
-``peer_reset``, and the read data while ``read_valid`` is high) changes only at
-a rising edge of its own clock unless its own domain's reset asserts. The logic
-behind a port, which may keep its state across the other side's reset,
-therefore never sees a port change in mid-cycle. Because the synchronizer
-samples, a reset must last at least four clocks of the slower of the two
-sides, so that the other side is still in reset when the cleared pointer
-reaches it. Every domain reset of the image lasts far longer (the shortest, a host
-request, lasts microseconds).
+A domain's reset asserts at any phase of its clock. Every logic unit of a
+domain takes it through a register at its own clock (the core and sram units
+through their reset copies, the camera units and the rx MAC through one
+register each), so every register that a domain reset clears changes at a
+clock edge, and the configuration registers, tables and counters that keep
+their state across the reset never take a half-cleared input.
+
+Every crossing primitive takes both resets that concern it, its own domain's
+and the other side's, through two-register copies at its own clock, which
+sample the reset and so assert and release two to three clocks of its own
+domain after the reset does. A side is held in reset while either copy is set.
+Every port of a primitive (ready, valid, update, value, pulse, ``peer_reset``,
+and the read data while ``read_valid`` is high) and every pointer and storage
+address therefore changes only at a rising edge of its own clock, whatever the
+phase of either reset. A port stays live for two to three clocks after either
+reset asserts. The logic behind it is then itself in reset, or is told of the
+other side's reset by ``peer_reset``, which rises one edge before the ports
+drop, and a transfer made in those clocks is discarded with the others. A write that
+meets its own side's reset lands whole on the slot that its pointer addressed,
+which the other side never reads, because it is held in reset before that
+pointer reaches it.
+
+Each side samples the other domain's reset itself, not the other side's copy.
+Because the copies sample, a reset must last at least six clocks of the
+slower of the two sides, so that the other side is still in reset when the
+pointer cleared by this side's copy reaches it. Every domain reset of the image
+lasts far longer (the shortest, a host request, lasts microseconds).
 
 The pointers and toggles cross through two registers more than the peer reset:
 four registers for a FIFO pointer and five for a toggle, whose last two give the
 update or pulse. A pointer or toggle that a reset clears jumps and can be
-sampled in part. It reaches the logic of the other side no earlier than the
-edge at which that side's copy of the same reset asserts, as long as the reset
-reaches the peer reset synchronizer no more than one clock of that side after
-the cleared pointer or toggle reaches its synchronizer, because each of the two
-can still be sampled an edge late. The crossing check bounds the peer reset's
-routed path to one clock of the receiving side, which keeps that order. A value
-that crosses with a toggle (the held register's value and the register
-bridge's address, data and direction) has no reset, so a reset in the middle of
-its sampling cannot mix its bits. The pulse crossing's toggle and chain have no
-reset at all and start at 0 from the configuration.
+sampled in part. It is cleared no earlier than the side's own copy of the reset
+asserts, which is no earlier than the reset itself, so it reaches the logic of
+the other side no earlier than the edge at which that side's copy of the same
+reset asserts, as long as the reset reaches the other side's copy no more than
+one clock of that side after the cleared pointer or toggle reaches its
+synchronizer, because each of the two can still be sampled an edge late. The
+crossing check bounds the peer reset's routed path to one clock of the
+receiving side, which keeps that order. A value that crosses with a toggle (the
+held register's value and the register bridge's address, data and direction)
+has no reset, so a reset in the middle of its sampling cannot mix its bits. The
+held register's and the pulse crossing's toggles and chains have no reset at
+all and start at 0 from the configuration, so a reset never flips them.
 
 =================  =========================================================
 Primitive          Behaviour around a reset of either side
@@ -153,18 +167,23 @@ async FIFO         Both sides are held empty and not ready. Words written
                    each side's ``peer_reset`` output tells its logic that the
                    other side was reset. The first word written once
                    ``write_ready`` is high again is delivered.
-held register      The source's ``source_ready`` is low and a write is dropped
-                   while it is low. The target gives no update, and its value
+held register      The source's ``source_ready`` is low while either side is
+                   in reset, and a write is dropped while it is low. A write
+                   taken with ``source_ready`` high is delivered, whatever the
+                   source's reset does after it, unless the target's own reset
+                   masks it. The target is cleared by its own reset only: it
+                   gives no update while that reset is set, and its value
                    reads 0 until its next update. A reset never produces an
                    update that no write caused. The first write with
                    ``source_ready`` high after the reset is delivered.
 pulse              The source's ``source_ready`` is low while either side is
                    in reset, and a pulse is dropped while it is low. The
-                   target gives no pulse while its own reset is high. A pulse
+                   target gives no pulse while its copy of its own reset is
+                   set. A pulse
                    taken before a reset of either side is delivered once or
                    dropped, and a reset never produces a pulse that no source
                    pulse caused. Every pulse taken with ``source_ready`` high
-                   after the reset is delivered. Unlike the other primitives,
+                   after the reset is delivered. As with the held register,
                    its target is not held by the source's reset. Pulses must
                    be at least two target clocks apart, and each reaches
                    ``target_pulse`` at the fourth target edge after the first

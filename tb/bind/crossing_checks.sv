@@ -5,9 +5,10 @@
 /* verilator lint_off DECLFILENAME */
 
 // Async FIFO ports
-// A side holds its port at once in its own reset. It sees the other side's reset at its own edges,
-// two to three clocks late, so it must hold its port once four of its edges in a row found that
-// reset high.
+// A side takes both resets, its own and the other side's, through copies at its own clock, so its
+// port stays live for two to three clocks after either reset asserts. It must hold the port from
+// the third of its edges in the reset on, which the fourth edge in a row that finds the reset high
+// samples.
 module cdc_async_fifo_port_checks (
   input logic write_clock,
   input logic write_reset,
@@ -20,25 +21,27 @@ module cdc_async_fifo_port_checks (
 );
 
   write_port_in_reset: assert property (@(posedge write_clock)
-                                        (write_reset || (read_reset && $past(read_reset, 1) &&
-                                         $past(read_reset, 2) && $past(read_reset, 3))) |-> !write_ready)
+                                        ((write_reset && $past(write_reset, 1) && $past(write_reset, 2) &&
+                                          $past(write_reset, 3)) ||
+                                         (read_reset && $past(read_reset, 1) && $past(read_reset, 2) &&
+                                          $past(read_reset, 3))) |-> !write_ready)
     else $error("%m: write port ready while the %0s side is in reset (valid %b)", write_reset ? "write" : "read",
                 write_valid);
 
   read_port_in_reset: assert property (@(posedge read_clock)
-                                       (read_reset || (write_reset && $past(write_reset, 1) &&
-                                        $past(write_reset, 2) && $past(write_reset, 3))) |-> !read_valid)
+                                       ((read_reset && $past(read_reset, 1) && $past(read_reset, 2) &&
+                                         $past(read_reset, 3)) ||
+                                        (write_reset && $past(write_reset, 1) && $past(write_reset, 2) &&
+                                         $past(write_reset, 3))) |-> !read_valid)
     else $error("%m: read port valid while the %0s side is in reset (ready %b)", read_reset ? "read" : "write",
                 read_ready);
 
 endmodule
 
-// Held register and pulse ports, with the same rule
-// The pulse crossing's target is held by its own reset only, so it may still deliver a pulse that
-// was taken before the source's reset.
-module cdc_toggle_port_checks #(
-  parameter bit PEER_HOLDS_TARGET = 1'b1
-) (
+// Held register and pulse ports, with the same bound
+// The source refuses while either side is in reset. The target of either is held by its own reset
+// only, so it may still deliver a write or pulse taken before the source's reset.
+module cdc_toggle_port_checks (
   input logic source_clock,
   input logic source_reset,
   input logic source_ready,
@@ -48,14 +51,16 @@ module cdc_toggle_port_checks #(
 );
 
   source_port_in_reset: assert property (@(posedge source_clock)
-                                         (source_reset || (target_reset && $past(target_reset, 1) &&
-                                          $past(target_reset, 2) && $past(target_reset, 3))) |-> !source_ready)
+                                         ((source_reset && $past(source_reset, 1) && $past(source_reset, 2) &&
+                                           $past(source_reset, 3)) ||
+                                          (target_reset && $past(target_reset, 1) && $past(target_reset, 2) &&
+                                           $past(target_reset, 3))) |-> !source_ready)
     else $error("%m: source ready while the %0s side is in reset", source_reset ? "source" : "target");
 
   target_port_in_reset: assert property (@(posedge target_clock)
-                                         (target_reset || (PEER_HOLDS_TARGET && source_reset && $past(source_reset, 1) &&
-                                          $past(source_reset, 2) && $past(source_reset, 3))) |-> !target_update)
-    else $error("%m: target updated while the %0s side is in reset", target_reset ? "target" : "source");
+                                         (target_reset && $past(target_reset, 1) && $past(target_reset, 2) &&
+                                          $past(target_reset, 3)) |-> !target_update)
+    else $error("%m: target updated while the target side is in reset");
 
 endmodule
 
@@ -125,7 +130,7 @@ bind cdc_held_register cdc_toggle_port_checks port_checks (
   .target_update (target_update)
 );
 
-bind cdc_pulse cdc_toggle_port_checks #(.PEER_HOLDS_TARGET(1'b0)) port_checks (
+bind cdc_pulse cdc_toggle_port_checks port_checks (
   .source_clock  (source_clock),
   .source_reset  (source_reset),
   .source_ready  (source_ready),

@@ -5,18 +5,18 @@
 /* verilator lint_off DECLFILENAME */
 
 // One side's ports only at that side's clock
-// The logic behind a port keeps its state across the other side's reset and samples the port at
-// every edge, so a port that changes between edges can reach it with some bits old and some new.
-// The data word is only checked while its valid is high, because an empty FIFO's write side writes
-// the place that the read side addresses.
+// The logic behind a port keeps its state across either reset and samples the port at every edge,
+// so a port that changes between edges can reach it with some bits old and some new. No reset is
+// exempt, the side's own included. The data word is only checked while its valid is high, because
+// an empty FIFO's write side writes the place that the read side addresses.
 module crossing_side_edge_check #(
   parameter string SIDE = "read",
+  parameter string KIND = "port",
   parameter string PORT_NAMES = "",
   parameter int PORT_BITS = 1,
   parameter int DATA_BITS = 1
 ) (
   input  logic                 clock,
-  input  logic                 reset,
   input  logic [PORT_BITS-1:0] ports,
   input  logic                 data_valid,
   input  logic [DATA_BITS-1:0] data,
@@ -24,7 +24,6 @@ module crossing_side_edge_check #(
 );
 
   realtime last_rise = 0.0;
-  realtime reset_rise = -1.0;
   realtime valid_fall = -1.0;
   bit clock_seen = 1'b0;
   logic [PORT_BITS-1:0] ports_before;
@@ -32,21 +31,18 @@ module crossing_side_edge_check #(
 
   initial changes_between_edges = 0;
 
-  // Note every rising edge, every own reset and every drop of the data's valid
+  // Note every rising edge and every drop of the data's valid
   always @(posedge clock) begin
     last_rise = $realtime;
     clock_seen = 1'b1;
   end
 
-  always @(posedge reset)
-    reset_rise = $realtime;
-
   always @(negedge data_valid)
     valid_fall = $realtime;
 
-  // Allow a change at an edge, before the first edge and in the side's own reset
+  // Allow a change at an edge and before the first edge
   function automatic bit allowed();
-    return !clock_seen || $realtime == last_rise || reset === 1'b1 || $realtime == reset_rise;
+    return !clock_seen || $realtime == last_rise;
   endfunction
 
   function automatic string show(logic [PORT_BITS-1:0] value);
@@ -68,7 +64,7 @@ module crossing_side_edge_check #(
   always @(ports) begin
     if (ports !== ports_before) begin
       if (!allowed())
-        report($sformatf("port %0s", PORT_NAMES), show(ports_before), show(ports));
+        report($sformatf("%0s %0s", KIND, PORT_NAMES), show(ports_before), show(ports));
       ports_before = ports;
     end
   end
@@ -84,37 +80,54 @@ module crossing_side_edge_check #(
 
 endmodule
 
-// Async FIFO, write and read side
+// Async FIFO, write and read side, with each side's pointer and storage address
 module cdc_async_fifo_edge_checks #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int POINTER_BITS = 5
 ) (
-  input logic             write_clock,
-  input logic             write_reset,
-  input logic             write_ready,
-  input logic             write_peer_reset,
-  input logic             read_clock,
-  input logic             read_reset,
-  input logic             read_valid,
-  input logic [WIDTH-1:0] read_data,
-  input logic             read_peer_reset
+  input logic                    write_clock,
+  input logic                    write_ready,
+  input logic                    write_peer_reset,
+  input logic [POINTER_BITS-1:0] write_binary,
+  input logic [POINTER_BITS-1:0] write_gray,
+  input logic                    read_clock,
+  input logic                    read_valid,
+  input logic [WIDTH-1:0]        read_data,
+  input logic                    read_peer_reset,
+  input logic [POINTER_BITS-1:0] read_binary,
+  input logic [POINTER_BITS-1:0] read_gray
 );
 
-  int write_changes, read_changes, changes_between_edges;
+  int write_changes, read_changes, write_pointer_changes, read_pointer_changes, changes_between_edges;
 
   crossing_side_edge_check #(.SIDE("write"), .PORT_NAMES("{write_ready, write_peer_reset}"), .PORT_BITS(2))
     write_side (
-      .clock(write_clock), .reset(write_reset), .ports({write_ready, write_peer_reset}),
+      .clock(write_clock), .ports({write_ready, write_peer_reset}),
       .data_valid(1'b0), .data(1'b0), .changes_between_edges(write_changes)
     );
 
   crossing_side_edge_check #(.SIDE("read"), .PORT_NAMES("{read_valid, read_peer_reset}"), .PORT_BITS(2),
                              .DATA_BITS(WIDTH))
     read_side (
-      .clock(read_clock), .reset(read_reset), .ports({read_valid, read_peer_reset}),
+      .clock(read_clock), .ports({read_valid, read_peer_reset}),
       .data_valid(read_valid), .data(read_data), .changes_between_edges(read_changes)
     );
 
-  assign changes_between_edges = write_changes + read_changes;
+  crossing_side_edge_check #(.SIDE("write"), .KIND("pointer"), .PORT_NAMES("{write_binary, write_gray}"),
+                             .PORT_BITS(2 * POINTER_BITS))
+    write_pointer (
+      .clock(write_clock), .ports({write_binary, write_gray}),
+      .data_valid(1'b0), .data(1'b0), .changes_between_edges(write_pointer_changes)
+    );
+
+  crossing_side_edge_check #(.SIDE("read"), .KIND("pointer"), .PORT_NAMES("{read_binary, read_gray}"),
+                             .PORT_BITS(2 * POINTER_BITS))
+    read_pointer (
+      .clock(read_clock), .ports({read_binary, read_gray}),
+      .data_valid(1'b0), .data(1'b0), .changes_between_edges(read_pointer_changes)
+    );
+
+  assign changes_between_edges = write_changes + read_changes + write_pointer_changes + read_pointer_changes;
 
 endmodule
 
@@ -123,10 +136,8 @@ module cdc_held_register_edge_checks #(
   parameter int WIDTH = 1
 ) (
   input logic             source_clock,
-  input logic             source_reset,
   input logic             source_ready,
   input logic             target_clock,
-  input logic             target_reset,
   input logic             target_update,
   input logic [WIDTH-1:0] target_value
 );
@@ -135,14 +146,14 @@ module cdc_held_register_edge_checks #(
 
   crossing_side_edge_check #(.SIDE("source"), .PORT_NAMES("source_ready"))
     source_side (
-      .clock(source_clock), .reset(source_reset), .ports(source_ready),
+      .clock(source_clock), .ports(source_ready),
       .data_valid(1'b0), .data(1'b0), .changes_between_edges(source_changes)
     );
 
   crossing_side_edge_check #(.SIDE("target"), .PORT_NAMES("{target_update, target_value}"),
                              .PORT_BITS(WIDTH + 1))
     target_side (
-      .clock(target_clock), .reset(target_reset), .ports({target_update, target_value}),
+      .clock(target_clock), .ports({target_update, target_value}),
       .data_valid(1'b0), .data(1'b0), .changes_between_edges(target_changes)
     );
 
@@ -153,10 +164,8 @@ endmodule
 // Pulse, source and target side
 module cdc_pulse_edge_checks (
   input logic source_clock,
-  input logic source_reset,
   input logic source_ready,
   input logic target_clock,
-  input logic target_reset,
   input logic target_pulse
 );
 
@@ -164,13 +173,13 @@ module cdc_pulse_edge_checks (
 
   crossing_side_edge_check #(.SIDE("source"), .PORT_NAMES("source_ready"))
     source_side (
-      .clock(source_clock), .reset(source_reset), .ports(source_ready),
+      .clock(source_clock), .ports(source_ready),
       .data_valid(1'b0), .data(1'b0), .changes_between_edges(source_changes)
     );
 
   crossing_side_edge_check #(.SIDE("target"), .PORT_NAMES("target_pulse"))
     target_side (
-      .clock(target_clock), .reset(target_reset), .ports(target_pulse),
+      .clock(target_clock), .ports(target_pulse),
       .data_valid(1'b0), .data(1'b0), .changes_between_edges(target_changes)
     );
 
@@ -179,33 +188,31 @@ module cdc_pulse_edge_checks (
 endmodule
 
 // Attach the checks to every instance
-bind cdc_async_fifo cdc_async_fifo_edge_checks #(.WIDTH(WIDTH)) edge_checks (
+bind cdc_async_fifo cdc_async_fifo_edge_checks #(.WIDTH(WIDTH), .POINTER_BITS(DEPTH_LOG2 + 1)) edge_checks (
   .write_clock      (write_clock),
-  .write_reset      (write_reset),
   .write_ready      (write_ready),
   .write_peer_reset (write_peer_reset),
+  .write_binary     (write_binary),
+  .write_gray       (write_gray),
   .read_clock       (read_clock),
-  .read_reset       (read_reset),
   .read_valid       (read_valid),
   .read_data        (read_data),
-  .read_peer_reset  (read_peer_reset)
+  .read_peer_reset  (read_peer_reset),
+  .read_binary      (read_binary),
+  .read_gray        (read_gray)
 );
 
 bind cdc_held_register cdc_held_register_edge_checks #(.WIDTH(WIDTH)) edge_checks (
   .source_clock  (source_clock),
-  .source_reset  (source_reset),
   .source_ready  (source_ready),
   .target_clock  (target_clock),
-  .target_reset  (target_reset),
   .target_update (target_update),
   .target_value  (target_value)
 );
 
 bind cdc_pulse cdc_pulse_edge_checks edge_checks (
   .source_clock (source_clock),
-  .source_reset (source_reset),
   .source_ready (source_ready),
   .target_clock (target_clock),
-  .target_reset (target_reset),
   .target_pulse (target_pulse)
 );

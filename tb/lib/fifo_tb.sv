@@ -9,6 +9,7 @@ module fifo_tb #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int TRAFFIC_WORDS = 3000;
   localparam int RESETS_PER_TEST = 6;
+  localparam int RESET_SLOW_CLOCKS = 6;
   localparam logic [7:0] PLAIN = 8'hA5;
   localparam logic [7:0] MARKED = 8'hC3;
 
@@ -68,9 +69,19 @@ module fifo_tb #(
   logic        read_valid, read_ready, read_peer_reset;
   logic [31:0] read_data;
 
-  // Gate each handshake with its domain reset, as the units around the FIFO do
-  assign write_valid = source_valid && !write_reset;
-  assign read_ready = sink_ready && !read_reset;
+  // Gate each handshake with its domain reset taken through a register, as the units around the
+  // FIFO do, so that a handshake can meet the reset in the clock after it asserts
+  logic write_unit_reset = 1'b1;
+  logic read_unit_reset = 1'b1;
+
+  always @(posedge write_clock)
+    write_unit_reset <= write_reset;
+
+  always @(posedge read_clock)
+    read_unit_reset <= read_reset;
+
+  assign write_valid = source_valid && !write_unit_reset;
+  assign read_ready = sink_ready && !read_unit_reset;
 
   cdc_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) fifo (
     .write_clock, .write_reset, .write_valid, .write_ready, .write_data, .write_peer_reset,
@@ -110,16 +121,20 @@ module fifo_tb #(
   endtask
 
   // Track the accepted words
+  // A word accepted after either reset asserted, while the write port is still live, is written in
+  // the lag of that reset and must never be read.
   logic [31:0] expected [$];
   bit discarded [logic [31:0]];
+  bit lag_words [logic [31:0]];
+  int lag_accepted = 0;
   bit marked [logic [31:0]];
   int accepted = 0;
   int delivered = 0;
   int full_seen = 0;
   int empty_seen = 0;
 
-  // The read side can still read the words lost to a reset until it sees the reset, two to three
-  // read clocks after a write reset
+  // The read side can still read the words lost to a reset until its logic sees the reset, in its
+  // own register or in read_peer_reset
   bit read_behind = 1'b0;
 
   function automatic void accept_word(logic [31:0] word);
@@ -170,12 +185,11 @@ module fifo_tb #(
     read_behind = 1'b1;
   endfunction
 
-  always @(posedge read_reset or posedge read_peer_reset)
-    read_behind = 1'b0;
-
-  // Discard again once the write side sees a read reset, which drops the words accepted meanwhile
-  always @(posedge write_peer_reset)
-    discard_all();
+  // Check a word that the read logic drops because it sees a reset at the same edge
+  function automatic void drop_word(logic [31:0] word);
+    if (!discarded.exists(word))
+      fail($sformatf("word %h read in a reset that was not accepted before it", word));
+  endfunction
 
   // Drive the write side
   int write_percent = 0;
@@ -200,8 +214,12 @@ module fifo_tb #(
   always @(posedge write_clock) begin
     bit taken;
     taken = write_valid && write_ready;
-    if (taken)
+    if (taken && (write_reset || read_reset || write_peer_reset)) begin
+      lag_words[write_data] = 1'b1;
+      lag_accepted++;
+    end else if (taken) begin
       accept_word(write_data);
+    end
     if (write_valid && !write_ready && expected.size() == DEPTH)
       full_seen++;
 
@@ -242,34 +260,48 @@ module fifo_tb #(
 
   // Drive the read side
   always @(posedge read_clock) begin
-    if (read_valid && expected.size() == 0 && !read_behind &&
+    bit read_logic_reset;
+    read_logic_reset = read_unit_reset || read_peer_reset;
+    if (read_valid && expected.size() == 0 && !read_behind && !read_logic_reset &&
         !(read_ready && discarded.exists(read_data)))
       fail("read_valid with no word accepted");
     if (read_ready && !read_valid && expected.size() == 0)
       empty_seen++;
-    if (read_valid && read_ready)
-      deliver_word(read_data);
+    if (read_valid && read_ready) begin
+      if (lag_words.exists(read_data))
+        fail($sformatf("word %h accepted in the lag of a reset read", read_data));
+      else if (read_logic_reset)
+        drop_word(read_data);
+      else
+        deliver_word(read_data);
+    end
+    if (read_logic_reset)
+      read_behind = 1'b0;
     sink_ready <= read_reset || $urandom_range(99) < read_percent;
   end
 
   // Watch resets and handshakes
-  // A side sees the other side's reset two to three of its clocks after it asserts, so it must
-  // hold its port from the fourth of its edges that find that reset high.
-  localparam int PEER_EDGES = 4;
+  // A side takes either reset through a copy at its own clock, two to three of its clocks after it
+  // asserts, so it must hold its port from the third of its edges in the reset, which the fourth
+  // edge that finds the reset high samples.
+  localparam int RESET_EDGES = 4;
   localparam int GAP_CLOCKS = 6;
 
   int write_peer_clocks = 0;
   int read_peer_clocks = 0;
+  int write_reset_at_write = 0;
   int read_reset_at_write = 0;
+  int read_reset_at_read = 0;
   int write_reset_at_read = 0;
   int write_gap = 0;
   int read_gap = 0;
 
   always @(posedge write_clock) begin
+    write_reset_at_write = write_reset ? write_reset_at_write + 1 : 0;
     read_reset_at_write = read_reset ? read_reset_at_write + 1 : 0;
-    if ((write_reset || read_reset_at_write >= PEER_EDGES) && write_ready)
+    if ((write_reset_at_write >= RESET_EDGES || read_reset_at_write >= RESET_EDGES) && write_ready)
       fail("write_ready asserted while a side is in reset");
-    if (read_reset_at_write >= PEER_EDGES && !write_peer_reset)
+    if (read_reset_at_write >= RESET_EDGES && !write_peer_reset)
       fail("write_peer_reset low while the read side is in reset");
 
     write_peer_clocks = write_peer_reset && !read_reset ? write_peer_clocks + 1 : 0;
@@ -284,10 +316,11 @@ module fifo_tb #(
   end
 
   always @(posedge read_clock) begin
+    read_reset_at_read = read_reset ? read_reset_at_read + 1 : 0;
     write_reset_at_read = write_reset ? write_reset_at_read + 1 : 0;
-    if ((read_reset || write_reset_at_read >= PEER_EDGES) && read_valid)
+    if ((read_reset_at_read >= RESET_EDGES || write_reset_at_read >= RESET_EDGES) && read_valid)
       fail("read_valid asserted while a side is in reset");
-    if (write_reset_at_read >= PEER_EDGES && !read_peer_reset)
+    if (write_reset_at_read >= RESET_EDGES && !read_peer_reset)
       fail("read_peer_reset low while the write side is in reset");
 
     read_peer_clocks = read_peer_reset && !write_reset ? read_peer_clocks + 1 : 0;
@@ -322,6 +355,18 @@ module fifo_tb #(
     repeat (count) @(posedge read_clock);
   endtask
 
+  // Hold a reset request for the shortest reset that the rules allow, six clocks of the slower side
+  function automatic realtime slow_period_max();
+    real slow_mhz;
+    slow_mhz = write_mhz < read_mhz ? write_mhz : read_mhz;
+    return 1.0e6 / slow_mhz * (1.0 + drift_ppm * 1.0e-6);
+  endfunction
+
+  task automatic hold_reset(realtime requested_at);
+    while ($realtime < requested_at + RESET_SLOW_CLOCKS * slow_period_max())
+      @(posedge read_clock or posedge write_clock);
+  endtask
+
   task automatic wait_reset_done();
     while (write_reset || read_reset || write_peer_reset || read_peer_reset)
       @(posedge read_clock or posedge write_clock);
@@ -329,6 +374,7 @@ module fifo_tb #(
 
   // Restart both sides at the given clocks
   task automatic restart(real write_frequency, real read_frequency);
+    realtime requested_at;
     arm_after_reset = 1'b0;
     mark_next_write = 1'b0;
     write_percent = 0;
@@ -340,8 +386,10 @@ module fifo_tb #(
     read_reset_request = 1'b1;
     write_mhz = write_frequency;
     read_mhz = read_frequency;
+    requested_at = $realtime;
     wait_write_clocks(4);
     wait_read_clocks(4);
+    hold_reset(requested_at);
     marked.delete();
     accepted = 0;
     delivered = 0;
@@ -354,37 +402,53 @@ module fifo_tb #(
     wait_write_clocks(2);
   endtask
 
-  // Check the peer side three of its own clocks after a reset asserts
+  // Check both sides three of their own clocks after a reset asserts
   task automatic check_peer(bit write_side);
-    if (write_side) begin
-      wait_read_clocks(3);
-      #1;
-      if (!read_peer_reset)
-        fail("read_peer_reset not asserted three read clocks into a write reset");
-      if (read_valid)
-        fail("read_valid asserted three read clocks into a write reset");
-    end else begin
-      wait_write_clocks(3);
-      #1;
-      if (!write_peer_reset)
-        fail("write_peer_reset not asserted three write clocks into a read reset");
-      if (write_ready)
-        fail("write_ready asserted three write clocks into a read reset");
-    end
+    fork
+      if (write_side) begin
+        wait_read_clocks(3);
+        #1;
+        if (!read_peer_reset)
+          fail("read_peer_reset not asserted three read clocks into a write reset");
+        if (read_valid)
+          fail("read_valid asserted three read clocks into a write reset");
+      end else begin
+        wait_write_clocks(3);
+        #1;
+        if (!write_peer_reset)
+          fail("write_peer_reset not asserted three write clocks into a read reset");
+        if (write_ready)
+          fail("write_ready asserted three write clocks into a read reset");
+      end
+      if (write_side) begin
+        wait_write_clocks(3);
+        #1;
+        if (write_ready)
+          fail("write_ready asserted three write clocks into a write reset");
+      end else begin
+        wait_read_clocks(3);
+        #1;
+        if (read_valid)
+          fail("read_valid asserted three read clocks into a read reset");
+      end
+    join
   endtask
 
   task automatic reset_side(bit write_side, int clocks);
+    realtime requested_at;
     wait_quiet();
     discard_all();
     if (write_side)
       write_reset_request = 1'b1;
     else
       read_reset_request = 1'b1;
+    requested_at = $realtime;
     check_peer(write_side);
     if (write_side)
       wait_write_clocks(clocks);
     else
       wait_read_clocks(clocks);
+    hold_reset(requested_at);
     wait_quiet();
     if (write_side)
       write_reset_request = 1'b0;
@@ -395,6 +459,7 @@ module fifo_tb #(
   // Overlap the two reset windows
   task automatic reset_both(int clocks);
     bit write_first;
+    realtime first_at, second_at;
     write_first = 1'($urandom_range(1));
     wait_quiet();
     discard_all();
@@ -402,18 +467,22 @@ module fifo_tb #(
       write_reset_request = 1'b1;
     else
       read_reset_request = 1'b1;
+    first_at = $realtime;
     check_peer(write_first);
     wait_write_clocks($urandom_range(1, 3));
     wait_quiet();
     write_reset_request = 1'b1;
     read_reset_request = 1'b1;
+    second_at = $realtime;
     wait_read_clocks(clocks);
+    hold_reset(first_at);
     wait_quiet();
     if (write_first)
       write_reset_request = 1'b0;
     else
       read_reset_request = 1'b0;
     wait_write_clocks($urandom_range(0, 3));
+    hold_reset(second_at);
     wait_quiet();
     write_reset_request = 1'b0;
     read_reset_request = 1'b0;
@@ -546,11 +615,12 @@ module fifo_tb #(
   // Reset the write side (mode 0), the read side (1) or both (2)
   task automatic test_reset(string pair, int mode);
     string name;
-    int state, lost_before;
+    int state, lost_before, lag_before;
     name = mode == 0 ? "write reset" : mode == 1 ? "read reset" : "overlapping resets";
     begin_test({name, " in traffic, ", pair});
     restart(write_mhz, read_mhz);
     lost_before = discarded.size();
+    lag_before = lag_accepted;
     words_left = 1 << 30;
     arm_after_reset = 1'b1;
     for (int i = 0; i < RESETS_PER_TEST; i++) begin
@@ -579,8 +649,8 @@ module fifo_tb #(
     end
     drain();
     check_marked();
-    $display("  %0d resets, %0d words delivered, %0d lost to the resets", RESETS_PER_TEST,
-             delivered, discarded.size() - lost_before);
+    $display("  %0d resets, %0d words delivered, %0d lost to the resets, %0d accepted in their lag",
+             RESETS_PER_TEST, delivered, discarded.size() - lost_before, lag_accepted - lag_before);
     end_test();
   endtask
 

@@ -211,6 +211,7 @@ module peer_reset_phase_tb;
   } reset_event_t;
 
   realtime reset_requests [$];
+  realtime target_requests [$];
   reset_event_t reset_events [$];
   bit event_open = 1'b0;
   logic write_busy, read_busy;
@@ -227,11 +228,16 @@ module peer_reset_phase_tb;
       reset_events[$].read_seen = $realtime;
 
   // A write near a reset request can be lost, any other must arrive
-  function automatic bit near_reset(realtime written_at, realtime earlier, realtime later);
-    foreach (reset_requests[i])
-      if (reset_requests[i] >= written_at - earlier && reset_requests[i] <= written_at + later)
+  function automatic bit near_request(ref realtime requests [$], input realtime written_at,
+                                      input realtime earlier, input realtime later);
+    foreach (requests[i])
+      if (requests[i] >= written_at - earlier && requests[i] <= written_at + later)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic bit near_reset(realtime written_at, realtime earlier, realtime later);
+    return near_request(reset_requests, written_at, earlier, later);
   endfunction
 
   // Number the words, with a checksum that a mix of two words fails
@@ -240,9 +246,12 @@ module peer_reset_phase_tb;
   endfunction
 
   // Scoreboard of the FIFO
+  // A word accepted after either reset asserted, while the write port is still live, is written in
+  // the lag of that reset and must never be read.
   typedef struct {
     realtime accepted_at;
     bit      delivered;
+    bit      lag;
   } word_t;
 
   word_t fifo_words [int unsigned];
@@ -267,6 +276,7 @@ module peer_reset_phase_tb;
         fail(FIFO, $sformatf("word %0d accepted twice", number));
       word.accepted_at = $realtime;
       word.delivered = 1'b0;
+      word.lag = a_reset || b_reset || write_peer_reset;
       fifo_words[number] = word;
       fifo_trial_words.push_back(number);
     end
@@ -300,7 +310,8 @@ module peer_reset_phase_tb;
     return 1'b0;
   endfunction
 
-  function automatic void fifo_deliver(logic [FIFO_WIDTH-1:0] word);
+  // The read logic drops a word that it takes at the edge at which it first sees read_peer_reset
+  function automatic void fifo_deliver(logic [FIFO_WIDTH-1:0] word, bit dropped);
     int unsigned number;
     number = word[63:32];
     if (word[31:0] != checksum(number)) begin
@@ -309,7 +320,10 @@ module peer_reset_phase_tb;
       fail(FIFO, $sformatf("word %0d read that was never accepted", number));
     end else if (fifo_words[number].delivered) begin
       fail(FIFO, $sformatf("word %0d read twice", number));
-    end else begin
+    end else if (fifo_words[number].lag) begin
+      fail(FIFO, $sformatf("word %0d accepted at %0.3f ns in the lag of a reset read", number,
+                           fifo_words[number].accepted_at / 1000.0));
+    end else if (!dropped) begin
       if (number < fifo_last_delivered)
         fail(FIFO, $sformatf("word %0d read after word %0d", number, fifo_last_delivered));
       if (stale(fifo_words[number].accepted_at))
@@ -328,7 +342,7 @@ module peer_reset_phase_tb;
     seen_taken = !b_reset && seen[FIFO_WIDTH] && sink_ready;
     taken = read_valid && read_ready;
     if (seen_taken)
-      fifo_deliver(seen[FIFO_WIDTH-1:0]);
+      fifo_deliver(seen[FIFO_WIDTH-1:0], read_peer_reset);
     if (seen_taken != taken)
       fail(FIFO, {"read logic saw a word ", choose(seen_taken, "taken", "not taken"), ", the FIFO ",
                   choose(taken, "gave one", "gave none")});
@@ -361,7 +375,8 @@ module peer_reset_phase_tb;
   endfunction
 
   // Scoreboard of the held register
-  // Writes are spaced as the rules require, also those offered while source_ready is low.
+  // Writes are spaced as the rules require, also those offered while source_ready is low. Only the
+  // target's own reset can lose a write that the source took.
   typedef struct {
     realtime written_at;
     int      target_edges;
@@ -470,8 +485,8 @@ module peer_reset_phase_tb;
       number = held_trial_writes[i];
       if (held_writes[number].delivered)
         continue;
-      if (near_reset(held_writes[number].written_at, PEER_RESET_CLOCKS * a_period,
-                     (HELD_SAMPLED_BY + 2) * b_period))
+      if (near_request(target_requests, held_writes[number].written_at, PEER_RESET_CLOCKS * a_period,
+                       (HELD_SAMPLED_BY + 2) * b_period))
         held_lost++;
       else
         fail(HELD, $sformatf("write %0d at %0.3f ns gave no update", number,
@@ -611,6 +626,7 @@ module peer_reset_phase_tb;
     held_check_trial();
     pulse_check_trial();
     reset_requests.delete();
+    target_requests.delete();
     event_open = 1'b0;
   endtask
 
@@ -620,6 +636,8 @@ module peer_reset_phase_tb;
       event_open = 1'b1;
     end
     reset_requests.push_back($realtime);
+    if (side_b)
+      target_requests.push_back($realtime);
     if (side_b)
       b_request = 1'b1;
     else
@@ -660,7 +678,9 @@ module peer_reset_phase_tb;
       phases.push_back(period * step / COARSE_STEPS);
   endfunction
 
-  int reset_clocks [7] = '{1, 2, 3, 5, 8, 13, 20};
+  // Hold every request for at least six clocks of the slower side, the shortest reset allowed, with
+  // the second of two overlapping requests up to two clocks shorter than the first
+  int reset_clocks [7] = '{7, 8, 9, 10, 13, 16, 20};
 
   task automatic test_phases(string pair, int sides, bit observe_b);
     int phases [$];
@@ -725,6 +745,7 @@ module peer_reset_phase_tb;
     b_request = 1'b0;
     wait_clear();
     reset_requests.delete();
+    target_requests.delete();
     event_open = 1'b0;
   endtask
 

@@ -5,6 +5,12 @@
 module toggle_tb;
 
   localparam int TRAFFIC_WRITES = 400;
+  localparam int RESET_SLOW_CLOCKS = 6;
+
+  // A side takes either reset through a copy at its own clock, two to three of its clocks after it
+  // asserts, so it must hold its ports from the third of its edges in the reset, which the fourth
+  // edge that finds the reset high samples
+  localparam int RESET_EDGES = 4;
 
   // Generate drifting clocks
   real source_mhz = 120.0;
@@ -114,11 +120,13 @@ module toggle_tb;
   endtask
 
   // Track the writes
+  // A write or pulse taken just before a reset may be dropped where the rules allow it
   typedef struct {
     logic [31:0] value;
     realtime     time_written;
     realtime     due;
     bit          first_after_reset;
+    bit          may_drop;
   } write_t;
 
   write_t held_expected [$];
@@ -127,11 +135,13 @@ module toggle_tb;
   realtime next_allowed = 0.0;
   bit writing = 1'b0;
   bit hold_write = 1'b0;
-  int writes_since_reset = 0;
+  bit held_may_drop = 1'b0;
+  bit pulse_may_drop = 1'b0;
   int writes = 0;
   int held_dropped = 0;
   int pulse_dropped = 0;
   int clocks_out_of_reset = 0;
+  int source_reset_at_source = 0;
   int target_reset_at_source = 0;
   realtime source_release = 0.0;
   realtime target_release = 0.0;
@@ -165,6 +175,7 @@ module toggle_tb;
     write.time_written = $realtime;
     write.due = start + 7.0 * target_period_max();
     write.first_after_reset = first_after_reset;
+    write.may_drop = 1'b0;
     return write;
   endfunction
 
@@ -176,34 +187,37 @@ module toggle_tb;
 
   always @(posedge source_clock) begin
     bit taken;
+    write_t write;
 
     // Record the writes that each crossing takes and count the dropped ones
     taken = source_write && (held_ready || pulse_ready);
     if (source_write) begin
-      if (held_ready)
-        held_expected.push_back(new_write(hold_write));
-      else
+      if (held_ready) begin
+        write = new_write(hold_write);
+        write.may_drop = held_may_drop;
+        held_expected.push_back(write);
+      end else begin
         held_dropped++;
-      if (pulse_ready)
-        pulse_expected.push_back(new_write(hold_write));
-      else
+      end
+      if (pulse_ready) begin
+        write = new_write(hold_write);
+        write.may_drop = pulse_may_drop;
+        pulse_expected.push_back(write);
+      end else begin
         pulse_dropped++;
+      end
     end
     if (taken) begin
-      writes_since_reset++;
       writes++;
       next_allowed = $realtime + spacing_clocks * target_period_max();
     end
-    if (source_reset || target_reset)
-      writes_since_reset = 0;
 
-    // Check source_ready against the resets of both sides. The source sees the target's reset
-    // two to three of its clocks late, so source_ready must be low from the fourth source edge
-    // that finds it high.
+    // Check source_ready against the resets of both sides
+    source_reset_at_source = source_reset ? source_reset_at_source + 1 : 0;
     target_reset_at_source = target_reset ? target_reset_at_source + 1 : 0;
-    if ((source_reset || target_reset_at_source >= 4) && held_ready)
+    if ((source_reset_at_source >= RESET_EDGES || target_reset_at_source >= RESET_EDGES) && held_ready)
       fail(1'b0, "source_ready high while a side is in reset");
-    if ((source_reset || target_reset_at_source >= 4) && pulse_ready)
+    if ((source_reset_at_source >= RESET_EDGES || target_reset_at_source >= RESET_EDGES) && pulse_ready)
       fail(1'b1, "source_ready high while a side is in reset");
     clocks_out_of_reset = source_reset || target_reset ? 0 : clocks_out_of_reset + 1;
     if (clocks_out_of_reset == 4 && !held_ready)
@@ -231,26 +245,26 @@ module toggle_tb;
   bit value_cleared = 1'b0;
   int updates = 0;
   int target_pulses = 0;
-
-  int source_reset_window = 0;
-
-  always @(posedge target_reset)
-    value_cleared = 1'b1;
+  int target_reset_at_target = 0;
 
   function automatic string first_taken(write_t write);
     return write.first_after_reset ? ", the first taken after the reset," : "";
   endfunction
 
-  // The target clears its value at once on its own reset and two to three of its clocks after it
-  // sees the source's reset, so the value may change without an update within four clocks of
-  // the last edge that finds the source's reset high
+  // The target is cleared by its own reset only, through its copy, so its value may drop to 0
+  // without an update in the first three of its edges in that reset and must read 0 from then
+  // on until the next update. The source's reset never changes it.
   always @(posedge target_clock) begin
     write_t expected;
-    if (source_reset)
-      source_reset_window = 4;
+    bit in_reset, in_lag;
+    target_reset_at_target = target_reset ? target_reset_at_target + 1 : 0;
+    in_reset = target_reset_at_target >= RESET_EDGES;
+    in_lag = target_reset_at_target > 0 && !in_reset;
+    if (in_reset)
+      value_cleared = 1'b1;
     if (target_update) begin
       updates++;
-      if (target_reset)
+      if (in_reset)
         fail(1'b0, "target_update during target reset");
       if (held_expected.size() == 0) begin
         fail(1'b0, $sformatf("update carrying %h with no write", target_value));
@@ -261,11 +275,8 @@ module toggle_tb;
                                target_value, expected.value));
       end
       value_cleared = 1'b0;
-      source_reset_window = 0;
-    end else if (source_reset_window > 0) begin
-      source_reset_window--;
-      if (source_reset_window == 0)
-        value_cleared = 1'b1;
+    end else if (in_lag && target_value == '0) begin
+      value_cleared = 1'b1;
     end else if (value_cleared && target_value != '0) begin
       fail(1'b0, $sformatf("target_value reads %h after a reset, before any update", target_value));
     end else if (!value_cleared && target_value != last_target_value) begin
@@ -275,7 +286,7 @@ module toggle_tb;
 
     if (target_pulse) begin
       target_pulses++;
-      if (target_reset)
+      if (in_reset)
         fail(1'b1, "target_pulse during target reset");
       if (pulse_expected.size() == 0)
         fail(1'b1, "target pulse with no source pulse");
@@ -285,13 +296,15 @@ module toggle_tb;
 
     // Report a write that has not arrived by its due time as missed
     if (held_expected.size() != 0 && $realtime > held_expected[0].due) begin
-      fail(1'b0, $sformatf("write of %h at %0.3f ns%s missed", held_expected[0].value,
-                           held_expected[0].time_written / 1000.0, first_taken(held_expected[0])));
+      if (!held_expected[0].may_drop)
+        fail(1'b0, $sformatf("write of %h at %0.3f ns%s missed", held_expected[0].value,
+                             held_expected[0].time_written / 1000.0, first_taken(held_expected[0])));
       void'(held_expected.pop_front());
     end
     if (pulse_expected.size() != 0 && $realtime > pulse_expected[0].due) begin
-      fail(1'b1, $sformatf("source pulse at %0.3f ns%s missed",
-                           pulse_expected[0].time_written / 1000.0, first_taken(pulse_expected[0])));
+      if (!pulse_expected[0].may_drop)
+        fail(1'b1, $sformatf("source pulse at %0.3f ns%s missed",
+                             pulse_expected[0].time_written / 1000.0, first_taken(pulse_expected[0])));
       void'(pulse_expected.pop_front());
     end
   end
@@ -316,6 +329,18 @@ module toggle_tb;
     repeat (count) @(posedge target_clock);
   endtask
 
+  // Hold a reset request for the shortest reset that the rules allow, six clocks of the slower side
+  function automatic realtime slow_period_max();
+    real slow_mhz;
+    slow_mhz = source_mhz < target_mhz ? source_mhz : target_mhz;
+    return 1.0e6 / slow_mhz * (1.0 + drift_ppm * 1.0e-6);
+  endfunction
+
+  task automatic hold_reset(realtime requested_at);
+    while ($realtime < requested_at + RESET_SLOW_CLOCKS * slow_period_max())
+      @(posedge source_clock or posedge target_clock);
+  endtask
+
   task automatic settle();
     writing = 1'b0;
     wait_source_clocks(2);
@@ -323,14 +348,17 @@ module toggle_tb;
   endtask
 
   task automatic restart(real source_frequency, real target_frequency);
+    realtime requested_at;
     settle();
     wait_quiet();
     source_reset_request = 1'b1;
     target_reset_request = 1'b1;
     source_mhz = source_frequency;
     target_mhz = target_frequency;
+    requested_at = $realtime;
     wait_source_clocks(4);
     wait_target_clocks(4);
+    hold_reset(requested_at);
     held_expected.delete();
     pulse_expected.delete();
     wait_quiet();
@@ -374,21 +402,27 @@ module toggle_tb;
     end_test();
   endtask
 
+  // Bring both toggles to the given level with two or three writes. No reset clears a toggle, so
+  // its level is the parity of every write taken since the start.
+  task automatic write_to_level(bit toggle);
+    write_count(writes % 2 == int'(toggle) ? 2 : 3);
+  endtask
+
   // Reset one side with the toggle at a known level, offering a write on every
   // source clock from the reset until a crossing takes it
   task automatic test_reset(string pair, bit source_side, bit toggle);
     int clocks;
+    realtime requested_at;
     begin_test($sformatf("%s reset with the toggle at %0d, %s", source_side ? "source" : "target",
                          toggle, pair));
     restart(source_mhz, target_mhz);
-    write_count(toggle ? 3 : 2);
-    if (writes_since_reset % 2 != int'(toggle))
-      $fatal(1, "toggle_tb: toggle level not reached, %0d writes since reset", writes_since_reset);
+    write_to_level(toggle);
     wait_quiet();
     if (source_side)
       source_reset_request = 1'b1;
     else
       target_reset_request = 1'b1;
+    requested_at = $realtime;
 
     // Start offering once the source sees the reset, at most three source clocks into it
     clocks = 0;
@@ -401,6 +435,7 @@ module toggle_tb;
       wait_source_clocks($urandom_range(1, 3));
     else
       wait_target_clocks($urandom_range(1, 3));
+    hold_reset(requested_at);
     wait_quiet();
     source_reset_request = 1'b0;
     target_reset_request = 1'b0;
@@ -426,6 +461,96 @@ module toggle_tb;
     end_test();
   endtask
 
+  // Reset the source twice, the second time just after a write that was taken with source_ready
+  // high between the two resets. The write must be delivered, because the target is cleared by its
+  // own reset only. The pulse may drop it.
+  task automatic test_close_resets(string pair, bit toggle);
+    int clocks;
+    realtime requested_at, first_end, gap;
+    begin_test($sformatf("two source resets close together with the toggle at %0d, %s", toggle, pair));
+    restart(source_mhz, target_mhz);
+    write_to_level(toggle);
+
+    // Reset the source for the shortest time allowed
+    wait_quiet();
+    source_reset_request = 1'b1;
+    requested_at = $realtime;
+    hold_reset(requested_at);
+    wait_quiet();
+    source_reset_request = 1'b0;
+
+    // Offer a write on every source clock until a crossing takes one
+    pulse_may_drop = 1'b1;
+    @(negedge source_reset);
+    first_end = $realtime;
+    hold_write = 1'b1;
+    clocks = 0;
+    while (hold_write && clocks < 20) begin
+      @(posedge source_clock);
+      #1;
+      clocks++;
+    end
+    pulse_may_drop = 1'b0;
+    if (hold_write) begin
+      fail(1'b0, "no write taken in 20 source clocks after the first reset");
+      hold_write = 1'b0;
+    end
+
+    // Reset the source again within a source clock of the write
+    #($urandom_range(1, int'(1.0e6 / source_mhz) - 10));
+    wait_quiet();
+    source_reset_request = 1'b1;
+    requested_at = $realtime;
+    gap = ($realtime - first_end) * target_mhz / 1.0e6;
+    hold_reset(requested_at);
+    wait_quiet();
+    source_reset_request = 1'b0;
+    $display("  second reset %0.1f target clocks after the first ended, write taken at its source clock %0d",
+             gap, clocks);
+    settle();
+    write_count(3);
+    end_test();
+  endtask
+
+  // Reset the target within a target clock of a write, so that the toggle is on its way through
+  // the chain while the target's copy of the reset asserts. The reset may mask the write and the
+  // pulse, but no update or pulse may appear in it.
+  task automatic test_reset_in_flight(string pair, bit toggle);
+    int clocks;
+    realtime requested_at;
+    begin_test($sformatf("target reset after a write with the toggle at %0d, %s", toggle, pair));
+    restart(source_mhz, target_mhz);
+    write_to_level(toggle);
+
+    // Offer a write on every source clock until a crossing takes one
+    held_may_drop = 1'b1;
+    pulse_may_drop = 1'b1;
+    hold_write = 1'b1;
+    clocks = 0;
+    while (hold_write && clocks < 20) begin
+      @(posedge source_clock);
+      #1;
+      clocks++;
+    end
+    held_may_drop = 1'b0;
+    pulse_may_drop = 1'b0;
+    if (hold_write) begin
+      fail(1'b0, "no write taken in 20 source clocks");
+      hold_write = 1'b0;
+    end
+
+    #($urandom_range(1, int'(1.0e6 / target_mhz) - 10));
+    wait_quiet();
+    target_reset_request = 1'b1;
+    requested_at = $realtime;
+    hold_reset(requested_at);
+    wait_quiet();
+    target_reset_request = 1'b0;
+    settle();
+    write_count(3);
+    end_test();
+  endtask
+
   task automatic run_pair(real source_frequency, real target_frequency);
     string pair;
     pair = $sformatf("%0.2f to %0.2f MHz", source_frequency, target_frequency);
@@ -435,6 +560,10 @@ module toggle_tb;
     for (int side = 0; side < 2; side++)
       for (int toggle = 0; toggle < 2; toggle++)
         test_reset(pair, 1'(side), 1'(toggle));
+    for (int toggle = 0; toggle < 2; toggle++)
+      test_close_resets(pair, 1'(toggle));
+    for (int toggle = 0; toggle < 2; toggle++)
+      test_reset_in_flight(pair, 1'(toggle));
   endtask
 
   initial begin

@@ -32,8 +32,8 @@ module crossing_fifo_port #(
   // Clocks and domain resets
   logic write_clock = 1'b0;
   logic read_clock = 1'b0;
-  logic write_request = 1'b1;
-  logic read_request = 1'b1;
+  logic write_request = 1'b0;
+  logic read_request = 1'b0;
   logic write_reset, read_reset;
 
   always #(WRITE_HALF_PS) write_clock = !write_clock;
@@ -57,13 +57,16 @@ module crossing_fifo_port #(
   );
 
   // Track what was accepted
-  // A word accepted before a reset may be discarded by it, a later one must arrive exactly once.
+  // A word accepted before a reset may be discarded by it, a later one must arrive exactly once. A
+  // word accepted after either reset asserted, in the clocks before the write port drops, is left
+  // out, so it fails as never written if it arrives.
   logic [WIDTH-1:0] accepted [$];
   int accepted_epoch [$];
   int epoch = 0;
   int next_word = 1;
   int first_cycle_words [$];
   int first_cycle_delivered = 0;
+  int lag_words = 0;
   int write_percent = 70;
   int read_percent = 80;
   bit traffic = 1'b1;
@@ -85,7 +88,10 @@ module crossing_fifo_port #(
   endfunction
 
   always @(posedge write_clock) begin
-    if (write_valid && write_ready) begin
+    if (write_valid && write_ready && (write_reset || read_reset || write_peer_reset)) begin
+      lag_words++;
+      next_word++;
+    end else if (write_valid && write_ready) begin
       accepted.push_back(write_data);
       accepted_epoch.push_back(epoch);
       next_word++;
@@ -142,13 +148,16 @@ module crossing_fifo_port #(
   always @(negedge read_reset) read_ready = 1'b1;
   always @(negedge read_peer_reset) read_ready = 1'b1;
 
-  // Reset one side, the other, and both, between clock edges
+  // Reset one side, the other, and both, between clock edges, for the given number of clocks of
+  // the slower side
+  localparam int SLOW_HALF_PS = WRITE_HALF_PS > READ_HALF_PS ? WRITE_HALF_PS : READ_HALF_PS;
+
   task automatic reset_side(input bit write_side, input bit read_side, input int clocks);
     @(negedge write_clock);
     epoch++;
     if (write_side) write_request = 1'b1;
     if (read_side) read_request = 1'b1;
-    repeat (clocks) @(posedge write_clock);
+    #(clocks * 2 * SLOW_HALF_PS);
     @(negedge write_clock);
     write_request = 1'b0;
     read_request = 1'b0;
@@ -161,8 +170,13 @@ module crossing_fifo_port #(
     return count;
   endfunction
 
+  // Raise the requests after time 0, so that each reset synchronizer sees them rise and the
+  // resets are set before the first clock edge
   initial begin
-    #(20 * WRITE_HALF_PS + 7000);
+    #1;
+    write_request = 1'b1;
+    read_request = 1'b1;
+    #(20 * WRITE_HALF_PS + 6999);
     write_request = 1'b0;
     read_request = 1'b0;
     repeat (300) @(posedge write_clock);
@@ -172,7 +186,7 @@ module crossing_fifo_port #(
     repeat (300) @(posedge write_clock);
     read_percent = 20;
     repeat (100) @(posedge write_clock);
-    reset_side(1'b1, 1'b1, 5);
+    reset_side(1'b1, 1'b1, 6);
     repeat (300) @(posedge write_clock);
     read_percent = 80;
 
@@ -185,8 +199,8 @@ module crossing_fifo_port #(
     if (first_cycle_delivered != first_cycle_words.size())
       fail($sformatf("%0d of %0d words offered in the first cycle after a reset arrived", first_cycle_delivered,
                      first_cycle_words.size()));
-    $display("%0t ps %s: %0d words, %0d offered in the first cycle after a reset, %0d checks, %0d errors", $time,
-             NAME, next_word - 1, first_cycle_words.size(), checks, errors);
+    $display("%0t ps %s: %0d words, %0d accepted in the lag of a reset, %0d offered in the first cycle after a reset, %0d checks, %0d errors",
+             $time, NAME, next_word - 1, lag_words, first_cycle_words.size(), checks, errors);
     done = 1'b1;
   end
 
@@ -217,8 +231,8 @@ module crossing_held_port #(
 
   logic source_clock = 1'b0;
   logic target_clock = 1'b0;
-  logic source_request = 1'b1;
-  logic target_request = 1'b1;
+  logic source_request = 1'b0;
+  logic target_request = 1'b0;
   logic source_reset, target_reset;
 
   always #(SOURCE_HALF_PS) source_clock = !source_clock;
@@ -301,18 +315,33 @@ module crossing_held_port #(
     end
   end
 
-  // Writes taken before the source sees the target's reset are discarded with it
-  always @(negedge source_ready) epoch++;
+  // Only the target's own reset can discard a write that the source took, one taken before that
+  // reset or before the source sees it
+  always @(negedge source_ready) if (target_reset) epoch++;
 
+  // Write in the first cycle after each reset ends, which source_ready still refuses, and in the
+  // first cycle in which source_ready is high again
   always @(negedge source_reset) write_first_cycle();
   always @(negedge target_reset) write_first_cycle();
+  always @(posedge source_ready) write_first_cycle();
 
+  localparam int SLOW_HALF_PS = SOURCE_HALF_PS > TARGET_HALF_PS ? SOURCE_HALF_PS : TARGET_HALF_PS;
+
+  // Write just before a target reset, so that the update would reach the target in the reset
   task automatic reset_side(input bit source_side, input bit target_side, input int clocks);
+    if (target_side) begin
+      while (since_write < SPACING || !source_ready) @(posedge source_clock);
+      @(negedge source_clock);
+      source_write = 1'b1;
+      source_value = WIDTH'(next_value) & ~(WIDTH'(1) << (WIDTH - 1));
+      next_value++;
+      @(posedge source_clock);
+    end
     @(negedge source_clock);
-    epoch++;
+    if (target_side) epoch++;
     if (source_side) source_request = 1'b1;
     if (target_side) target_request = 1'b1;
-    repeat (clocks) @(posedge source_clock);
+    #(clocks * 2 * SLOW_HALF_PS);
     @(negedge source_clock);
     source_request = 1'b0;
     target_request = 1'b0;
@@ -326,7 +355,10 @@ module crossing_held_port #(
   endfunction
 
   initial begin
-    #(20 * SOURCE_HALF_PS + 5000);
+    #1;
+    source_request = 1'b1;
+    target_request = 1'b1;
+    #(20 * SOURCE_HALF_PS + 4999);
     source_request = 1'b0;
     target_request = 1'b0;
     repeat (100) @(posedge source_clock);
@@ -334,7 +366,7 @@ module crossing_held_port #(
     repeat (100) @(posedge source_clock);
     reset_side(1'b0, 1'b1, 10);
     repeat (100) @(posedge source_clock);
-    reset_side(1'b1, 1'b1, 3);
+    reset_side(1'b1, 1'b1, 6);
     repeat (100) @(posedge source_clock);
     traffic = 1'b0;
     repeat (20) @(posedge source_clock);
@@ -523,8 +555,8 @@ module crossing_writer_port #(
 
   logic camera_clock = 1'b0;
   logic sram_clock = 1'b0;
-  logic camera_request = 1'b1;
-  logic sram_request = 1'b1;
+  logic camera_request = 1'b0;
+  logic sram_request = 1'b0;
   logic camera_reset, sram_reset;
 
   always #(CAMERA_HALF_PS) camera_clock = !camera_clock;
@@ -569,7 +601,10 @@ module crossing_writer_port #(
   end
 
   initial begin
-    #(20 * CAMERA_HALF_PS + 3000);
+    #1;
+    camera_request = 1'b1;
+    sram_request = 1'b1;
+    #(20 * CAMERA_HALF_PS + 2999);
     camera_request = 1'b0;
     sram_request = 1'b0;
     repeat (50) @(posedge camera_clock);

@@ -263,24 +263,9 @@ listed miss domain_resets would fail `make release`.
   PLLs' start-up inputs have no hold arc in the database, so they are listed as
   unchecked. `setup-paths` is 0.22 ns optimistic on paths from I/O registers.
 - `pf_reset_sync.sv` is in the platform file lists but nothing instantiates it.
-- A FIFO's own domain reset still clears its write pointer and storage
-  address at any phase of its clock. A camera or rx reset asserted within the
-  setup window of a write edge can write a word over an unread one, which the
-  core, sram or host side may read before its peer reset asserts (review row
-  X2 of the design review, found on paper, not reproduced). The mend is a
-  two-register copy of each side's own reset at its clock, with the ports held
-  from the third edge of that reset, and tests that accept that lag.
-- The rx MAC clears its registers with the rx reset at any phase of RXC, so
-  its valid can change in mid-cycle and the rx FIFO's write pointer, which
-  moves with it, can increment in part at that edge (found by reading the RTL,
-  not reproduced; the own-reset branch does not change it).
-- Two core resets within about four host clocks can lose the first count of
-  objects lost to a core reset, because the host side's peer reset masks its
-  update (review row X3, not reproduced). A held register with no reset on its
-  value, toggle and chain would deliver it.
-- The crossing primitives take the other side's reset through a synchronizer
-  that samples it, so a reset shorter than about four clocks of the slower
-  side can be missed by the other side, which would then keep a stale pointer.
+- The crossing primitives take both resets through copies that sample them,
+  so a reset shorter than about six clocks of the slower side can be missed
+  by the other side, which would then keep a stale pointer.
   Every domain reset of the image lasts microseconds, but nothing checks that
   bound. The order that keeps a cleared pointer or toggle from being used
   before the peer reset asserts rests on the peer reset's routed path being
@@ -288,12 +273,14 @@ listed miss domain_resets would fail `make release`.
   cleared pointer leaving its register no earlier than the reset reaches it,
   which no check measures. The testbenches model a late sampled bit but not
   metastability that lasts into the next cycle.
-- The camera domains use their reset, which asserts at any phase of the camera
-  clock, as a synchronous reset, so the first edge of a reset can leave single
-  registers metastable. Counters that keep their values across the reset (the
-  receiver's line and lock counts, the line writers' WRITTEN, DROPPED and
-  ABORTED) take their events from such registers, so one event at the edge of
-  a reset can be counted or not. Found by reading the RTL, not reproduced.
+- A camera's units and the rx MAC take their domain reset through one
+  register at their clock, so they react one edge after the domain reset
+  asserts. While the camera clock or RXC is stopped that register does not
+  take the reset, and the units act on the first edge after the clock
+  restarts before they enter reset. What they send across at that edge is
+  discarded, because the other side is already held by the domain reset, but
+  a counter that keeps its value across the reset (a line writer's WRITTEN or
+  DROPPED) can count one event at it. Found by reasoning, not simulated.
 - The camera PLL's start-up sequence raises STOP and the clock divider's reset
   from one asynchronous set on a lock loss; whether the divider can cut an sclk
   high phase short before STOP takes effect has not been checked against the
