@@ -1621,19 +1621,19 @@ clock net but one was traced. The check fails on that one:
    29898 loads is connected. Its 31900 launch and 58455 capture pins on 29898 clock
    pins are not checked.
 
-==================================  ===========  =====================  =========  ================
-Clock net                           Clock pins   Latency (ns)           Path ends  Worst hold slack
-==================================  ===========  =====================  =========  ================
-``$glbnet$cam_a_clock``             6,534        0.250 to 0.334         16,715     +0.349 ns
-``$glbnet$cam_b_clock``             6,535        0.250 to 0.334         16,718     +0.349 ns
-``$glbnet$cam_a_ref60``             7            0.324 to 0.334         11         +0.402 ns
-``$glbnet$cam_b_ref60``             7            0.324 to 0.334         11         +0.359 ns
-``$glbnet$sram_clock``              3,153        0.250 to 0.334         8,481      +0.349 ns
-``$glbnet$host_clock``              4,140        0.250 to 0.334         12,206     +0.349 ns
-``$glbnet$rgmii_rxc$TRELLIS_IO_IN`` 126          0.274 to 0.334         392        +0.349 ns
-``$glbnet$board.sram_clock_out``    1            0.300                  0          none
-``$glbnet$core_clock``              29,898       no route               0          **not checked**
-==================================  ===========  =====================  =========  ================
+====================================  ===========  =====================  =========  ================
+Clock net                             Clock pins   Latency (ns)           Path ends  Worst hold slack
+====================================  ===========  =====================  =========  ================
+``$glbnet$cam_a_clock``               6,534        0.250 to 0.334         16,715     +0.349 ns
+``$glbnet$cam_b_clock``               6,535        0.250 to 0.334         16,718     +0.349 ns
+``$glbnet$cam_a_ref60``               7            0.324 to 0.334         11         +0.402 ns
+``$glbnet$cam_b_ref60``               7            0.324 to 0.334         11         +0.359 ns
+``$glbnet$sram_clock``                3,153        0.250 to 0.334         8,481      +0.349 ns
+``$glbnet$host_clock``                4,140        0.250 to 0.334         12,206     +0.349 ns
+``$glbnet$rgmii_rxc$TRELLIS_IO_IN``   126          0.274 to 0.334         392        +0.349 ns
+``$glbnet$board.sram_clock_out``      1            0.300                  0          none
+``$glbnet$core_clock``                29,898       no route               0          **not checked**
+====================================  ===========  =====================  =========  ================
 
 The 54,534 path ends of the seven clocks with register paths have no negative
 slack, and 126 of them use placeholder figures. Hold time of the core clock, and
@@ -1674,7 +1674,8 @@ Gray code                  first synchronizer register of a FIFO pointer or a cl
                            monitor count (``*gray_meta``), fed by one register with no
                            logic between
 toggle                     first register of a toggle chain (``target_chain``,           one target period
-                           the camera receiver's ``position_chain``), no logic before it
+                           the camera receiver's ``position_chain``), with no logic
+                           before it
 request or acknowledge     first register of the register bridge's ``request_chain``     one target period
                            and ``ack_chain`` and the clock monitor's ``locked_sync``,
                            no logic before it
@@ -1684,7 +1685,7 @@ peer reset                 first register of a peer reset synchronizer          
 data                       any register fed from a FIFO's LUT RAM storage, a held        two target periods
                            register's or a register bridge's data registers, or the
                            camera receiver's ``position_current``
-not synchronized           any other path end between two clocks                        none, always a failure
+not synchronized           any other path end between two clocks                         none, always a failure
 =========================  ============================================================  ================================
 
 A Gray-coded pointer changes one bit per source clock, so a receiver sees the
