@@ -200,8 +200,18 @@ module sorter_core
   logic [3:0][15:0] cfg_address;
   logic [3:0][31:0] cfg_write_data, cfg_read_data;
 
+  // Give the sram register bridge a reset copy of its own, as the core's has,
+  // so that the sram reset register can sit beside the line store. The
+  // camera bridges take the domain resets themselves, because a camera clock
+  // can stop, and the host side must then still see the reset.
+  logic [0:0] sram_bridge_reset;
+
+  reset_fanout #(.COPIES(1)) sram_bridge_reset_copy (
+    .clock(sram_clock), .reset(sram_reset), .copies(sram_bridge_reset)
+  );
+
   assign domain_clock = {core_clock, sram_clock, cam_b_clock, cam_a_clock};
-  assign domain_reset = {core_unit_reset[COPY_BRIDGE], sram_reset, cam_b_reset, cam_a_reset};
+  assign domain_reset = {core_unit_reset[COPY_BRIDGE], sram_bridge_reset[0], cam_b_reset, cam_a_reset};
 
   // Each camera's units take the domain reset through a register at the
   // camera clock, because the domain reset asserts at any phase of that clock
@@ -281,6 +291,7 @@ module sorter_core
 
   line_store line_store (
     .camera_clock({cam_b_clock, cam_a_clock}), .camera_reset({cam_b_reset, cam_a_reset}),
+    .camera_unit_reset(camera_unit_reset),
     .line_write, .line_data, .line_ready,
     .sram_clock, .sram_reset, .sram_config_reset,
     .sram_address, .sram_write_n, .sram_enable_n, .sram_dq_out, .sram_dq_oe,

@@ -12,6 +12,7 @@ module line_store
   // Camera domains, view A then view B
   input  logic [1:0]          camera_clock,
   input  logic [1:0]          camera_reset,
+  input  logic [1:0]          camera_unit_reset,
   input  logic [1:0]          line_write,
   input  logic [1:0][37:0]    line_data,
   output logic [1:0]          line_ready,
@@ -70,7 +71,7 @@ module line_store
   for (genvar view = 0; view < 2; view++) begin : g_line
     line_store_input input_queue (
       .clock(camera_clock[view]),
-      .reset(camera_reset[view] || line_peer_reset[view]),
+      .reset(camera_unit_reset[view] || line_peer_reset[view]),
       .fifo_write(line_write[view]),
       .fifo_data(line_data[view]),
       .fifo_ready(line_ready[view]),

@@ -194,6 +194,7 @@ module line_store_tb
   line_store store (
     .camera_clock(camera_clock),
     .camera_reset(camera_reset),
+    .camera_unit_reset(camera_reset),
     .line_write(line_write),
     .line_data(line_data),
     .line_ready(line_ready),
