@@ -220,8 +220,8 @@ give the failing case, and the fix or the reason for none.
    * - X4
      - low
      - A reset of three clocks of the slower side can end before the other side's cleared pointer reaches it, if both the peer reset and the pointer take their longest routes and the reset is sampled an edge late.
-     - The section asks for six clocks of the slower side, since each side now clears its pointer through its own reset copy two to three clocks late. Every domain reset of the image lasts microseconds; nothing checks the bound.
-     - No test; the README lists the unchecked bound.
+     - The section asks for six clocks of the slower side, since each side now clears its pointer through its own reset copy two to three clocks late. Every domain reset of the image lasts microseconds, and the power-on reset is exempt because every copy starts set from the configuration.
+     - A length check bound into every primitive in every top-level case and in the crossing testbenches; ``reset_too_short`` in ``make lib-sim`` must fail it.
    * - X5
      - low
      - The latencies were written as clock counts from the source edge, which ignore the route to the first register and an edge missed by it.

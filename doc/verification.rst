@@ -1228,6 +1228,18 @@ at any other time, whatever the phase of either reset. Both bind files and
 top-level case, and the edge checks in ``peer_reset_phase_tb`` and
 ``fifo_write_reset_tb`` of ``make lib-sim``.
 
+``tb/bind/reset_length_checks.sv`` binds a third checker into every FIFO, held
+register and pulse, wherever the edge checks are bound. It fails when either
+reset falls before six rising edges of each side's clock have found it high,
+which is six clocks of the slower side as the crossing resets rule requires.
+The power-up pulse, which no edge has found low before, is exempt, because
+every reset copy starts set from the configuration; the power-on resets of the
+host, core and sram domains end two to four clocks after their clocks start.
+A reset that is still high when the run ends is not checked
+(``+reset_lengths`` lists the pulses that pass and the exempt ones). The run
+``reset_too_short`` of ``make lib-sim`` holds the write reset of
+``peer_reset_phase_tb`` for five clocks of the slower side and must fail on it.
+
 ``tb/lib/peer_reset_phase_tb.sv`` (``make lib-sim``) drives a FIFO, a held
 register and a pulse crossing with traffic while the other side's reset
 asserts at 31 phases of each side's clock (24 even steps, and 0, 1 and 2 ps,
@@ -1315,6 +1327,9 @@ Run                               Planted fault                    Message
                                   in its own reset
 ``pulse_own_reset``               pulse target not masked by its   ``target_pulse during target reset``
                                   own reset copy
+``reset_too_short``               write reset held for five        ``write_reset lasted ... fewer than 6
+                                  clocks of the slower side, in    of the slower clock``
+                                  ``peer_reset_phase_tb``
 ================================  ===============================  =======================================
 
 ``tb/lib/bridge_reset_phase_tb.sv`` (``make lib-sim``) drives writes and reads

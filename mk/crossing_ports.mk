@@ -7,7 +7,7 @@ PORTS_RTL := rtl/lib/cdc_reset_sync.sv rtl/lib/cdc_peer_reset.sv rtl/lib/cdc_asy
   rtl/lib/cdc_register_bridge.sv rtl/lib/cdc_pulse.sv rtl/units/line_store_input.sv
 PORTS_PACKAGES := rtl/pkg/sorter_pkg.sv rtl/units/line_store_pkg.sv
 PORTS_TB := tb/bind/crossing_checks.sv tb/bind/bridge_checks.sv tb/bind/crossing_edge_checks.sv \
-  tb/units/crossing_ports/crossing_ports_tb.sv
+  tb/bind/reset_length_checks.sv tb/units/crossing_ports/crossing_ports_tb.sv
 
 # Build without C++ optimization, because a run takes seconds
 PORTS_VERILATOR := verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal \

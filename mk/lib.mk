@@ -17,8 +17,9 @@ LIB_BRIDGE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LI
 LIB_TOGGLE_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
 LIB_SPLIT_RTL := $(LIB_RTL)/cdc_reset_sync.sv $(LIB_RTL)/cdc_peer_reset.sv $(LIB_RTL)/cfg_split.sv
 LIB_PRIMITIVES := $(LIB_RTL)/cdc_async_fifo.sv $(LIB_RTL)/cdc_held_register.sv $(LIB_RTL)/cdc_pulse.sv
-LIB_PEER_TB := $(LIB_BIND)/crossing_edge_checks.sv $(LIB_TB)/peer_reset_phase_tb.sv
-LIB_WRITE_RESET_TB := $(LIB_BIND)/crossing_edge_checks.sv $(LIB_TB)/fifo_write_reset_tb.sv
+LIB_PEER_TB := $(LIB_BIND)/crossing_edge_checks.sv $(LIB_BIND)/reset_length_checks.sv $(LIB_TB)/peer_reset_phase_tb.sv
+LIB_WRITE_RESET_TB := $(LIB_BIND)/crossing_edge_checks.sv $(LIB_BIND)/reset_length_checks.sv \
+  $(LIB_TB)/fifo_write_reset_tb.sv
 
 # Let a run with bound checks count every failed check instead of stopping at the first
 LIB_ERROR_LIMIT := +verilator+error+limit+1000
@@ -29,20 +30,25 @@ LIB_BAD_RUNS := toggle_spacing0 toggle_spacing2 reset_sync_offset fifo_no_peer_r
   fifo_gray_full fifo_write_reset_async fifo_write_reset_async_edges fifo_write_own_reset fifo_own_reset_ready \
   fifo_own_reset_stale fifo_read_own_reset bridge_keeps_request bridge_no_error bridge_short_wait bridge_long_wait \
   bridge_async_clear bridge_late_ack pulse_toggle_reset pulse_own_reset held_no_peer_reset held_toggle_reset \
-  held_target_own_reset held_update_in_reset peer_reset_async split_outside
+  held_target_own_reset held_update_in_reset peer_reset_async reset_too_short split_outside
 
 .PHONY: lib-sim lib-sim-runs lib-sim-bad
 
 LIB_COMMA := ,
 
 # Run one testbench and keep its exit status for the summary
+# A run under the error limit exits with 0 after a bound check's $error, so any error in its log
+# fails it.
 define lib_run
 rm -f $(LIB_BUILD)/$(1).status; \
 echo "lib-sim: $(1)"; \
 $(2) $(3) > $(LIB_BUILD)/$(1).log 2>&1; echo $$? > $(LIB_BUILD)/$(1).status; \
 grep "^FAIL" $(LIB_BUILD)/$(1).log; \
 grep "passed, .* failed" $(LIB_BUILD)/$(1).log || \
-  { echo "lib-sim: $(1) gave no summary line"; echo 1 > $(LIB_BUILD)/$(1).status; }
+  { echo "lib-sim: $(1) gave no summary line"; echo 1 > $(LIB_BUILD)/$(1).status; }; \
+if grep -q "%Error" $(LIB_BUILD)/$(1).log; then \
+  grep -m3 "%Error" $(LIB_BUILD)/$(1).log; echo "lib-sim: $(1) reported errors"; echo 1 > $(LIB_BUILD)/$(1).status; \
+fi
 endef
 
 # Run one bad input, which must fail with its own message
@@ -369,7 +375,8 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
   $(LIB_BUILD)/pulse_toggle_reset/toggle_tb $(LIB_BUILD)/pulse_own_reset/toggle_tb \
   $(LIB_BUILD)/held_no_peer_reset/toggle_tb $(LIB_BUILD)/held_toggle_reset/toggle_tb \
   $(LIB_BUILD)/held_target_own_reset/toggle_tb $(LIB_BUILD)/held_update_in_reset/toggle_tb \
-  $(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb $(LIB_BUILD)/split_outside/split_tb
+  $(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb $(LIB_BUILD)/peer_reset_phase/peer_reset_phase_tb \
+  $(LIB_BUILD)/split_outside/split_tb
 	@$(call lib_run_bad,toggle_spacing0,$(LIB_BUILD)/toggle/toggle_tb,+spacing=0 +only_spacing,pulse: source pulse at .* missed)
 	@$(call lib_run_bad,toggle_spacing2,$(LIB_BUILD)/toggle/toggle_tb,+spacing=2 +only_spacing,missed or torn value)
 	@$(call lib_run_bad,reset_sync_offset,$(LIB_BUILD)/reset_sync/reset_sync_tb,+expect_offset=1,released after 2 clocks$(LIB_COMMA) expected 3)
@@ -394,6 +401,7 @@ lib-sim-bad: $(LIB_BUILD)/toggle/toggle_tb $(LIB_BUILD)/reset_sync/reset_sync_tb
 	@$(call lib_run_bad,held_target_own_reset,$(LIB_BUILD)/held_target_own_reset/toggle_tb,,held register: target_value reads .* after a reset$(LIB_COMMA) before any update)
 	@$(call lib_run_bad,held_update_in_reset,$(LIB_BUILD)/held_update_in_reset/toggle_tb,,held register: target_update during target reset)
 	@$(call lib_run_bad,peer_reset_async,$(LIB_BUILD)/peer_reset_async/peer_reset_phase_tb,$(LIB_ERROR_LIMIT),side port .* changed between .* clock edges)
+	@$(call lib_run_bad,reset_too_short,$(LIB_BUILD)/peer_reset_phase/peer_reset_phase_tb,+short_reset=3,_reset lasted .* fewer than 6 of the slower clock)
 	@$(call lib_run_bad,split_outside,$(LIB_BUILD)/split_outside/split_tb,,no cfg_ack within)
 
 # Sum up, counting a missing status as a failure

@@ -35,10 +35,11 @@ TESTBENCH_SOURCES = [
     "tb/top/rgmii_phy_host.sv", "tb/top/valve_scoreboard.sv", "tb/top/result_scoreboard.sv",
     "tb/top/tb_balasore.sv",
 ]
-# Crossing port assertions and the checks that each port changes only at its own clock edge, bound
-# into every crossing primitive of the Verilator build only, because Icarus takes neither bind nor
-# concurrent assertions
-BIND_SOURCES = ["tb/bind/crossing_checks.sv", "tb/bind/crossing_edge_checks.sv", "tb/bind/bridge_checks.sv"]
+# Crossing port assertions, the checks that each port changes only at its own clock edge and the
+# reset length checks, bound into every crossing primitive of the Verilator build only, because Icarus
+# takes neither bind nor concurrent assertions
+BIND_SOURCES = ["tb/bind/crossing_checks.sv", "tb/bind/crossing_edge_checks.sv", "tb/bind/bridge_checks.sv",
+                "tb/bind/reset_length_checks.sv"]
 PLL_LOCK_TIME_NS = 20000
 # Line coverage of the Verilator build, each case writing coverage.dat into its own folder
 COVERAGE = os.environ.get("TOP_COVERAGE") == "1"

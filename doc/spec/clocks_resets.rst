@@ -141,7 +141,10 @@ Each side samples the other domain's reset itself, not the other side's copy.
 Because the copies sample, a reset must last at least six clocks of the
 slower of the two sides, so that the other side is still in reset when the
 pointer cleared by this side's copy reaches it. Every domain reset of the image
-lasts far longer (the shortest, a host request, lasts microseconds).
+lasts far longer (the shortest, a host request, lasts microseconds). The
+power-on reset is exempt. Every copy starts set from the configuration, so both
+sides are held until each has seen that reset released, however few clocks it
+lasted at either side, and no pointer has moved yet.
 
 The pointers and toggles cross through two registers more than the peer reset:
 four registers for a FIFO pointer and five for a toggle, whose last two give the

@@ -768,9 +768,22 @@ module peer_reset_phase_tb;
     $fatal(1, "peer_reset_phase_tb: time limit");
   end
 
+  int short_clocks;
+
   initial begin
     $display("peer_reset_phase_tb: FIFO depth %0d, ports sampled with 1000 ps of skew",
              1 << FIFO_DEPTH_LOG2);
+
+    // Apply one write and source reset shorter than the rules allow, which the bound checks must refuse
+    if ($value$plusargs("short_reset=%d", short_clocks)) begin
+      restart(60, 120);
+      $display("peer_reset_phase_tb: write and source reset requested for %0d clocks of the slower side",
+               short_clocks);
+      trial(1, 1'b1, 0, short_clocks);
+      $display("peer_reset_phase_tb: short reset applied and not refused");
+      $finish;
+    end
+
     run_pair(60, 120);
     run_pair(120, 60);
     run_pair(150, 120);
