@@ -3,7 +3,11 @@
 The image of commit 956dd66 was synthesized and placed and routed on seeds 1
 to 8 side by side (`make -j8 -f mk/flow.mk FLOW_SEEDS="1 2 3 4 5 6 7 8"
 pnr-seed-1 ... pnr-seed-8`) on a 15-core machine, while the netlist smoke test
-ran beside it. Seeds 6, 7 and 8 meet every clock. Seed 6 is the committed seed.
+ran beside it. Seeds 6, 7 and 8 meet every clock. The image RTL did not stay
+at 956dd66: the short top-level case reset_cam_b then failed on it (the line
+writer counted a line in ABORTED, because the camera units took their reset
+one edge after the line store's input queue), and the mend of 2cf720b was
+routed again on the twelfth route (`runs/pnr-image-12.md`).
 
 ![placement of seed 6](pnr-image-11.png)
 
