@@ -289,3 +289,26 @@ of the last rerun, except the longest cut:
 The cut is up to four cycles longer, because the read requests and returns
 cross through two more pointer registers each way. The relocks are 531.9,
 525.9 and 526.5 lines as before.
+
+## Rerun on the own-reset RTL
+
+The group `full` ran again on 2cf720b, whose image RTL is that of the twelfth
+route, with `make -f mk/top.mk top-sim-full` beside the route and the other
+top-level runs. Every crossing side now takes its own reset through a copy at
+its clock, and the camera units and the rx MAC take their domain reset through
+a register. The port assertions and edge checks were bound into every crossing
+primitive; the reset length check was added after this run (ca3131d) and was
+not bound. All eleven cases passed with the figures of the last rerun:
+
+| Figure | `load_rated` | `load_burst` | Limit |
+|---|---|---|---|
+| CLASSIFIED, LATE | 419, 0 | 476, 0 | LATE 0 |
+| Worst decision latency | 1.338 ms (job 57) | 1.378 ms (job 152) | 4 ms |
+| Longest SRAM read wait | 2.233 us | 2.233 us | 2 ms |
+| Longest classification | 17,308 cycles | 17,308 cycles | 18,000 |
+| Longest cut, LONGEST_CYCLES of cutters A and B | 7,067 and 7,070 cycles | 7,068 and 7,069 cycles | 7,200 |
+| Checks, errors | 30,065, 0 | 33,255, 0 | |
+| Wall time | 2,091 s | 2,029 s | |
+
+The relocks are 531.9, 525.9 and 526.5 lines as before, clump_23 classifies 23
+objects and clump_24 gives exactly one LATE.
