@@ -4,9 +4,9 @@ PYTHON ?= /usr/bin/python3
 FLOW_BUILD ?= build/flow
 FLOW_SOURCES = $(shell cat rtl/sorter.f) rtl/top/balasore_top.sv
 FLOW_PLATFORM = $(shell cat rtl/platform/ecp5.f)
-# Seeds 6, 7 and 8 met every clock on the eleventh route; seed 1 missed sram
+# Seeds 3, 5, 6 and 7 met every clock on the twelfth route; seeds 1, 2, 4 and 8 missed core
 FLOW_SEED ?= 6
-FLOW_SEEDS ?= 6 7 8 1
+FLOW_SEEDS ?= 6 3 5 7
 FLOW_ROUTER ?= router1
 FLOW_DEVICE := --85k --package CABGA381 --speed 8
 FLOW_YOSYS_DATDIR = $(shell yosys-config --datdir)

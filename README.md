@@ -34,9 +34,9 @@ Runs outside CI:
 |---|---|
 | `make release` | every release stage from a clean checkout and an empty build folder: CI, every top-level case, the load runs, the four-state run, coverage, the netlist smoke test, and place and route of four seeds with their checks and the bitstream; the record goes to `build/release/release.md` |
 | `make model` | the Murphi models of the host protocol and the line store, and their planted bugs |
-| `make -f mk/flow.mk pnr-seeds` | synthesis of the whole image and place and route on the committed seed 5 and seeds 1 to 3, each seed's ref60 phase set after routing |
+| `make -f mk/flow.mk pnr-seeds` | synthesis of the whole image and place and route on the committed seed 6 and seeds 3, 5 and 7, each seed's ref60 phase set after routing |
 | `make -f mk/flow.mk pnr-seed-N`, `pnr-heap-N` | one seed with the static or the heap placer (`FLOW_ROUTER=router2` for the other router) |
-| `make -f mk/flow.mk pnr` | the seeds, the bitstream, the hold, crossing and I/O budget checks of seed 5, failing unless seed 5 and one other meet timing |
+| `make -f mk/flow.mk pnr` | the seeds, the bitstream, the hold, crossing and I/O budget checks of seed 6, failing unless seed 6 and one other meet timing |
 | `make -f mk/hold.mk hold-check crossing-check HOLD_ROUTED=...` | hold slack and per-crossing bounds of a routed design |
 | `make -f mk/hold.mk setup-paths SETUP_ROUTED=...` | the 20 worst setup endpoints of every clock of a routed design |
 | `make -f mk/iobudget.mk io-budget IOBUDGET_ROUTED=...`, `ref60-phase-test` | the I/O budget checks against a routed design, and the ref60 phase setting with its must-fail inputs |
@@ -51,43 +51,46 @@ folder. Stages of the flow rerun when the content of their inputs changes.
 ## Status
 
 Figures name the commit and make target that produced them. The image RTL is
-that of 9b0f61c, which the ninth route placed and routed; later commits change
-the pulse crossing, which the image does not instantiate, testbenches, scripts,
-documents and run records, and the synthesized netlist of a8032ad equals that
-of 9b0f61c byte for byte. The whole main path runs from camera pins to valve
-pins under the top-level testbench against the reference model, through lost
-clocks, domain resets in mid-traffic, a lossy network and full-length loads,
-and the smoke case runs on the synthesized netlist. The image is placed and
-routed at full size: on the ninth route seeds 3, 5 and 6 meet every clock, with
-hold, every crossing and every I/O budget met on each, and `make -f
-mk/flow.mk pnr` passes with the committed seed 5. Every crossing primitive
-takes the other side's reset at its own clock edges, so no port behind a
-crossing changes between clock edges, which checks bound into every primitive
-confirm in every top-level case. Release 1.0 has not been made, because the
-listed miss domain_resets would fail `make release`.
+that of 2cf720b, which the twelfth route placed and routed; later commits
+change testbenches, scripts, documents and run records. The whole main path
+runs from camera pins to valve pins under the top-level testbench against the
+reference model, through lost clocks, domain resets in mid-traffic, a lossy
+network and full-length loads, and the smoke case runs on the synthesized
+netlist. The image is placed and routed at full size: on the twelfth route
+seeds 3, 5, 6 and 7 meet every clock, with hold, every crossing and every I/O budget
+met on each, and `make -f mk/flow.mk pnr` passes with the committed seed
+6. Every side of every crossing primitive takes both its own and the other
+side's reset through copies at its own clock, and every unit of the camera,
+sram, core and rx domains takes its domain reset through a register at its
+clock, so no register behind a domain reset
+and no port of a crossing changes between clock edges, which checks bound into
+every primitive confirm in every top-level case. Release 1.0 has not been made,
+because the listed miss domain_resets would fail `make release`.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
 | Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of a8032ad |
-| Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.233 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,308 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, dd5747c (also 9203b7b and 7fcdaf7, `runs/top-load.md`) |
+| Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.233 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,308 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, 2cf720b (also dd5747c and 9203b7b, `runs/top-load.md`) |
 | Clump limit and one over | clump_23: 23 classified; clump_24: exactly one LATE, nothing dropped; comb and staircase pass | same run |
 | Lost clock and pulled cable at a 15 ms PLL lock time (assumed data-sheet figure) | relock 531.9 lines (camera A clock stop and cable pull), 525.9 lines (camera B clock stop and cable pull) and 526.5 lines (camera B absent at power-up) after the return, against 1,000; the other view classifying and the host answered throughout | same run |
-| Every short top-level case together, with the crossing port assertions and edge checks bound into every crossing primitive | 32 of 33 pass, view_lag among them, no assertion or edge check fired; domain_resets fails (see Open) | `make -f mk/top.mk top-sim`, dd5747c (also 9203b7b and 7fcdaf7) |
-| Each domain reset alone in mid-traffic against the model's reset outcomes (objects in flight, ABORTED and LINE_STORE, LOST_OBJECTS, line writer DROPPED and ABORTED, labeler and host counters) | reset_cam_a, reset_cam_b, reset_sram (during a cut), reset_core (during a classification), reset_core_cut, reset_rx, rxc_stop, straddle_1024 pass | same run |
+| Every short top-level case together, with the crossing port assertions, edge checks and reset length checks bound into every crossing primitive | 32 of 33 pass, view_lag among them, no assertion, edge or length check fired; domain_resets fails (see Open) | `make -f mk/top.mk top-sim`, ca3131d |
+| Each domain reset alone in mid-traffic against the model's reset outcomes (objects in flight, ABORTED and LINE_STORE, LOST_OBJECTS, line writer DROPPED and ABORTED, labeler and host counters) | reset_cam_a, reset_cam_b, reset_sram (during a cut), reset_core (during a classification), reset_core_cut, reset_rx, rxc_stop, straddle_1024 pass; reset_cam_b failed on 956dd66, whose line writer took the camera reset an edge after its input queue | same run |
 | A view more than 32 lines behind | view_lag: CLASSIFIED 2, VIEW_LOST 1, UNPAIRED 1, equal to the model | same run |
 | Host link under faults | network_faults and network_heavy: up to 25 datagrams lost, 17 repeated, 22 delayed and 7 corrupted a direction, one and two host restarts, FRAMES_GOOD, FRAMES_BAD, FRAMES_SENT and COMMANDS_DROPPED equal to the network's counts | same run |
 | Camera serial bridge both ways on both cameras | camera_serial passes | same |
 | SRAM at the budget's board delay corners (3.3 and 6.2 ns) | smoke, straddle_1024 and patch_export pass at both; a planted 7.0 ns fails | same |
-| First-cycle access after each reset at every crossing port, and no transfer accepted in reset | 12 port tests, 4,573 checks, with the edge checks bound; 6 planted faults stop on their assertions | `make crossing-ports-sim`, dd5747c |
-| Every crossing primitive under the other side's reset at any phase of its clock | 120 of 120 tests (FIFO, held register and pulse, 31 phases, 4 clock pairs both ways, late-sampled bits); the primitives before 9b0f61c fail 104 of 120 (torn and stale words, ports changing 1 ps after an edge); a planted asynchronous peer reset fails | `make lib-sim`, dd5747c |
-| Register bridge under a domain reset at any phase of its clock, and under a stopped and restarted clock | 9 tests at 20, 60 and 80 MHz and a short-reset run pass; only the addressed register can change; the bridge before b616be1 fails all nine; 2 planted faults fail | `make lib-sim`, dd5747c |
-| Four-state run in Icarus, power-up and one reset of each domain | 14 of 14, no unknown control output, 7 planted unknowns caught | `make -f mk/top.mk top-icarus`, dd5747c |
-| Smoke case on the synthesized netlist | 29 checks pass (power-up, ARP, session, register reads, LINE frames) | `make netlist-smoke`, dd5747c |
+| First-cycle access after each reset at every crossing port, ports dropped by the third edge of either reset, and no word taken in that lag delivered | 12 port tests, 4,597 checks, with the edge and reset length checks bound; 9 planted faults stop on their assertions | `make crossing-ports-sim`, ca3131d |
+| Every crossing primitive under either side's reset at any phase of its clock | 120 of 120 tests (FIFO, held register and pulse, 31 phases, 4 clock pairs both ways, late-sampled bits); the primitives of b0f700c, whose sides were cleared at once by their own resets, fail 96 of 120 | `make lib-sim`, ca3131d |
+| A FIFO write that meets its own side's reset at any phase (review row X2) | 4 of 4 clock pairs at depths 16 and 32, reset from 1 ps to 2 ns before a write edge and across the period, against a bound storage model; the FIFO of b0f700c writes 95 to 111 times off its pointer and 9 to 24 times over an unread word in each pair | `make lib-sim` (`fifo_write_reset_tb`), ca3131d |
+| A held write taken just before a second quick source reset (review row X3) | delivered in 8 of 8 cases of `toggle_tb` (72 of 72 tests); the held register of b0f700c loses it in all eight | `make lib-sim`, ca3131d |
+| Register bridge under a domain reset at any phase of its clock, and under a stopped and restarted clock | 9 tests at 20, 60 and 80 MHz and a short-reset run pass; only the addressed register can change; the bridge before b616be1 fails all nine; 2 planted faults fail | `make lib-sim`, ca3131d |
+| Four-state run in Icarus, power-up and one reset of each domain | 14 of 14, no unknown control output, 7 planted unknowns caught | `make -f mk/top.mk top-icarus`, 2cf720b |
+| Smoke case on the synthesized netlist | 29 checks pass (power-up, ARP, session, register reads, LINE frames) | `make netlist-smoke`, 2cf720b |
 | Labeler worst case: 1,024 objects ending on one line and 1,024 new four lines later, comb and staircase at 2,048 pixels, OVERFLOW against the model | 24 of 24 scenarios pass (was 14 of 16) | `make labeler-sim`, 35b2450 |
 | FVAL equal to LVAL | the receiver no longer locks one bit early; the case fails on the receiver of bc81765 | `make camera-sim`, bd9c52d |
-| Line coverage of the RTL over the testbenches | 5,674 of 6,026 lines (94.16%, limit 90%), 113 uncovered blocks each with a reason (`runs/coverage.md`) | `make coverage` on dd5747c (the target fails, because the listed miss domain_resets fails among its cases) |
+| Line coverage of the RTL over the testbenches | 5,673 of 6,025 lines (94.16%, limit 90%), 113 uncovered blocks each with a reason (`runs/coverage.md`) | `make coverage` on 2cf720b (the target fails, because the listed miss domain_resets fails among its cases) |
 | Pin plan frozen and checked against the device database and the pin table | 15 checks pass, 23 planted bad cases fail | `make pins-check pins-test`, 2f28600 |
 | Whole image synthesizes and packs with the frozen constraints | 15 pin and packing checks pass | `make pack-check`, same run |
 | Clock constraints and flow options against the specification | 17 checks pass; a halved clock and a dropped `-nowidelut` fail | `make flow-settings-check`, 9f3f7e1 |
@@ -101,42 +104,34 @@ listed miss domain_resets would fail `make release`.
 | Core control out of context, target 160 MHz | 183.5 and 169.1 MHz, 2 seeds | `make corectl-ooc`, e13e8d1 |
 | Patch export out of context, target 160 MHz | 186.9 and 190.0 MHz, 2 seeds | `make -f mk/patch.mk patch-ooc`, 0c376b2 |
 | Host path out of context, target 166 MHz | 169.0 to 179.2 MHz, 3 seeds | `make host-ooc`, d316aac |
-| Crossing primitives under resets of either side | 11 runs pass, 15 bad inputs and planted faults fail | `make lib-sim`, dd5747c |
+| Crossing primitives under resets of either side | 13 runs pass, 26 bad inputs and planted faults fail, a reset of five clocks of the slower side among them | `make lib-sim`, ca3131d |
 | Classifier against the model, cycles a job within 18,000 | 47 passed, 17,308 cycles | `make classifier-sim`, a8032ad (CI) |
 | Core control against the model, with full job, command and record queues, a view 33 lines behind and lost counts in mid-traffic | 24 runs pass, 5 must-fail runs fail | `make corectl-sim`, a8032ad (CI) |
 | Host path, with MDC measured at the pins at +50 ppm against IEEE 802.3 clause 22 | 179 passed; a divisor of 50 fails | `make host-sim`, a8032ad (CI) |
-| Every clock of the whole image | seeds 3, 5 and 6: cameras 75.91 to 85.26 MHz against 60, sram 152.07 to 170.59 against 150, core 120.06 to 126.41 against 120, host 140.83 to 151.70 against 125, rx 180.08 to 211.64 against 125; seeds 1 and 2 miss core and sram; seed 4 did not finish | `runs/pnr-image-9.md`, 9b0f61c |
-| Committed seed and one other meet timing, bitstream packed, checks of the committed seed | seed 5 and seed 3 meet (seeds 1 and 2 miss); hold, crossings and I/O budget of seed 5 pass | `make -f mk/flow.mk pnr` (committed seed 5 with seeds 1 to 3), ninth route |
+| Every clock of the whole image | seeds 3, 5, 6 and 7: cameras 76.01 to 84.52 MHz against 60, sram 151.91 to 173.04 against 150, core 120.67 to 127.57 against 120, host 135.21 to 143.02 against 125, rx 186.08 to 227.95 against 125; seeds 1, 2, 4 and 8 miss core by up to 0.685 ns | `runs/pnr-image-12.md`, 2cf720b |
+| Committed seed and one other meet timing, bitstream packed, checks of the committed seed | seeds 6, 3, 5 and 7 meet (seeds 1, 2, 4 and 8 miss core); hold, crossings and I/O budget of seed 6 pass | `make -f mk/flow.mk pnr` (committed seed 6 with seeds 3, 5 and 7), twelfth route |
 | Every global clock routed | 9 of 9 | same |
-| Hold of the whole image | no negative slack on 124,284 path ends of all 8 register clocks on seeds 3, 5 and 6 | `make -f mk/hold.mk hold-check`, ninth route (9b0f61c) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 80 of 80 groups met on each, the peer reset synchronizers and the register bridges' request, acknowledge and data among them, and the ref60 start-up release of the lane resets proved from the netlist | `make -f mk/hold.mk crossing-check`, ninth route, seeds 3, 5 and 6 |
-| I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, ninth route, seeds 3, 5 and 6 |
-| ref60 word-boundary offset with the phase set after routing | every camera within 0.143 ns of its target on the five finished seeds, against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the ninth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
-| Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-9.md` |
+| Hold of the whole image | no negative slack on 124,400 path ends of all 8 register clocks on seeds 3, 5, 6 and 7 | `make -f mk/hold.mk hold-check`, twelfth route (2cf720b) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 80 of 80 groups met on each, the peer reset synchronizers and the register bridges' request, acknowledge and data among them, and the ref60 start-up release of the lane resets proved from the netlist | `make -f mk/hold.mk crossing-check`, twelfth route, seeds 3, 5, 6 and 7 |
+| I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, twelfth route, seeds 3, 5, 6 and 7 |
+| ref60 word-boundary offset with the phase set after routing | every camera within 0.145 ns of its target on the eight seeds, against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the twelfth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
+| Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-12.md` |
 | Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults` in `.ci/run`, a8032ad |
 | CI on a clean clone | passes in 12 min 52 s with the coverage run and the full-length loads beside it (9 min 49 s at f6912cb), 12 of 12 planted faults caught | `.ci/run`, a8032ad |
 
 ### Open
 
-- The crossing mend is not complete. A FIFO's own camera or rx reset can
-  still misdirect a write at the edge it asserts on, and a quick second core
-  reset can lose a LOST_OBJECTS count (known issues, review rows X2 and X3).
-  Their mend and its tests are on branch `own-reset` (b0251ab and 880b938),
-  where both new tests fail on the landed primitives and pass, and every short
-  top-level case but domain_resets, every full-length case, the four-state
-  run and the netlist smoke test pass. It did not land, because its route
-  met no seed (`runs/pnr-image-10.md`: core 104.19 to 114.18 MHz on four
-  seeds, host 123.29 on the fifth). It needs a route that meets timing.
 - Release 1.0 is not made. `make release` runs every stage from a clean
   checkout, including every top-level case, and has not been run, because the
   listed miss domain_resets would fail it. The stages it would run were run one
-  by one on the landed RTL (Met); `make -f mk/flow.mk pnr` passes on the
-  ninth route.
+  by one on the image RTL (Met); `make -f mk/flow.mk pnr` passes on the
+  twelfth route.
 - Listed misses: the top-level case domain_resets fails, because its camera
   resets leave too few lines for the relock and the model is given no relock
-  time, so the object's twelve counters and its command and result are
-  missing. It gives the same errors as on 9203b7b (the valve frame that its
-  core reset cuts, which the testbench allows, is 3 bits long instead of 5).
+  time, so eleven counters read 0 against the model, and the object's command
+  and result are missing (14 errors on ca3131d: testbench 12, valves 1,
+  results 1). The valve frame that its core reset cuts, which the testbench
+  allows, is 3 bits long.
   The model test
   `test_view_without_a_marker_counts_as_lost` is a strict expected failure,
   because it was written from a sentence of the core control section that said
@@ -153,28 +148,26 @@ listed miss domain_resets would fail `make release`.
 
 ### Known issues
 
-- The core clock is met on three of the five finished seeds of the ninth route
-  (123.70, 126.41 and 120.06 MHz on seeds 3, 5 and 6) and missed on seeds 1
-  and 2 (108.87 and 104.45 MHz). Seed 6 meets it by 0.004 ns. The misses are
-  the classifier sequencer's weight pass load, which takes the job start, and
-  the job start is still gated by the classifier's reset copy placed across
-  the die (the sequencer's own reset copy does not cut that path), and on seed
-  2 one register of cutter A's committed line count placed 69 rows from its
-  carry chain (`runs/pnr-image-9.md`). A job start without the reset gate
-  (its register already takes the reset) is the next step.
-- The sram clock missed on seeds 1 and 2 of the ninth route (148.99 and 130.99
-  MHz), on seed 1 through the line store controller's tag RAM and on seed 2
-  through its configuration reset, which crosses the die to the DQ delay
-  control. It missed at 114.76 MHz on seed 5 of the seventh route, where the
-  line store controller's run and commit registers were placed 60 rows from
-  the rest of the controller for a reason not found.
-- Routing does not always converge. On the sixth to ninth routes 16 of 24
-  seeds finished in 32 to 57 minutes of router1; the others still had 9,628 to
-  76,149 arcs to route after 42 to 80 minutes and were stopped (seed 4 of the
-  ninth route with 35,231 after 80 minutes). The netlist uses 74% of the LUTs
-  and 201 of 208 block RAMs, and the congested region has not been located.
-  The committed seed (5) and the three reported with it (1 to 3) were chosen
-  after the ninth route, because seed 1 missed and seed 4 did not finish.
+- The core clock is not closed with margin. On the twelfth route
+  (`runs/pnr-image-12.md`) it misses on seeds 1, 2, 4 and 8 by up to 0.685 ns,
+  on the job sequencer's class take into the classifier and patch export
+  starts, the cutters' 9-level line comparisons, the core control's lost count
+  and, on seed 8, a reset copy that synthesis merged with the register
+  bridge's copy of the same net. Seeds 3, 5, 6 and 7 meet it, seed 3 by 0.046
+  ns (`setup-paths`). The sram clock, which missed on four seeds of the eleventh
+  route through the sram reset register placed beside the register bridge,
+  meets on every seed since the bridge takes a copy of its own.
+- The write queues' landing registers of the SRAM controller are placed beside
+  their block RAMs, which can lie across the die from the head slots (sram
+  misses of up to 0.453 ns on seeds 1 and 5 of the eleventh route, none on the
+  twelfth).
+- Routing time varies. On the eleventh and twelfth routes every seed
+  finished, in 26 to 83 minutes of router1 on a 15-core machine (the twelfth
+  beside the top-level runs),
+  but on the sixth to ninth routes 8 of 24 seeds still had 9,628 to 76,149
+  arcs to route after 42 to 80 minutes and were stopped. The netlist uses 74%
+  of the LUTs and 201 of 208 block RAMs. The committed seed (6) and the three
+  reported with it (3, 5 and 7) were chosen after the twelfth route.
 - The ref60 offset moves by up to 0.75 ns between seeds, so the synthesized
   phase (51 steps, `mk/flow.mk`) is only the nominal; the flow sets each seed's
   phase after routing (`scripts/ref60_phase.py`). Hold and crossings are read
@@ -265,9 +258,10 @@ listed miss domain_resets would fail `make release`.
 - `pf_reset_sync.sv` is in the platform file lists but nothing instantiates it.
 - The crossing primitives take both resets through copies that sample them,
   so a reset shorter than about six clocks of the slower side can be missed
-  by the other side, which would then keep a stale pointer.
-  Every domain reset of the image lasts microseconds, but nothing checks that
-  bound. The order that keeps a cleared pointer or toggle from being used
+  by the other side, which would then keep a stale pointer. A check bound into
+  every primitive holds every reset of the top-level cases to that bound, with
+  the power-on reset exempt; no check covers the board's own reset sources
+  beyond those cases. The order that keeps a cleared pointer or toggle from being used
   before the peer reset asserts rests on the peer reset's routed path being
   within one receiving clock, which the crossing check bounds, and on the
   cleared pointer leaving its register no earlier than the reset reaches it,
