@@ -71,7 +71,7 @@ because the listed miss domain_resets would fail `make release`.
 
 | What | Figure | Run |
 |---|---|---|
-| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of a8032ad |
+| Whole main path against the model at the real pins (centroids, angles, patch bytes through the patch stream, class scores, valve commands, result records) | 7 CI cases pass: tall_256, long_diagonal, patch_export, edges, parallel_diagonals, straddle_1024, smoke | `make test` (`.ci/run`) on a clean clone of c9b83e3 |
 | Full-length loads, 3,100 lines each (the 760-slot ring wraps four times) | rated: 419 objects, burst (four 10 ms bursts at 1.5 times): 476; 0 LATE, worst decision latency 1.338 and 1.378 ms (limit 4 ms), longest SRAM read wait 2.233 us (limit 2 ms), classifier busy 49.1% and 56.0%, longest classification 17,308 cycles (limit 18,000), every output equal to the model | `make -f mk/top.mk top-sim-full`, 2cf720b (also dd5747c and 9203b7b, `runs/top-load.md`) |
 | Clump limit and one over | clump_23: 23 classified; clump_24: exactly one LATE, nothing dropped; comb and staircase pass | same run |
 | Lost clock and pulled cable at a 15 ms PLL lock time (assumed data-sheet figure) | relock 531.9 lines (camera A clock stop and cable pull), 525.9 lines (camera B clock stop and cable pull) and 526.5 lines (camera B absent at power-up) after the return, against 1,000; the other view classifying and the host answered throughout | same run |
@@ -116,8 +116,8 @@ because the listed miss domain_resets would fail `make release`.
 | I/O budget of the Camera Link ref60 offset, RGMII, MDIO, SRAM and valve links | 11 of 11 checks pass on the phased designs | `make -f mk/iobudget.mk io-budget`, twelfth route, seeds 3, 5, 6 and 7 |
 | ref60 word-boundary offset with the phase set after routing | every camera within 0.145 ns of its target on the eight seeds, against 0.149 ns; a setting two steps off and a hand-edited word refused | `scripts/ref60_phase.py` on the twelfth route; `make -f mk/iobudget.mk ref60-phase-test`, routes of bc81765 |
 | Each camera's chain on its own half of the die | both regions hold on every placement | `runs/pnr-image-12.md` |
-| Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults` in `.ci/run`, a8032ad |
-| CI on a clean clone | passes in 12 min 52 s with the coverage run and the full-length loads beside it (9 min 49 s at f6912cb), 12 of 12 planted faults caught | `.ci/run`, a8032ad |
+| Planted faults caught | 12 of 12 active rows, with rows in the host path, SRAM controller, cutter, core control, classifier, labeler and line writer, the pin constraints and the clock constraints | `make faults` in `.ci/run`, c9b83e3 |
+| CI on a clean clone | passes in 13 min 48 s on a 15-core machine (12 min 52 s at a8032ad), 12 of 12 planted faults caught | `.ci/run`, c9b83e3 |
 
 ### Open
 
@@ -234,10 +234,10 @@ because the listed miss domain_resets would fail `make release`.
 - The top-level testbench sets the PHY reset count to 2,000 host clocks, so the
   16.8 ms PHY reset is not simulated. Its lossy network acts on command
   datagrams and responses only; ARP and stream datagrams pass untouched.
-- CI took 12 min 52 s on a clean clone of a8032ad with the coverage run and
-  the full-length loads beside it, 9 min 49 s at f6912cb and 11 min 13 s at
-  20f5c3d, against 19 to 21 minutes at d04e209 and ba4c889 on a machine loaded
-  more heavily. The top-level cases start at line 160 because of the lane
+- CI took 13 min 48 s on a clean clone of c9b83e3 on an idle 15-core
+  machine, 12 min 52 s at a8032ad with the coverage run and the full-length
+  loads beside it, against 19 to 21 minutes at d04e209 and ba4c889 on a
+  machine loaded more heavily. The top-level cases start at line 160 because of the lane
   training, which costs about two minutes of each case.
 - A register write caught by a domain reset is answered with an error and may
   still have taken effect, so the host must read it back. Only the addressed
